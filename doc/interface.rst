@@ -1,0 +1,175 @@
+..
+   ===========================================================================
+   interface.rst : Carnlough-TRK ports and registers
+   ===========================================================================
+
+===================================
+Carnlough-TRK interface
+===================================
+
+1. Introduction
+===============
+
+This document specifies what is seen at the ports and registers of
+``carnlough_trk`` fully enough to verify the block from them. The data path
+behind the registers is given in the Carnlough-TRK specification.
+
+2. Ports
+========
+
+2.1 Port list
+-------------
+
+The ports are listed below by interface. Every input is driven by a
+``sky130_fd_sc_hd__buf_4`` outside the block and every output loads 10 fF
+unless the integration notes say otherwise.
+
+=========================  =====  ======  ==========  ===================================
+Port                       Dir    Width   Clock       Function
+=========================  =====  ======  ==========  ===================================
+``clk_core``               in     1                   core clock, 75 MHz
+``clk_cfg``                in     1                   configuration clock, 37.5 MHz
+``rst_core_n``             in     1       clk_core    core reset, active low
+``rst_cfg_n``              in     1       clk_cfg     configuration reset, active low
+``rst_rx_n``               in     1       rx_fclk     capture reset, active low
+``rx_fclk``                in     1                   forwarded lane clock, 60 MHz
+``rx_d``                   in     20      rx_fclk     DDR lanes, sum and difference I/Q
+``rx_v``                   in     1       rx_fclk     DDR valid lane
+``s_axil_awaddr``          in     8       clk_cfg     write address
+``s_axil_awprot``          in     3       clk_cfg     ignored
+``s_axil_awvalid``         in     1       clk_cfg
+``s_axil_awready``         out    1       clk_cfg
+``s_axil_wdata``           in     32      clk_cfg
+``s_axil_wstrb``           in     4       clk_cfg     byte enables
+``s_axil_wvalid``          in     1       clk_cfg
+``s_axil_wready``          out    1       clk_cfg
+``s_axil_bresp``           out    2       clk_cfg     always OKAY
+``s_axil_bvalid``          out    1       clk_cfg
+``s_axil_bready``          in     1       clk_cfg
+``s_axil_araddr``          in     8       clk_cfg     read address
+``s_axil_arprot``          in     3       clk_cfg     ignored
+``s_axil_arvalid``         in     1       clk_cfg
+``s_axil_arready``         out    1       clk_cfg
+``s_axil_rdata``           out    32      clk_cfg
+``s_axil_rresp``           out    2       clk_cfg     always OKAY
+``s_axil_rvalid``          out    1       clk_cfg
+``s_axil_rready``          in     1       clk_cfg
+``err_tdata``              out    40      clk_core    ``{error Q, error I}``, 20 bits each
+``err_tvalid``             out    1       clk_core
+``err_tready``             in     1       clk_core
+``scan_clk``               in     1                   scan clock, 25 MHz
+``scan_mode``              in     1                   test mode, 0 in operation
+``scan_en``                in     1       scan_clk    shift enable, 0 in operation
+``scan_in``                in     8       scan_clk    chain inputs
+``scan_out``               out    8       scan_clk    chain outputs, 0 before stitching
+=========================  =====  ======  ==========  ===================================
+
+2.2 ADC lanes
+-------------
+
+The lanes are centre-aligned DDR against ``rx_fclk`` at the pins. Data and
+valid are stable from 1.3 ns before to 1.3 ns after each rx_fclk edge, and the
+duty cycle is 45 to 55%. ``rx_d[9:0]`` carry sum I on the rising edge and sum
+Q on the falling edge, ``rx_d[19:10]`` difference I and Q in the same way. A
+sample is valid when ``rx_v`` is 1 in both halves of one rx_fclk cycle (rising
+edge, then falling edge). A cycle whose halves differ is a framing error: the
+sample is dropped, ``FRAMING_ERRORS`` counts it, and the next sample delivered
+to the core carries the gap flag. The ADC sends at most one sample per rx_fclk
+cycle, 60 MSps at most.
+
+2.3 Error stream
+----------------
+
+``err_tdata`` and ``err_tvalid`` follow the AXI4-Stream rule: once
+``err_tvalid`` is 1, neither changes until a rising edge of clk_core with
+``err_tready`` 1. ``err_tdata[19:0]`` is error I and ``err_tdata[39:20]`` error
+Q, both two's complement with 2^19 for a full-scale ratio of 1/64 between the
+correlation and the sum power (Carnlough-TRK specification, section 4.10).
+
+2.4 AXI4-Lite slave
+-------------------
+
+The slave runs on clk_cfg. A write is accepted only when ``s_axil_awvalid``
+and ``s_axil_wvalid`` are both 1 and no write response is pending: then
+``s_axil_awready`` and ``s_axil_wready`` are 1 together in that cycle, both
+handshakes complete at the same rising edge, the register is written at that
+edge and ``s_axil_bvalid`` rises. A further write waits until the response is
+taken. ``s_axil_arready`` is 1 whenever no read data is pending. At the edge of
+a read handshake ``s_axil_rdata`` is loaded with the register's value before
+that edge, and ``s_axil_rvalid`` rises. Responses are always OKAY. Only bytes
+whose ``s_axil_wstrb`` bit is 1 are written. Address bits [1:0] are ignored.
+All ready and valid outputs are 0 while ``rst_cfg_n`` is in effect.
+
+3. Registers
+============
+
+3.1 Register map
+----------------
+
+The table gives every register. An address not listed reads 0 and ignores
+writes. Fields not listed read 0.
+
+=======  ====================  ======  =============  ============================================
+Offset   Name                  Access  Reset          Fields
+=======  ====================  ======  =============  ============================================
+0x00     ``CTRL``              RW      0x0            [0] ENABLE, [2:1] MOD (0 QPSK, 1 8PSK,
+                                                      2 16APSK, 3 32APSK)
+0x04     ``STATUS``            RO      0x0            [0] FILLED, [1] ZERO_POWER, [2] OFFERED,
+                                                      [3] WAITING
+0x08     ``SKEW``              RW      0x0            [9:0] skew of the difference channel,
+                                                      0 to 1000 samples
+0x0C     ``INT_LEN``           RW      0xA            [4:0] L, 2^L symbols per result, 10 to 20
+0x10     ``TIMING_STEP``       RW      0x1000000      [26:0] W0, samples per symbol times 2^23
+0x14     ``TIMING_GAIN``       RW      0x120A         [4:0] KP, [12:8] KI
+0x18     ``CARRIER_GAIN``      RW      0x0E08         [4:0] KP, [12:8] KI
+0x1C     ``AMP_CTRL``          RW      0x62000        [15:0] INIT, [19:16] SHIFT
+0x20     ``FRAMING_ERRORS``    RO      0x0            [15:0] saturating count
+0x24     ``OVERFLOWS``         RO      0x0            [15:0] saturating count
+0x28     ``OVERRUNS``          RO      0x0            [15:0] saturating count
+0x2C     ``SAMPLES``           RO      0x0            [31:0] samples that reached the core
+0x30     ``ALIGN_DROPS``       RO      0x0            [15:0] decisions dropped by the queue
+0x34     ``INFO``              RO      see text       [7:0] MF_TAPS, [15:8] LAG
+0x40     ``COEF0``             RW      0x0            [11:0] h[0], signed
+...      ...                   ...     ...            ...
+0x70     ``COEF12``            RW      0x0            [11:0] h[12], signed
+=======  ====================  ======  =============  ============================================
+
+``COEFk`` exists for k below ``MF_TAPS``; the others read 0 and ignore writes.
+``INFO`` reads ``MF_TAPS`` and 16.
+
+3.2 Field rules
+---------------
+
+- ``SKEW``: a written value above 1000 is stored as 1000.
+- ``INT_LEN``: a written value below 10 is stored as 10, above 20 as 20.
+- ``TIMING_STEP``: the step is clamped in operation to 0.5 .. 2.5 samples.
+- ``STATUS.FILLED`` is 1 while fired decisions are marked for accumulation.
+  ``ZERO_POWER`` is the flag of the newest result. ``OFFERED`` equals
+  ``err_tvalid`` and ``WAITING`` shows a result in the waiting slot.
+- The counters are cleared only by the reset of the domain that counts them:
+  rx for ``FRAMING_ERRORS`` and ``OVERFLOWS``, core for the others.
+
+3.3 Concurrent requests
+-----------------------
+
+Where two requests meet on one register or resource, the outcome is fixed as
+below.
+
+=================================================  ==================================================
+Case                                               Outcome
+=================================================  ==================================================
+Write and read of one register at the same edge    the read returns the value before the write
+Write to ``CTRL``, ``SKEW``, ``INT_LEN`` or a      the new value acts from the next clk_core cycle;
+coefficient while the receiver runs                the fill counter and the correlator clear, and the
+                                                   next result uses only the new setting
+Write to a gain, ``TIMING_STEP`` or ``AMP_CTRL``   acts from the next clk_core cycle, no clear
+while the receiver runs
+Counter read while it counts                       the value at the edge of the read handshake; an
+                                                   rx counter lags by up to three rx_fclk and two
+                                                   clk_cfg cycles
+Result completes while a beat is offered           it waits in the slot, or replaces the waiting
+                                                   result and counts an overrun
+Result completes at the edge a beat is taken       the waiting result, if any, is offered, and the
+                                                   new one waits
+Out-of-range ``SKEW`` or ``INT_LEN``               clamped as in section 3.2
+=================================================  ==================================================

@@ -1,0 +1,457 @@
+..
+   ===========================================================================
+   specification.rst : Carnlough-TRK datasheet and specification
+   ===========================================================================
+
+=====================================
+Carnlough-TRK tracking receiver
+=====================================
+
+1. Overview
+===========
+
+Carnlough-TRK is the blind data-aided tracking receiver of a teleport antenna
+controller. It captures the sum and TE21 difference channels from the ADC
+neighbour on 21 source-synchronous DDR lanes, demodulates the sum channel
+without a beacon, remodulates each decision and correlates it with the
+difference channel. The correlation, normalized by the sum power, is the
+coherent pointing error. One 40-bit result per integration leaves on a
+valid/ready stream to the servo block. Configuration is a 32-bit AXI4-Lite
+slave.
+
+The block is one flat level, ``carnlough_trk``, in sky130hd with six
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros. Its sign-off timing modes are
+``func`` and ``shift``.
+
+The ports and registers are specified in the interface specification
+(Carnlough-TRK interface, sections 2 and 3). This document gives the data
+path, its arithmetic bit by bit, the pipeline, clocks, resets, test and the
+floorplan. The reference model in ``model/`` implements sections 4 to 7
+exactly, and every bench compares against it.
+
+1.1 Notation
+------------
+
+All arithmetic is on two's-complement integers. ``a >>> k`` is the arithmetic
+right shift, which rounds towards minus infinity. ``satN(x)`` limits ``x`` to
+the range of an N-bit signed number and ``usatN(x)`` to 0 .. 2^N - 1. ``mod``
+gives a result in 0 .. m - 1. A register "at the end of cycle t" is loaded by
+the rising edge that ends core cycle t and holds the new value during cycle
+t + 1.
+
+Cycle 0 of a sample is the core cycle in which the sample is on the FIFO's
+registered read output (section 3.3).
+
+1.2 Main parameters
+-------------------
+
+The parameters below are fixed at synthesis.
+
+========================  ======  ==============================================
+Parameter                 Value   Meaning
+========================  ======  ==============================================
+``MF_TAPS``               9       matched-filter taps, 7 to 13 accepted
+``LAG``                   16      delay-line read lag, samples
+``QUEUE_DEPTH``           16      decision queue entries
+``FILL_MARGIN``           48      fill count above the skew before correlation
+========================  ======  ==============================================
+
+2. Clocks and modes
+===================
+
+Every clock enters on its own port and passes a clock multiplexer that selects
+``scan_clk`` while ``scan_mode`` is 1. The table lists the clocks.
+
+=============  ==========  ===========  ==========================================
+Clock          Frequency   Period (ns)  Relation
+=============  ==========  ===========  ==========================================
+``clk_core``   75 MHz      13.3333      synchronous to ``clk_cfg``
+``clk_cfg``    37.5 MHz    26.6666      1:2 with ``clk_core``, rising edges aligned
+``rx_fclk``    60 MHz      16.6666      forwarded with the lanes, asynchronous
+``scan_clk``   25 MHz      40.0         ``shift`` mode only
+=============  ==========  ===========  ==========================================
+
+``clk_core`` and ``clk_cfg`` come from one clock generator. Every clk_cfg
+rising edge coincides with a clk_core rising edge, so paths between them are
+ordinary synchronous paths and configuration registers drive core logic
+directly. ``rx_fclk`` is asynchronous to both and is crossed only by the
+FIFO (section 3.3) and the event counters (section 3.4).
+
+In ``func`` mode ``scan_mode`` and ``scan_en`` are 0 and the three functional
+clocks run. In ``shift`` mode both are 1 and ``scan_clk`` clocks every
+register through the multiplexers.
+
+3. Front end
+============
+
+3.1 Lane capture
+----------------
+
+The ADC sends sum and difference I/Q, 10 bits each, as centre-aligned DDR on
+``rx_d[19:0]`` with a valid lane ``rx_v``. Each lane is captured by one
+rising-edge and one falling-edge register of the ``rx_fclk`` capture spine,
+42 registers in all. The lane meaning follows.
+
+==============  ==============================  ==============================
+Lanes           Rising edge                     Falling edge
+==============  ==============================  ==============================
+``rx_d[9:0]``   sum I                           sum Q
+``rx_d[19:10]`` difference I                    difference Q
+``rx_v``        valid, first half               valid, second half
+==============  ==============================  ==============================
+
+One rx_fclk cycle is a rising edge followed by its falling edge. At the next
+rising edge the two halves are assembled into a 40-bit word
+``{diff_q, diff_i, sum_q, sum_i}``. The cycle holds a sample when both halves
+of ``rx_v`` are 1. When the halves differ it is a framing error, its sample is
+dropped and counted, and the next word written carries the gap flag.
+
+3.2 Assembly and write timing
+-----------------------------
+
+Capture at rising edge E0 and falling edge E0.5, assembly at rising edge E1 and
+FIFO write at rising edge E2. At E2 a valid word is written if the FIFO is not
+full and the write pointer advances. A valid word that finds the FIFO full is
+dropped, counted as an overflow, and the next word written carries the gap
+flag. The gap flag is also set on the first word written after an rx reset.
+
+3.3 Asynchronous FIFO
+---------------------
+
+The FIFO holds 8 words of 41 bits (the sample and the gap flag) in registers
+of the rx_fclk domain, with 4-bit Gray pointers and two-register
+synchronisers in each direction. ``full`` compares the write pointer with the
+synchronised read pointer, and ``empty`` the read pointer with the
+synchronised write pointer.
+
+The core reads one word in every cycle in which the FIFO is not empty. A word
+written at rx edge E2 is seen by the first synchroniser register at the first
+clk_core rising edge after E2 (K1), by the second at K2, and is loaded into the
+registered read output at K3. The cycle that starts at K3 is its cycle 0. The
+read output has a valid bit, which is 0 in every cycle without a word.
+
+3.4 Event counters
+------------------
+
+Framing errors and overflows are counted in the rx_fclk domain by 16-bit
+saturating counters held in Gray code and read through two-register
+synchronisers in clk_cfg. Samples that reach the core (32 bits, saturating)
+and stream overruns (16 bits, saturating) are counted in clk_core and read
+directly.
+
+4. Core data path
+=================
+
+Every valid FIFO word is one sample of each channel, so the core takes one
+sample per channel per cycle, and there is no stall. The stages below are
+listed in data order with their arithmetic. Fixed latencies are stated where a
+loop or a measured latency depends on them.
+
+4.1 Matched filter
+------------------
+
+Four real FIRs (sum I, sum Q, difference I, difference Q) share 12-bit signed
+coefficients ``h[0] .. h[MF_TAPS-1]``. Each keeps a tap line ``x[0..T-1]`` of
+10-bit inputs, ``x[0]`` the newest, shifted when a valid word arrives. The
+output is
+
+    y = (sum over k of h[k] * x[k]) >>> 1                      (24-bit signed)
+
+which fits 24 bits for every ``MF_TAPS`` up to 15, so no saturation is needed.
+The tap line is loaded at the end of cycle 0, the products at the end of
+cycle 1 and the sum at the end of cycle 2, so the output is valid in cycle 3.
+Each output sample receives a 16-bit sample index ``n`` (0 for the first after
+a clear, wrapping).
+
+The sum channel enters timing recovery as ``xs = sat16(y >>> 6)``. The
+difference channel is stored at full 24-bit width.
+
+4.2 Timing recovery
+-------------------
+
+The timing controller keeps the offset ``r`` of the next interpolant from the
+current base sample (27 bits unsigned, 24 fraction bits, unit one sample), and
+the type ``k`` of the next interpolant (0 symbol point, 1 mid-point). The
+interpolant step is
+
+    s = clamp(W0 - v, 2^23, 5 * 2^22)
+
+where ``W0`` is ``TIMING_STEP`` (samples per symbol times 2^23) and ``v`` is
+the loop filter output. In cycle c, in which sample ``n`` is on the matched
+filter output, the window is ``x[m-1], x[m], x[m+1], x[m+2]`` =
+``xs[n-3], xs[n-2], xs[n-1], xs[n]`` with base ``m = n - 2``, and
+
+    e0 = (r < 2^24)          mu0 = r[23:14]          r1 = e0 ? r + s : r
+    e1 = e0 and (r1 < 2^24)  mu1 = r1[23:14]         r2 = e1 ? r1 + s : r1
+    r  <- r2 - 2^24          k  <- k xor e0 xor e1
+
+Lane 0 carries interpolant (e0, mu0, type k) and lane 1 (e1, mu1, type not k).
+Within a cycle lane 0 is earlier in time. The clamp keeps ``s`` at half a
+sample or more, so at most two interpolants fall in one base interval, and
+symbol and mid-points alternate, so at most one symbol point leaves per cycle.
+
+The parabolic interpolator (alpha 0.5) computes, for each valid lane,
+
+    V2 = x[m+2] - x[m+1] - x[m] + x[m-1]                       (end of c)
+    V1 = -x[m+2] + 3*x[m+1] - x[m] - x[m-1]                    (end of c)
+    A  = ((V2 * mu) >>> 10) + V1                               (end of c+1)
+    y  = sat16(x[m] + ((A * mu) >>> 11))                       (end of c+2)
+
+for I and Q, so an interpolant is valid in cycle c + 3 with its base ``m`` and
+``mu``. That is cycle 6 of sample ``m + 2``.
+
+The Gardner detector takes the interpolants in time order. A mid-point is
+stored as ``mid``. A symbol point ``y[k]`` fires the detector with the stored
+previous symbol ``y[k-1]`` and ``mid`` (a mid-point in lane 0 of the same cycle
+is used by a symbol in lane 1), and then becomes ``y[k-1]``. For a symbol in
+cycle t:
+
+    dI, dQ = y[k] - y[k-1]  (17 bits), mid I, Q                (end of t)
+    pI = dI * midI,  pQ = dQ * midQ   (two-stage multipliers)  (end of t+2)
+    e  = pI + pQ                                               (end of t+3)
+    integ <- sat32(integ + (e >>> KI))                         (end of t+4)
+    v     <- sat32((e >>> KP) + integ + (e >>> KI))            (end of t+4)
+
+where KP and KI are the fields of ``TIMING_GAIN``. The controller uses the new
+``v`` from cycle t + 5. A positive ``e`` means late sampling and shortens the
+step.
+
+4.3 Carrier recovery
+--------------------
+
+The phase NCO holds ``theta`` (24 bits, one turn = 2^24) and the frequency
+``f`` (24 bits signed). The sine and cosine table register is loaded every
+cycle from ``a = theta[23:14]``:
+
+    Q[i] = round(8191 * sin(pi * i / 512)),  i = 0 .. 256
+    sin(a) = Q[a] (a <= 256), Q[512-a] (a <= 512), -Q[a-512] (a <= 768), -Q[1024-a]
+    cos(a) = sin((a + 256) mod 1024)
+
+A symbol ``y`` valid in cycle t (section 4.2) uses the table register
+``(c, s)`` of cycle t:
+
+    products yI*c, yQ*s, yQ*c, yI*s                            (end of t)
+    zI = sat16((yI*c + yQ*s) >>> 13)                           (end of t+1)
+    zQ = sat16((yQ*c - yI*s) >>> 13)                           (end of t+1)
+
+The slicer (section 4.4) gives the unit point ``(pI, pQ)`` at the end of t+3.
+The phase detector and the merged loop filter and NCO follow:
+
+    products zQ*pI, zI*pQ                                      (end of t+4)
+    ep = zQ*pI - zI*pQ                                         (end of t+5)
+    theta <- (theta + f + (ep >>> KP)) mod 2^24                (end of t+6)
+    f     <- sat24(f + (ep >>> KI))                            (end of t+6)
+    table register from the new theta                          (end of t+7)
+
+with KP and KI from ``CARRIER_GAIN``. A symbol entering the derotator in cycle
+t + 8 is the first one that the update derotates, so the carrier loop closes in
+8 cycles.
+
+4.4 Slicer
+----------
+
+The slicer decides QPSK, 8PSK, 16APSK and 32APSK (``CTRL.MOD`` 0 to 3). All
+points lie at multiples of 7.5 degrees, given as the angle index
+``K = 0 .. 47``. The constellations follow.
+
+===========  ===========================================  ==================
+Modulation   Rings (points at angle index K)              Radius (outer 8191)
+===========  ===========================================  ==================
+QPSK         4 at K = 6 + 12j                             8191
+8PSK         8 at K = 6j                                  8191
+16APSK       inner 4 at 6 + 12j, outer 12 at 2 + 4j       2979, 8191
+32APSK       inner 4 at 6 + 12j, middle 12 at 2 + 4j,     1554, 4414, 8191
+             outer 16 at 3j
+===========  ===========================================  ==================
+
+The ring ratios are 2.75 for 16APSK, and 2.84 and 5.27 for 32APSK. The unit
+point of ring radius R at angle index K is
+``(round(R*cos(K*pi/24)), round(R*sin(K*pi/24)))``, rounded half away from
+zero, and the direction ``D[K]`` is the point of radius 8191.
+
+Stage 1 (end of t+2 for a symbol derotated in cycle t, z from t+1):
+
+    aI = usat15(|zI|),  aQ = usat15(|zQ|),  sI = zI < 0,  sQ = zQ < 0
+    sw = aQ > aI,  u = max(aI, aQ),  w = min(aI, aQ)
+    m2 = aI^2 + aQ^2                                           (31 bits)
+    cB = (w * 65536 >= u * T_B) for B = 11.25, 22.5, 30, 33.75 degrees
+    with T = 13036, 27146, 37837, 43790
+
+Stage 2 (end of t+3): the ring from ``m2`` against the thresholds of section
+4.5, then the folded index ``fo`` (0 .. 6, in 7.5 degree steps within the
+first octant):
+
+=================================  ===========================
+Ring                               fo
+=================================  ===========================
+QPSK, any 4-point inner ring        6
+8PSK                                c22.5 ? 6 : 0
+12-point ring                       c30 ? 6 : 2
+16-point ring                       c33.75 ? 6 : (c11.25 ? 3 : 0)
+=================================  ===========================
+
+then ``a1 = sw ? 12 - fo : fo`` and ``K = a1`` (sI 0, sQ 0), ``24 - a1`` (1, 0),
+``24 + a1`` (1, 1) or ``(48 - a1) mod 48`` (0, 1). The stage registers ``K``,
+the ring, the unit point ``(pI, pQ)``, ``D[K]``, ``z`` and ``m2``. The
+decision leaves in cycle t + 4, which is cycle 10 of the newest sample, within
+the 12-cycle budget.
+
+4.5 Amplitude tracker and ring thresholds
+-----------------------------------------
+
+``amp`` (16 bits unsigned) tracks the amplitude of an outer-ring point. It is
+loaded with ``AMP_CTRL.INIT`` by a clear. For a decision leaving the slicer
+in cycle d:
+
+    products zI*DI, zQ*DQ                                      (end of d)
+    u = usat16(max(0, (zI*DI + zQ*DQ) >>> 13))                 (end of d+1)
+    a = usat16((u * G) >>> 12)                                 (end of d+2)
+    amp <- amp + ((a - amp) >>> AMP_CTRL.SHIFT)                (end of d+3)
+
+with G = 4096 for an outer ring, 11264 for the 16APSK inner ring, 7601 for
+the 32APSK middle ring and 21586 for the 32APSK inner ring. The thresholds are
+recomputed every cycle:
+
+    B_x = (amp * t_x) >>> 12                                   (one stage)
+    TH_x = B_x^2                                               (two stages)
+
+with t = 2793 (16APSK), 1492 and 3152 (32APSK inner and outer boundary), so a
+threshold follows ``amp`` three cycles later. The ring is outer when
+``m2 >= TH``, for 32APSK middle when ``m2 >= TH_1492``, else inner.
+
+The scaled remodulated point ``q = (amp * p) >>> 13`` (17 bits signed, both
+components) is computed at the end of cycle d with the ``amp`` of cycle d.
+
+4.6 Decision queue
+------------------
+
+At the end of cycle d + 1 each decision enters the decision queue with its
+base ``m``, ``mu``, the derotation ``(c, s)``, ``q`` and ``m2``. The queue has
+16 entries. A decision that finds it full is dropped and counted in
+``ALIGN_DROPS``.
+
+4.7 Delay line
+--------------
+
+The delay line is one 1024 x 48 memory of six macros, word ``{diff Q, diff I}``.
+In the cycle in which difference sample ``n`` is on the matched filter output,
+it is written at address ``n mod 1024`` on port 0, and address
+``(n - SKEW - LAG) mod 1024`` is read on port 1 with the tag ``n - LAG``. Read
+data follows the falling edge of the next cycle and is registered at its end,
+so the read register R holds the word in cycle c + 2. Because
+``SKEW + LAG + 3 < 1024`` and ``SKEW + LAG > 0``, every word read was written
+within the last 1024 writes and the two ports never address one word.
+
+Three window registers hold the previous reads. In a cycle with a valid R the
+window is ``W3, W2, W1, R`` with base tag ``b = tag(R) - 2``. The head decision
+of the queue is compared with ``b`` as a 16-bit signed difference
+``delta = m - b``:
+
+- ``delta = 0``: the decision fires with this window and leaves the queue.
+- ``delta < 0``: the head has passed and is discarded, counted in
+  ``ALIGN_DROPS``.
+- ``delta > 0``: it waits.
+
+At most one decision fires or is discarded per cycle. The skew changes only
+the read address, so the tags stay in sequence after a skew write.
+
+4.8 Fill counter
+----------------
+
+The fill counter counts difference samples written since the last clear and
+saturates at 2047. A fired decision is marked for accumulation when the fill
+count in its firing cycle is at least ``SKEW + FILL_MARGIN``. A clear happens
+on reset, while ``CTRL.ENABLE`` is 0, on a word with the gap flag, and in the
+two core cycles after a write to ``CTRL``, ``SKEW``, ``INT_LEN`` or a
+coefficient. A clear also zeroes the correlator and discards every decision in
+the alignment and correlation pipeline, so every integration uses one setting.
+
+4.9 Alignment of the difference channel
+---------------------------------------
+
+A decision that fires in cycle y is interpolated on the difference window with
+its ``mu``, using the formulas of section 4.2 at 24 bits (``V2``, ``V1``, then
+``d = sat24(x[m] + ((A * mu) >>> 11))``), and derotated with its ``(c, s)``:
+
+    eI = sat24((dI*c + dQ*s) >>> 13),  eQ = sat24((dQ*c - dI*s) >>> 13)
+
+4.10 Correlator and normalizer
+------------------------------
+
+Each marked decision adds ``e * conj(q)`` to the complex correlation and
+``m2`` to the sum power, and is counted:
+
+    CI <- CI + (eI*qI + eQ*qQ),   CQ <- CQ + (eQ*qI - eI*qQ)   (61 bits)
+    P  <- P + m2                                               (51 bits)
+
+The accumulation happens at the end of cycle y + 8. A clear in cycles y + 1 to
+y + 8 discards the decision. When the count reaches ``2^L`` (``L`` from
+``INT_LEN``), the sums including that decision pass to the normalizer, and the
+correlator starts again from zero.
+
+The normalizer divides sequentially, within 64 cycles, for X = CI and CQ:
+
+    P = 0:    result = 524287 and STATUS.ZERO_POWER is set
+    else:     Q = min(floor(|X| * 2^13 / P), 524287),  result = sign(X) * Q
+
+The beat is ``{error Q, error I}``, each 20 bits.
+
+4.11 Result stream
+------------------
+
+The stream register holds the offered beat until it is taken. A result that
+arrives while a beat is offered and not taken waits in one slot. A newer result
+replaces a waiting one, and each replacement counts as an overrun. When a beat
+is taken the waiting result moves up in the same edge.
+
+4.12 Latencies
+--------------
+
+The table gives the fixed latencies of section 4, in core cycles.
+
+==========================================  =========  ==========
+Latency                                     Budget     Design
+==========================================  =========  ==========
+Newest sample to remodulated decision       12         10
+Carrier loop                                9          8
+Matched filter                                         3
+Interpolator                                           3
+==========================================  =========  ==========
+
+5. Resets
+=========
+
+Each domain has an active-low reset port. Its reset synchroniser samples the
+port with two registers of that domain, so both assertion and release are
+synchronous to the domain's clock and a reset never corrupts logic that it does
+not clear. In ``scan_mode`` the synchronisers are bypassed. The FIFO pointers
+and their synchronisers are cleared only while both ``rst_rx_n`` and
+``rst_core_n`` are low, asynchronously.
+
+The table gives what a reset of each domain alone does and its minimum length.
+
+================  =====================================================  ====================
+Reset             Effect alone                                           Minimum length
+================  =====================================================  ====================
+``rst_core_n``    Core data path, loops, counters and stream cleared.    16 clk_core cycles
+                  The FIFO read side discards one word per cycle, so
+                  the read pointer moves in Gray steps to the write
+                  pointer. ``err_tvalid`` is 0.
+``rst_cfg_n``     Registers return to their reset values, which         4 clk_cfg cycles
+                  disable the receiver. AXI ready outputs are 0.
+``rst_rx_n``      Capture, assembly and rx counters cleared, no words    4 rx_fclk cycles
+                  written. The first word afterwards has the gap flag.
+================  =====================================================  ====================
+
+6. Test
+=======
+
+Eight chains of muxed-D scan registers are inserted after the floorplan and
+stitched by location after the first global placement. A chain changes clock
+tree only through a lock-up latch. ``scan_mode`` selects ``scan_clk`` at the
+clock multiplexers, bypasses the reset synchronisers and holds the SRAM chip
+selects inactive. Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells with SCE
+on ``scan_en``. The 42 capture registers stay off the chains, because a scan
+register's setup at ss (0.43 ns against 0.25 ns) would take most of the lane's
+setup margin. Their 42 stuck-at sites and the fan-in of the assembly register
+are therefore tested only functionally.
