@@ -50,7 +50,7 @@ The parameters below are fixed at synthesis.
 ========================  ======  ==============================================
 Parameter                 Value   Meaning
 ========================  ======  ==============================================
-``MF_TAPS``               9       matched-filter taps, 7 to 13 accepted
+``MF_TAPS``               7       matched-filter taps, 7 to 13 accepted
 ``LAG``                   16      delay-line read lag, samples
 ``QUEUE_DEPTH``           16      decision queue entries
 ``FILL_MARGIN``           48      fill count above the skew before correlation
@@ -174,7 +174,7 @@ current base sample (27 bits unsigned, 24 fraction bits, unit one sample), and
 the type ``k`` of the next interpolant (0 symbol point, 1 mid-point). The
 interpolant step is
 
-    s = clamp(W0 - v, 2^23, 5 * 2^22)
+    s = clamp(W0 - v, 2^23, 5 * 2^23)
 
 where ``W0`` is ``TIMING_STEP`` (samples per symbol times 2^23) and ``v`` is
 the loop filter output. In cycle c, in which sample ``n`` is on the matched
@@ -359,7 +359,7 @@ the read address, so the tags stay in sequence after a skew write.
 ----------------
 
 The fill counter counts difference samples written since the last clear and
-saturates at 2047. A fired decision is marked for accumulation when the fill
+saturates at 2047. A word with the gap flag clears it in the word's cycle 0. A fired decision is marked for accumulation when the fill
 count in its firing cycle is at least ``SKEW + FILL_MARGIN``. A clear happens
 on reset, while ``CTRL.ENABLE`` is 0, on a word with the gap flag, and in the
 two core cycles after a write to ``CTRL``, ``SKEW``, ``INT_LEN`` or a
@@ -384,8 +384,8 @@ Each marked decision adds ``e * conj(q)`` to the complex correlation and
     CI <- CI + (eI*qI + eQ*qQ),   CQ <- CQ + (eQ*qI - eI*qQ)   (61 bits)
     P  <- P + m2                                               (51 bits)
 
-The accumulation happens at the end of cycle y + 8. A clear in cycles y + 1 to
-y + 8 discards the decision. When the count reaches ``2^L`` (``L`` from
+The accumulation happens at the end of cycle y + 8. A clear in any of the
+cycles y to y + 8 discards the decision. When the count reaches ``2^L`` (``L`` from
 ``INT_LEN``), the sums including that decision pass to the normalizer, and the
 correlator starts again from zero.
 
@@ -404,7 +404,26 @@ arrives while a beat is offered and not taken waits in one slot. A newer result
 replaces a waiting one, and each replacement counts as an overrun. When a beat
 is taken the waiting result moves up in the same edge.
 
-4.12 Latencies
+4.12 Disable and clear
+----------------------
+
+While ``CTRL.ENABLE`` is 0 the core is held in its cleared state: every valid
+bit after the matched filter is 0, the sample index restarts at 0, ``r`` and
+``k`` are 0, the timing window registers, the stored symbol and mid-point,
+``integ`` and ``v`` are 0, ``theta`` and ``f`` are 0, ``amp`` holds
+``AMP_CTRL.INIT``, the decision queue is empty, and the fill counter and
+correlator are zero. The matched-filter tap lines keep shifting on every valid
+word and are cleared only by reset. A result already in the normalizer or the
+result stream is still delivered, so a disable never breaks the stream
+handshake.
+
+A clear of the fill counter alone (gap word or restart) leaves the loops, the
+sample index and the decision queue running.
+
+A register cleared "in cycle x" holds its cleared value from cycle x + 1, and
+every computation in cycle x uses the values before the clear.
+
+4.13 Latencies
 --------------
 
 The table gives the fixed latencies of section 4, in core cycles.
@@ -427,6 +446,11 @@ synchronous to the domain's clock and a reset never corrupts logic that it does
 not clear. In ``scan_mode`` the synchronisers are bypassed. The FIFO pointers
 and their synchronisers are cleared only while both ``rst_rx_n`` and
 ``rst_core_n`` are low, asynchronously.
+
+After power-up ``rst_rx_n`` and ``rst_core_n`` must be low together at least
+once, with both clocks running for the minimum lengths below, because only that
+overlap clears the FIFO pointers. A domain's reset needs its own clock: with
+the clock stopped, only the joint pointer clear acts.
 
 The table gives what a reset of each domain alone does and its minimum length.
 
