@@ -98,7 +98,9 @@ taken. ``s_axil_arready`` is 1 whenever no read data is pending. At the edge of
 a read handshake ``s_axil_rdata`` is loaded with the register's value before
 that edge, and ``s_axil_rvalid`` rises. Responses are always OKAY. Only bytes
 whose ``s_axil_wstrb`` bit is 1 are written. Address bits [1:0] are ignored.
-All ready and valid outputs are 0 while ``rst_cfg_n`` is in effect.
+All ready and valid outputs are 0 while ``rst_cfg_n`` is low and until one
+clk_cfg edge after its synchronised release. ``err_tvalid`` is likewise 0 while
+``rst_core_n`` is low.
 
 3. Registers
 ============
@@ -169,7 +171,8 @@ Counter read while it counts                       the value at the edge of the 
                                                    clk_cfg cycles
 Result completes while a beat is offered           it waits in the slot, or replaces the waiting
                                                    result and counts an overrun
-Result completes at the edge a beat is taken       the waiting result, if any, is offered, and the
-                                                   new one waits
+Result completes at the edge a beat is taken       the waiting result, if any, is offered and the
+                                                   new one waits; with none waiting the new one is
+                                                   offered
 Out-of-range ``SKEW`` or ``INT_LEN``               clamped as in section 3.2
 =================================================  ==================================================

@@ -5,7 +5,7 @@
 package trk_pkg;
 
   // Sizes
-  localparam int MF_TAPS     = 9;
+  localparam int MF_TAPS     = 7;
   localparam int LAG         = 16;
   localparam int QUEUE_DEPTH = 16;
   localparam int FILL_MARGIN = 48;

@@ -1,0 +1,302 @@
+// ============================================================================
+// trk_core.sv : core clock domain of the tracking receiver
+// ============================================================================
+
+module trk_core (
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_mode,
+  input  logic                                 in_valid,
+  input  logic        [40:0]                   in_word,
+  input  logic                                 cfg_enable,
+  input  logic        [1:0]                    cfg_modulation,
+  input  logic        [9:0]                    cfg_skew,
+  input  logic        [4:0]                    cfg_int_len,
+  input  logic        [26:0]                   cfg_timing_step,
+  input  logic        [4:0]                    cfg_timing_kp,
+  input  logic        [4:0]                    cfg_timing_ki,
+  input  logic        [4:0]                    cfg_carrier_kp,
+  input  logic        [4:0]                    cfg_carrier_ki,
+  input  logic        [15:0]                   cfg_amp_init,
+  input  logic        [3:0]                    cfg_amp_shift,
+  input  logic        [trk_pkg::MF_TAPS*12-1:0] cfg_coef,
+  input  logic                                 cfg_restart,
+  output logic        [39:0]                   err_tdata,
+  output logic                                 err_tvalid,
+  input  logic                                 err_tready,
+  output logic                                 status_filled,
+  output logic                                 status_zero_power,
+  output logic                                 status_offered,
+  output logic                                 status_waiting,
+  output logic        [31:0]                   samples,
+  output logic        [15:0]                   overruns,
+  output logic        [15:0]                   align_drops,
+  output logic                                 probe_sym_valid,
+  output logic        [15:0]                   probe_sym_base,
+  output logic                                 probe_dec_valid,
+  output logic        [15:0]                   probe_dec_base,
+  output logic                                 probe_queue_valid,
+  output logic        [15:0]                   probe_queue_base,
+  output logic signed [13:0]                   probe_queue_cos,
+  output logic signed [13:0]                   probe_queue_sin
+);
+
+  logic               unit_clear;
+  logic               fill_clear;
+  logic               mf_valid;
+  logic        [15:0] mf_index;
+  logic signed [23:0] mf_sum_i;
+  logic signed [23:0] mf_sum_q;
+  logic signed [23:0] mf_diff_i;
+  logic signed [23:0] mf_diff_q;
+  logic               sym_valid;
+  logic signed [15:0] sym_i;
+  logic signed [15:0] sym_q;
+  logic        [9:0]  sym_mu;
+  logic        [15:0] sym_base;
+  logic               dec_valid;
+  logic        [15:0] dec_base;
+  logic        [9:0]  dec_mu;
+  logic signed [13:0] dec_cos;
+  logic signed [13:0] dec_sin;
+  logic signed [16:0] dec_q_i;
+  logic signed [16:0] dec_q_q;
+  logic        [30:0] dec_m2;
+  logic               window_valid;
+  logic        [15:0] window_base;
+  logic signed [23:0] x_prev_i;
+  logic signed [23:0] x_base_i;
+  logic signed [23:0] x_next_i;
+  logic signed [23:0] x_next2_i;
+  logic signed [23:0] x_prev_q;
+  logic signed [23:0] x_base_q;
+  logic signed [23:0] x_next_q;
+  logic signed [23:0] x_next2_q;
+  logic               filled;
+  logic               fire;
+  logic        [9:0]  head_mu;
+  logic signed [13:0] head_cos;
+  logic signed [13:0] head_sin;
+  logic signed [16:0] head_q_i;
+  logic signed [16:0] head_q_q;
+  logic        [30:0] head_m2;
+  logic               aligned_valid;
+  logic signed [23:0] aligned_e_i;
+  logic signed [23:0] aligned_e_q;
+  logic signed [16:0] aligned_q_i;
+  logic signed [16:0] aligned_q_q;
+  logic        [30:0] aligned_m2;
+  logic               sums_valid;
+  logic signed [60:0] sums_i;
+  logic signed [60:0] sums_q;
+  logic        [50:0] sums_power;
+  logic               error_valid;
+  logic signed [19:0] error_i;
+  logic signed [19:0] error_q;
+
+  // Clears. The loops, the sample index and the queue clear while the receiver
+  // is disabled. The fill counter and the correlator also clear on a gap word
+  // and for the two core cycles of a restart.
+  assign unit_clear = !cfg_enable;
+  assign fill_clear = !cfg_enable || (in_valid && in_word[40]) || cfg_restart;
+
+  // Samples received, whatever the enable
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples <= '0;
+    end else if (in_valid && samples != '1) begin
+      samples <= samples + 32'd1;
+    end
+  end
+
+  // Matched filter, output in cycle 3
+  matched_filter u_matched_filter (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (unit_clear),
+    .in_valid  (in_valid),
+    .in_sample (in_word[39:0]),
+    .coef      (cfg_coef),
+    .out_valid (mf_valid),
+    .out_index (mf_index),
+    .sum_i     (mf_sum_i),
+    .sum_q     (mf_sum_q),
+    .diff_i    (mf_diff_i),
+    .diff_q    (mf_diff_q)
+  );
+
+  // Sum channel loops
+  timing_recovery u_timing_recovery (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (unit_clear),
+    .in_valid     (mf_valid),
+    .in_index     (mf_index),
+    .in_i         (mf_sum_i),
+    .in_q         (mf_sum_q),
+    .step_nominal (cfg_timing_step),
+    .gain_kp      (cfg_timing_kp),
+    .gain_ki      (cfg_timing_ki),
+    .sym_valid    (sym_valid),
+    .sym_i        (sym_i),
+    .sym_q        (sym_q),
+    .sym_mu       (sym_mu),
+    .sym_base     (sym_base)
+  );
+
+  carrier_recovery u_carrier_recovery (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .clear           (unit_clear),
+    .sym_valid       (sym_valid),
+    .sym_i           (sym_i),
+    .sym_q           (sym_q),
+    .sym_mu          (sym_mu),
+    .sym_base        (sym_base),
+    .modulation      (cfg_modulation),
+    .gain_kp         (cfg_carrier_kp),
+    .gain_ki         (cfg_carrier_ki),
+    .amp_init        (cfg_amp_init),
+    .amp_shift       (cfg_amp_shift),
+    .dec_valid       (dec_valid),
+    .dec_base        (dec_base),
+    .dec_mu          (dec_mu),
+    .dec_cos         (dec_cos),
+    .dec_sin         (dec_sin),
+    .dec_q_i         (dec_q_i),
+    .dec_q_q         (dec_q_q),
+    .dec_m2          (dec_m2),
+    .probe_dec_valid (probe_dec_valid),
+    .probe_dec_base  (probe_dec_base)
+  );
+
+  // Difference channel
+  delay_line u_delay_line (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (fill_clear),
+    .scan_mode    (scan_mode),
+    .skew         (cfg_skew),
+    .write_valid  (mf_valid),
+    .write_index  (mf_index),
+    .write_i      (mf_diff_i),
+    .write_q      (mf_diff_q),
+    .window_valid (window_valid),
+    .window_base  (window_base),
+    .x_prev_i     (x_prev_i),
+    .x_base_i     (x_base_i),
+    .x_next_i     (x_next_i),
+    .x_next2_i    (x_next2_i),
+    .x_prev_q     (x_prev_q),
+    .x_base_q     (x_base_q),
+    .x_next_q     (x_next_q),
+    .x_next2_q    (x_next2_q),
+    .filled       (filled)
+  );
+
+  decision_queue u_decision_queue (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (unit_clear),
+    .dec_valid    (dec_valid),
+    .dec_base     (dec_base),
+    .dec_mu       (dec_mu),
+    .dec_cos      (dec_cos),
+    .dec_sin      (dec_sin),
+    .dec_q_i      (dec_q_i),
+    .dec_q_q      (dec_q_q),
+    .dec_m2       (dec_m2),
+    .window_valid (window_valid),
+    .window_base  (window_base),
+    .fire         (fire),
+    .head_mu      (head_mu),
+    .head_cos     (head_cos),
+    .head_sin     (head_sin),
+    .head_q_i     (head_q_i),
+    .head_q_q     (head_q_q),
+    .head_m2      (head_m2),
+    .align_drops  (align_drops)
+  );
+
+  diff_align u_diff_align (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (fill_clear),
+    .fire      (fire),
+    .mark      (filled),
+    .mu        (head_mu),
+    .cos_value (head_cos),
+    .sin_value (head_sin),
+    .q_i       (head_q_i),
+    .q_q       (head_q_q),
+    .m2        (head_m2),
+    .x_prev_i  (x_prev_i),
+    .x_base_i  (x_base_i),
+    .x_next_i  (x_next_i),
+    .x_next2_i (x_next2_i),
+    .x_prev_q  (x_prev_q),
+    .x_base_q  (x_base_q),
+    .x_next_q  (x_next_q),
+    .x_next2_q (x_next2_q),
+    .out_valid (aligned_valid),
+    .out_e_i   (aligned_e_i),
+    .out_e_q   (aligned_e_q),
+    .out_q_i   (aligned_q_i),
+    .out_q_q   (aligned_q_q),
+    .out_m2    (aligned_m2)
+  );
+
+  // Integration and result
+  correlator u_correlator (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .clear        (fill_clear),
+    .int_len      (cfg_int_len),
+    .in_valid     (aligned_valid),
+    .e_i          (aligned_e_i),
+    .e_q          (aligned_e_q),
+    .q_i          (aligned_q_i),
+    .q_q          (aligned_q_q),
+    .m2           (aligned_m2),
+    .result_valid (sums_valid),
+    .result_i     (sums_i),
+    .result_q     (sums_q),
+    .result_power (sums_power)
+  );
+
+  normalizer u_normalizer (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (sums_valid),
+    .corr_i       (sums_i),
+    .corr_q       (sums_q),
+    .power        (sums_power),
+    .result_valid (error_valid),
+    .result_i     (error_i),
+    .result_q     (error_q),
+    .zero_power   (status_zero_power)
+  );
+
+  err_stream u_err_stream (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (error_valid),
+    .in_data    ({error_q, error_i}),
+    .err_tdata  (err_tdata),
+    .err_tvalid (err_tvalid),
+    .err_tready (err_tready),
+    .waiting    (status_waiting),
+    .overruns   (overruns)
+  );
+
+  // Status and probes
+  assign status_filled     = filled;
+  assign status_offered    = err_tvalid;
+  assign probe_sym_valid   = sym_valid;
+  assign probe_sym_base    = sym_base;
+  assign probe_queue_valid = dec_valid;
+  assign probe_queue_base  = dec_base;
+  assign probe_queue_cos   = dec_cos;
+  assign probe_queue_sin   = dec_sin;
+
+endmodule
