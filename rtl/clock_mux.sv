@@ -1,0 +1,19 @@
+// ============================================================================
+// clock_mux.sv : scan clock multiplexer at a clock root
+// ============================================================================
+
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic sel,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_2 u_mux (
+    .A0 (clk_func),
+    .A1 (clk_test),
+    .S  (sel),
+    .X  (clk_out)
+  );
+
+endmodule
