@@ -83,8 +83,9 @@ cycle, 60 MSps at most.
 ``err_tdata`` and ``err_tvalid`` follow the AXI4-Stream rule: once
 ``err_tvalid`` is 1, neither changes until a rising edge of clk_core with
 ``err_tready`` 1. ``err_tdata[19:0]`` is error I and ``err_tdata[39:20]`` error
-Q, both two's complement with 2^19 for a full-scale ratio of 1/64 between the
-correlation and the sum power (Carnlough-TRK specification, section 4.10).
+Q, both two's complement. The value 2^19 stands for a ratio of 64 between the
+correlation and the sum power, a pointing error of 1 on the scale of the
+Carnlough-TRK specification, section 4.10.
 
 2.4 AXI4-Lite slave
 -------------------
@@ -98,8 +99,10 @@ taken. ``s_axil_arready`` is 1 whenever no read data is pending. At the edge of
 a read handshake ``s_axil_rdata`` is loaded with the register's value before
 that edge, and ``s_axil_rvalid`` rises. Responses are always OKAY. Only bytes
 whose ``s_axil_wstrb`` bit is 1 are written. Address bits [1:0] are ignored.
-All ready and valid outputs are 0 while ``rst_cfg_n`` is low and until one
-clk_cfg edge after its synchronised release. ``err_tvalid`` is likewise 0 while
+All ready and valid outputs are 0 while ``rst_cfg_n`` is low, from the port's
+fall, and until the synchronised reset has released: a write held valid during
+the reset is taken at the fourth clk_cfg rising edge after ``rst_cfg_n``
+rises. ``err_tvalid`` is likewise 0 while
 ``rst_core_n`` is low.
 
 3. Registers

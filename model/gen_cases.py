@@ -1,0 +1,648 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : generates every testbench case under tests/cases
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from stimulus import make_samples, mf_coefficients, mf_gain, pack_word
+from trk_core_model import MF_TAPS, signed
+from trk_cases import CoreCase, TopCase, mid, CORE, CFG, RX
+from trk_top_model import (CTRL, STATUS, SKEW, INT_LEN, TIMING_STEP, TIMING_GAIN, CARRIER_GAIN, AMP_CTRL,
+                           FRAMING_ERRORS, OVERFLOWS, OVERRUNS, SAMPLES, ALIGN_DROPS, INFO, COEF0)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+TARGET = 8000
+EPS = 0.1 + 0.05j
+
+
+def design_taps():
+    """MF_TAPS from the design's size package, else the specification's 9."""
+    try:
+        with open(os.path.join(ROOT, "rtl", "trk_pkg.sv")) as handle:
+            match = re.search(r"MF_TAPS\s*=\s*(\d+)", handle.read())
+    except OSError:
+        match = None
+    return int(match.group(1)) if match else MF_TAPS
+
+
+TAPS = design_taps()
+
+
+def settings(sps, target=TARGET):
+    coef = mf_coefficients(sps, TAPS)
+    return coef, target / mf_gain(sps, coef)
+
+
+# ============================================================================
+# Top-level building blocks
+# ============================================================================
+
+def power_up(case):
+    """All three resets from time 0, each released after its minimum length."""
+    case.reset_port(RX, case.rx_time(3) + 4166, 1)
+    case.reset_port(CFG, mid(case.core_time(7), case.core_time(8)), 1)
+    case.reset_port(CORE, mid(case.core_time(15), case.core_time(16)), 1)
+
+
+def configure(case, issue, modulation, sps, coef, skew=0, int_len=10, timing=(10, 18), carrier=(8, 14),
+              amp=(TARGET, 6), enable=0):
+    for k, value in enumerate(coef):
+        case.write(issue, COEF0 + 4 * k, value & 0xFFF)
+    case.write(issue, SKEW, skew)
+    case.write(issue, INT_LEN, int_len)
+    case.write(issue, TIMING_STEP, sps << 23)
+    case.write(issue, TIMING_GAIN, timing[0] | (timing[1] << 8))
+    case.write(issue, CARRIER_GAIN, carrier[0] | (carrier[1] << 8))
+    case.write(issue, AMP_CTRL, amp[0] | (amp[1] << 16))
+    case.write(issue, CTRL, (modulation << 1) | enable)
+
+
+def clean_enable(case, modulation):
+    """Zeros, then an idle gap in whose middle ENABLE is set."""
+    case.zeros(16)
+    j = case.now
+    case.idle(24)
+    transfer = case.write_at(j + 9, CTRL, (modulation << 1) | 1)
+    transfer["enable"] = True
+    return transfer
+
+
+def disable(case, modulation):
+    return case.write_at(case.now, CTRL, modulation << 1)
+
+
+def final_reads(case, figure=False):
+    case.idle(40)
+    j = case.now
+    samples = case.read_at(j, SAMPLES)
+    if figure:
+        samples["flags"] = 1
+    for address in (OVERRUNS, ALIGN_DROPS, STATUS, FRAMING_ERRORS, OVERFLOWS):
+        case.read_at(j, address)
+    case.idle(40)
+
+
+def standard_start(case, modulation, sps, coef, **kw):
+    power_up(case)
+    case.idle(90)
+    # The first write is presented during the cfg reset and is taken in the
+    # first cycle in which the readies may rise.
+    configure(case, 2, modulation, sps, coef, **kw)
+    clean_enable(case, modulation)
+
+
+def signal(sps, modulation, count, seed, level, **kw):
+    kw.setdefault("eps", EPS)
+    return make_samples(count, sps, modulation, seed, level, **kw)
+
+
+def beat_values(case):
+    return [(signed(beat, 20), signed(beat >> 20, 20)) for _, beat in case.model.beats]
+
+
+# ============================================================================
+# Top-level cases
+# ============================================================================
+
+def top_workload():
+    case = TopCase(taps=TAPS, name="workload", rx_start_ps=9137)
+    coef, level = settings(2)
+    standard_start(case, 2, 2, coef, skew=200)
+    case.samples(signal(2, 2, 11000, 11, level, skew=200, snr_db=32, ppm=40, carrier=1.5e-5, timing=0.35,
+                        phase=0.4))
+    final_reads(case, figure=True)
+    case.flags = 1
+    return case.run()
+
+
+def top_qpsk_level():
+    """The same symbols at two input levels 6 dB apart, each from a clean enable."""
+    case = TopCase(taps=TAPS, name="qpsk_level", rx_start_ps=5011)
+    coef, level = settings(2)
+    standard_start(case, 0, 2, coef, skew=37, timing=(7, 15))
+    count = 8800
+    full = signal(2, 0, count, 21, level, skew=37, snr_db=34, carrier=-2e-5, timing=0.6, phase=2.0)
+    half = signal(2, 0, count, 21, level / 2, skew=37, snr_db=34, carrier=-2e-5, timing=0.6, phase=2.0)
+    case.samples(full)
+    case.idle(200)
+    disable(case, 0)
+    case.idle(60)
+    clean_enable(case, 0)
+    case.samples(half)
+    final_reads(case)
+    case.run()
+    values = beat_values(case)
+    per_level = len(values) // 2
+    # the first two results of each level include loop acquisition
+    case.pairs = [(index, per_level + index, 1024) for index in range(2, per_level)]
+    for a, b, tolerance in case.pairs:
+        spread = max(abs(values[a][0] - values[b][0]), abs(values[a][1] - values[b][1]))
+        if spread > tolerance:
+            raise ValueError("qpsk_level: levels 6 dB apart differ by %d" % spread)
+    return case
+
+
+def register_map(case, start):
+    """Reset values, field masks, clamps, strobes and handshake rules."""
+    issue = start
+    for address in range(0, 0x80, 4):
+        case.read(issue, address)
+    case.read(issue, 0xFC)
+    patterns = [(CTRL, 0xFFFFFFF8), (SKEW, 0xFFFFFFFF), (SKEW, 999), (SKEW, 0x3E9), (INT_LEN, 3), (INT_LEN, 0xFF),
+                (INT_LEN, 17), (TIMING_STEP, 0xFFFFFFFF), (TIMING_GAIN, 0xFFFFFFFF), (CARRIER_GAIN, 0xA5A5A5A5),
+                (AMP_CTRL, 0xFFFFFFFF), (COEF0, 0xFFFFF800), (COEF0 + 4 * (TAPS - 1), 0x7FF),
+                (COEF0 + 4 * TAPS, 0x123), (INFO, 0x5555), (FRAMING_ERRORS, 0x77), (0x38, 0xFFFFFFFF)]
+    for address, data in patterns:
+        case.write(issue, address, data)
+        case.read(issue + 1, address)
+    # byte strobes and ignored address bits
+    case.write(issue, TIMING_GAIN, 0x00001F03, strobe=0x1)
+    case.read(issue + 1, TIMING_GAIN)
+    case.write(issue, TIMING_GAIN, 0x00000B00, strobe=0x2)
+    case.read(issue + 1, TIMING_GAIN)
+    case.write(issue, AMP_CTRL, 0x000A0000, strobe=0x4)
+    case.read(issue + 1, AMP_CTRL)
+    case.write(issue, TIMING_STEP, 0x12345678, strobe=0x9)
+    case.read(issue + 1, TIMING_STEP + 3)
+    case.write(issue, SKEW + 2, 0x000001F4, strobe=0x3)
+    case.read(issue + 1, SKEW + 1)
+    # a response held off by bready and rready
+    case.write(issue, CARRIER_GAIN, 0x00000C07, delay=3)
+    case.write(issue, CARRIER_GAIN, 0x00000D06)
+    case.read(issue + 1, CARRIER_GAIN, delay=4)
+    case.read(issue + 1, CARRIER_GAIN)
+    return case
+
+
+def top_8psk_4sps():
+    case = TopCase(taps=TAPS, name="8psk_4sps", rx_start_ps=12345)
+    coef, level = settings(4)
+    power_up(case)
+    register_map(case, 2)
+    case.idle(420)
+    # write and read of one register at the same edge
+    edge = case.cfg_edge_after(case.rx_time(case.now))
+    case.write(edge, AMP_CTRL, 0x00050123)
+    case.read(edge, AMP_CTRL)
+    case.idle(20)
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 1, 4, coef, skew=300, timing=(9, 17),
+              carrier=(7, 13), amp=(7600, 5))
+    case.idle(70)
+    clean_enable(case, 1)
+    case.samples(signal(4, 1, 12800, 31, level * 7600 / TARGET, skew=300, snr_db=32, ppm=-30, carrier=1e-5,
+                        timing=0.1, phase=-1.0))
+    final_reads(case)
+    return case.run()
+
+
+def top_32apsk_3sps():
+    case = TopCase(taps=TAPS, name="32apsk_3sps", rx_start_ps=3333)
+    coef, level = settings(3)
+    standard_start(case, 3, 3, coef, skew=500, amp=(TARGET, 5))
+    case.samples(signal(3, 3, 10400, 41, level, skew=500, snr_db=36, ppm=25, carrier=6e-6, timing=0.8, phase=0.3))
+    final_reads(case)
+    return case.run()
+
+
+def top_skew1000():
+    case = TopCase(taps=TAPS, name="skew1000", rx_start_ps=11111)
+    coef, level = settings(2)
+    standard_start(case, 2, 2, coef, skew=1000)
+    samples = signal(2, 2, 8200, 51, level, skew=1000, snr_db=32, carrier=1e-5, timing=0.2, phase=1.1)
+    case.samples(samples[:4200])
+    case.half_framed(1)
+    case.samples(samples[4200:])
+    final_reads(case)
+    return case.run()
+
+
+def top_skew_write():
+    case = TopCase(taps=TAPS, name="skew_write", rx_start_ps=8888)
+    coef, level = settings(2)
+    standard_start(case, 1, 2, coef, skew=0)
+    samples = signal(2, 1, 15000, 61, level, skew=100, snr_db=32, carrier=-1e-5, timing=0.5, phase=0.2)
+    case.samples(samples[:3300])
+    case.write_at(case.now, SKEW, 100)
+    case.samples(samples[3300:7900])
+    altered = list(coef)
+    altered[TAPS // 2] -= 3
+    case.write_at(case.now, COEF0 + 4 * (TAPS // 2), altered[TAPS // 2] & 0xFFF)
+    case.samples(samples[7900:9900])
+    case.write_at(case.now, TIMING_GAIN, 9 | (17 << 8))
+    case.samples(samples[9900:10900])
+    case.write_at(case.now, INT_LEN, 11)
+    case.samples(samples[10900:])
+    final_reads(case)
+    return case.run()
+
+
+def top_stream():
+    case = TopCase(taps=TAPS, name="stream", rx_start_ps=4321)
+    coef, level = settings(2)
+    standard_start(case, 0, 2, coef, skew=20)
+    data = signal(2, 0, 9000, 71, level, skew=20, snr_db=32, timing=0.4, phase=0.9)
+    case.samples(data)
+    case.zeros(42600)
+    final_reads(case)
+    case.run()
+
+    # err_tready low over three results, then over a held result and N more
+    results = [acc for acc, _, _, _ in case.model.core.results]
+    case.tready = [(0, 1), (results[0] - 300, 0), (results[2] + 300, 1)]
+    held = 4
+    case.tready += [(results[held] - 300, 0), (results[-1] + 300, 1)]
+    case.overrun_results = len(results) - 1 - held
+    case.end_cycle = None
+    case.run()
+    return case
+
+
+def top_limits():
+    """Framing errors, FIFO overflows, and every saturation of the data path."""
+    case = TopCase(taps=TAPS, name="limits", rx_start_ps=2468)
+    coef, level = settings(2)
+    standard_start(case, 0, 2, coef, skew=10)
+    data = signal(2, 0, 5600, 81, level, skew=10, snr_db=32, timing=0.7, phase=0.5)
+    case.samples(data[:600])
+    for block in range(500):
+        case.half_framed(1, first_half=True)
+        case.half_framed(1, first_half=False)
+    case.samples(data[600:1400])
+    case.idle(30)
+    j = case.now
+    case.read_at(j, FRAMING_ERRORS)
+
+    # rx_fclk faster than clk_core for a while, so the FIFO overflows
+    fast_start = case.now + 40
+    case.samples(data[1400:1800])
+    start_ps = case.rx_time(fast_start)
+    case.rx_segments.append((fast_start, start_ps, 100000, 5000))
+    case.rx_segments.append((fast_start + 300, start_ps + 300 * 10000 + 7777, 166666, 8333))
+    case.samples(data[1800:])
+    case.idle(40)
+    case.read_at(case.now, OVERFLOWS)
+
+    # full-scale input, largest coefficients, difference channel above the sum
+    case.zeros(16)
+    disable(case, 3)
+    case.idle(40)
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 3, 2, [2047] * TAPS, timing=(0, 0),
+              carrier=(0, 0), amp=(TARGET, 0))
+    case.idle(60)
+    clean_enable(case, 3)
+    loud = make_samples(6000, 2, 3, 151, 600.0, snr_db=20, eps=-1.3 + 1.1j, timing=0.3, phase=0.5)
+    spinning = make_samples(3000, 2, 3, 152, 600.0, snr_db=20, eps=-1.3 + 1.1j, timing=0.3, phase=0.5,
+                            carrier=0.2)
+    case.samples(loud + spinning)
+    final_reads(case)
+    return case.run()
+
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+def top_reset_core():
+    case = TopCase(taps=TAPS, name="reset_core", rx_start_ps=6543)
+    coef, level = settings(2)
+    standard_start(case, 2, 2, coef, skew=64)
+    data = signal(2, 2, 16000, 91, level, skew=64, snr_db=32, timing=0.25, phase=0.6)
+    case.samples(data[:3600])
+
+    # core reset alone in mid-traffic, a read in the first cfg cycle after it
+    j = case.now
+    k = case.core_edge_after(case.rx_time(j)) + 2
+    case.pulse_core_reset(k, 16)
+    release = k + 16 + 2
+    edge = (release + 2) // 2
+    case.read(edge - 1, SAMPLES, exact=True)
+    case.read(edge, CTRL)
+    case.read(edge, OVERRUNS)
+    case.samples(data[3600:4000])
+    case.zeros(16)
+    disable(case, 2)
+    case.idle(40)
+    clean_enable(case, 2)
+    case.samples(data[4000:7000])
+
+    # rx_fclk stopped, core reset at its minimum length, rx_fclk restarted
+    stop = case.now
+    stop_ps = case.rx_time(stop - 1) + 8333
+    pause_ps = 1200000
+    case.rx_segments.append((stop, case.rx_time(stop) + pause_ps, 166666, 8333))
+    k = case.core_edge_after(stop_ps) + 10
+    case.pulse_core_reset(k, 16)
+    release = k + 18
+    case.read((release + 2) // 2, SAMPLES, exact=True)
+    case.samples(data[7000:7300])
+    case.idle(40)
+    case.read_at(case.now - 10, SAMPLES)
+    case.zeros(16)
+    disable(case, 2)
+    case.idle(40)
+    clean_enable(case, 2)
+    case.samples(data[7300:12000])
+    final_reads(case)
+    return case.run()
+
+
+def top_reset_rx():
+    case = TopCase(taps=TAPS, name="reset_rx", rx_start_ps=1357)
+    coef, level = settings(2)
+    standard_start(case, 1, 2, coef, skew=30)
+    data = signal(2, 1, 12000, 101, level, skew=30, snr_db=32, timing=0.45, phase=-0.3)
+    position = 0
+    case.samples(data[position:position + 400])
+    position += 400
+    case.half_framed(3)
+    for phase in range(4):
+        case.samples(data[position:position + 500])
+        position += 500
+        # the reset falls in rx cycle j; each pass moves one cycle along the 4:5 pattern
+        while case.now % 4 != phase:
+            case.samples(data[position:position + 1])
+            position += 1
+        j = case.now
+        start, stop = case.pulse_rx_reset(j + 2, 4)
+        case.samples(data[position:position + 4])
+        position += 4
+        case.idle(3)
+        # release between the rx edges j + 6 and j + 7, lanes idle around it
+        case.idle(6)
+        release_edge = j + 2 + 4 + 2
+        first = case.cfg_edge_after(case.rx_time(release_edge))
+        case.read(first - 1, SAMPLES, exact=True)
+        case.read(first + 8, FRAMING_ERRORS)
+    case.samples(data[position:position + 5000])
+    final_reads(case)
+    return case.run()
+
+
+def top_reset_cfg():
+    case = TopCase(taps=TAPS, name="reset_cfg", rx_start_ps=7777)
+    coef, level = settings(2)
+    standard_start(case, 3, 2, coef, skew=16, amp=(TARGET, 5))
+    data = signal(2, 3, 14000, 111, level, skew=16, snr_db=36, timing=0.15, phase=0.05)
+    case.samples(data[:2500])
+    case.half_framed(2)
+
+    # cfg reset alone in mid-traffic, a write held during it and taken in the first cycle after
+    for shift in (0, 1):
+        case.samples(data[2500 + 300 * shift:2800 + 300 * shift])
+        edge = case.cfg_edge_after(case.rx_time(case.now))
+        # second pass: the port changes in the other half of the cfg cycle
+        case.pulse_cfg_reset(edge, 4, offset=13333 * shift)
+        case.write(edge + 2 + shift, SKEW, 77)
+        case.read(edge + 8, SKEW)
+        case.read(edge + 8, CTRL)
+        case.read(edge + 8, TIMING_STEP)
+        case.read(edge + 8, SAMPLES, exact=True)
+        case.read(edge + 9, FRAMING_ERRORS)
+    case.samples(data[3100:3400])
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 3, 2, coef, skew=16, amp=(TARGET, 5))
+    case.samples(data[3400:3500])
+    case.idle(60)
+    clean_enable(case, 3)
+    case.samples(data[3500:5100])
+
+    # cfg reset right after a SKEW write, while its restart is in flight
+    edge = case.cfg_edge_after(case.rx_time(case.now))
+    case.write(edge - 1, SKEW, 16)
+    case.pulse_cfg_reset(edge - 1, 4)
+    case.samples(data[5100:5400])
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 3, 2, coef, skew=16, amp=(TARGET, 5))
+    case.samples(data[5400:5500])
+    case.idle(60)
+    clean_enable(case, 3)
+    case.samples(data[5500:10500])
+    final_reads(case)
+    return case.run()
+
+
+def top_reset_min():
+    case = TopCase(taps=TAPS, name="reset_min", rx_start_ps=10101)
+    coef, level = settings(2)
+    power_up(case)
+    case.idle(90)
+    configure(case, 2, 0, 2, coef, skew=5)
+    case.idle(40)
+
+    # one word crossing from rx_fclk to clk_core, reset at each of its cycles
+    sample = (100, -100, 10, -10)
+    for kind in ("core", "rx", "both"):
+        for offset in range(7):
+            case.samples([sample])
+            j = case.now - 1
+            write_ps = case.rx_time(j + 2)
+            k1 = case.core_edge_after(write_ps)
+            if kind in ("core", "both"):
+                case.pulse_core_reset(k1 - 3 + offset, 16)
+            if kind in ("rx", "both"):
+                jr = j - 2 + offset
+                start = case.rx_time(jr) + 4166
+                case.reset_port(RX, start, 0)
+                case.reset_port(RX, start + 4 * 16667, 1)
+            case.idle(40)
+            case.read_at(case.now - 8, SAMPLES)
+            case.read_at(case.now - 8, FRAMING_ERRORS)
+    # cfg reset alone while a framing error crosses into clk_cfg
+    for offset in range(4):
+        case.half_framed(1)
+        j = case.now - 1
+        edge = case.cfg_edge_after(case.rx_time(j + 1))
+        case.pulse_cfg_reset(edge - 2 + offset, 4)
+        case.idle(40)
+        case.read_at(case.now - 6, FRAMING_ERRORS)
+    case.idle(10)
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 0, 2, coef, skew=5)
+    case.idle(60)
+    clean_enable(case, 0)
+    case.samples(signal(2, 0, 2400, 121, level, skew=5, snr_db=32, timing=0.3, phase=0.3))
+    final_reads(case)
+    return case.run()
+
+
+TOP_CASES = [top_workload, top_qpsk_level, top_8psk_4sps, top_32apsk_3sps, top_skew1000, top_skew_write,
+             top_stream, top_limits, top_reset_core, top_reset_rx, top_reset_cfg, top_reset_min]
+
+
+# ============================================================================
+# Core-level cases
+# ============================================================================
+
+def core_start(case, modulation, sps, coef, skew=0, int_len=10, timing=(10, 18), carrier=(8, 14), amp=(TARGET, 6),
+               step=None):
+    case.reset(6)
+    case.idle(4)
+    case.coef(coef)
+    case.cfg(modulation=modulation, skew=skew, int_len=int_len, timing_step=step or (sps << 23),
+             timing_kp=timing[0], timing_ki=timing[1], carrier_kp=carrier[0], carrier_ki=carrier[1],
+             amp_init=amp[0], amp_shift=amp[1])
+    case.samples([0] * 16)
+    case.idle(12)
+    case.cfg(enable=1)
+    case.restart()
+    case.idle(12)
+
+
+def core_latency(quick=False):
+    case = CoreCase(taps=TAPS, name="latency")
+    coef, level = settings(2)
+    core_start(case, 0, 1, coef, timing=(31, 31), carrier=(2, 31), step=1 << 23)
+    case.mark()
+    case.samples([0] * 40)
+    case.samples([pack_word((400, 0, 0, 0))])
+    case.samples([0] * 80)
+    case.idle(40)
+    case.check()
+    case.hash()
+    case.run(trace=True)
+
+    first = case.queue_trace[0][1]
+    for cycle, entry in case.queue_trace:
+        if (entry[2], entry[3]) != (first[2], first[3]):
+            changed = entry[0]
+            break
+    sym_cycle = {base: cycle for cycle, base in case.sym_trace}
+    t_b = sym_cycle[changed]
+    bases = [base for cycle, base in case.sym_trace if cycle == t_b - 8]
+    if not bases:
+        raise ValueError("latency: no symbol eight cycles before the first updated one")
+    case.mark_base = bases[0]
+    return case
+
+
+def core_sustained(name, modulation, sps, skew, seed, results=3):
+    case = CoreCase(name, taps=TAPS)
+    coef, level = settings(sps)
+    core_start(case, modulation, sps, coef, skew=skew)
+    count = skew + 100 + results * 1024 * sps + 300
+    words = [pack_word(s) for s in signal(sps, modulation, count, seed, level, skew=skew, snr_db=34, timing=0.3,
+                                          phase=0.8, carrier=5e-6)]
+    case.rate(True, sps)
+    case.samples(words)
+    case.rate(False, sps)
+    case.idle(120)
+    case.check()
+    case.hash()
+    return case.run()
+
+
+def core_ppm(name, ppm, seed, reps):
+    """Symbol rate offset on an exactly periodic stream: 10000 symbols in 19998 or 20002 samples."""
+    case = CoreCase(name, taps=TAPS)
+    coef, level = settings(2)
+    core_start(case, 0, 2, coef, skew=0, int_len=12, timing=(9, 17))
+    period = 20000 - 2 if ppm > 0 else 20000 + 2
+    data = signal(2, 0, period, seed, level, snr_db=34, timing=0.1, phase=0.4, period=period, symbols_period=10000)
+    start = case.samples([pack_word(s) for s in data])
+    case.hash()
+    for rep in range(reps - 1):
+        case.repeat(start, period)
+        case.hash()
+    case.idle(120)
+    case.check()
+    case.hash()
+    return case.run()
+
+
+def core_changes(quick=False):
+    """Setting changes in mid-integration, a reset and a restart of the stream."""
+    case = CoreCase(taps=TAPS, name="changes")
+    coef, level = settings(3)
+    core_start(case, 2, 3, coef, skew=40)
+    data = [pack_word(s) for s in signal(3, 2, 16000, 131, level, skew=40, snr_db=34, timing=0.5, phase=0.2)]
+    case.samples(data[:4000])
+    case.hash()
+    altered = list(coef)
+    altered[2] += 5
+    case.coef(altered)
+    case.restart()
+    case.samples(data[4000:5500])
+    case.hash()
+    case.write_restart(skew=41)
+    case.samples(data[5500:7000])
+    case.hash()
+    case.write_restart(skew=40)
+    case.samples(data[7000:8500])
+    case.hash()
+    case.cfg(timing_kp=8, carrier_kp=7, amp_shift=4)
+    case.samples(data[8500:10000], period=2)
+    case.hash()
+    case.tready(0)
+    case.samples(data[10000:13500])
+    case.check()
+    case.hash()
+    case.tready(1)
+    case.samples(data[13500:14000])
+    case.check()
+    case.hash()
+    case.reset(20)
+    case.samples(data[14000:14100])
+    case.check()
+    case.cfg(enable=0)
+    case.samples([0] * 16)
+    case.idle(12)
+    case.cfg(enable=1)
+    case.restart()
+    case.idle(12)
+    # the data path state after a core reset is defined again only by the enable
+    case.restart_hash()
+    case.samples(data[14100:])
+    case.idle(120)
+    case.check()
+    case.hash()
+    return case.run()
+
+
+CORE_CASES = [
+    ("latency", core_latency),
+    ("sustain_2sps_skew0", lambda quick: core_sustained("sustain_2sps_skew0", 0, 2, 0, 201)),
+    ("sustain_2sps_skew1000", lambda quick: core_sustained("sustain_2sps_skew1000", 2, 2, 1000, 202)),
+    ("sustain_3sps_skew0", lambda quick: core_sustained("sustain_3sps_skew0", 1, 3, 0, 203)),
+    ("sustain_3sps_skew1000", lambda quick: core_sustained("sustain_3sps_skew1000", 3, 3, 1000, 204)),
+    ("sustain_4sps", lambda quick: core_sustained("sustain_4sps", 1, 4, 500, 205)),
+    ("changes", core_changes),
+    ("ppm_plus", lambda quick: core_ppm("ppm_plus", 100, 301, 8 if quick else 105)),
+    ("ppm_minus", lambda quick: core_ppm("ppm_minus", -100, 302, 8 if quick else 105)),
+]
+
+
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
+    parser.add_argument("--only", nargs="*", help="case names to generate")
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--quick", action="store_true", help="shorten the symbol-rate offset runs")
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+
+    for builder in TOP_CASES:
+        name = builder.__name__[4:]
+        if args.only and name not in args.only:
+            continue
+        started = time.time()
+        case = builder()
+        case.write_files(args.out)
+        print("top %-14s %6d core cycles, %3d results taken, %5.1f s" % (case.name, case.end_cycle,
+                                                                     len(case.model.beats), time.time() - started))
+
+    for name, builder in CORE_CASES:
+        if args.only and name not in args.only:
+            continue
+        started = time.time()
+        case = builder(args.quick)
+        case.write(args.out, getattr(case, "mark_base", None))
+        print("core %-22s %8d cycles, %4d results taken, %5.1f s" % (case.name, case.cycles, len(case.beats),
+                                                                     time.time() - started))
+
+if __name__ == "__main__":
+    main()
