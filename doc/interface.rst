@@ -164,10 +164,10 @@ below.
 Case                                               Outcome
 =================================================  ==================================================
 Write and read of one register at the same edge    the read returns the value before the write
-Write to ``CTRL``, ``SKEW``, ``INT_LEN`` or a      the new value acts from the next clk_core cycle;
+Write to ``CTRL``, ``SKEW``, ``INT_LEN`` or a      the new value acts from the second clk_core cycle;
 coefficient while the receiver runs                the fill counter and the correlator clear, and the
                                                    next result uses only the new setting
-Write to a gain, ``TIMING_STEP`` or ``AMP_CTRL``   acts from the next clk_core cycle, no clear
+Write to a gain, ``TIMING_STEP`` or ``AMP_CTRL``   acts from the second clk_core cycle, no clear
 while the receiver runs
 Counter read while it counts                       the value at the edge of the read handshake; an
                                                    rx counter lags by up to three rx_fclk and two

@@ -73,8 +73,10 @@ Clock          Frequency   Period (ns)  Relation
 
 ``clk_core`` and ``clk_cfg`` come from one clock generator. Every clk_cfg
 rising edge coincides with a clk_core rising edge, so paths between them are
-ordinary synchronous paths and configuration registers drive core logic
-directly. ``rx_fclk`` is asynchronous to both and is crossed only by the
+ordinary synchronous paths. The core registers every setting once in
+clk_core before use, so a register written at clk_cfg edge E acts from the
+second core cycle after E, and the restart pulse of section 4.8 reaches the
+core in the second and third core cycles after E. ``rx_fclk`` is asynchronous to both and is crossed only by the
 FIFO (section 3.3) and the event counters (section 3.4).
 
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0 and the three functional
@@ -359,11 +361,12 @@ the read address, so the tags stay in sequence after a skew write.
 ----------------
 
 The fill counter counts difference samples written since the last clear and
-saturates at 2047. A word with the gap flag clears it in the word's cycle 0. A fired decision is marked for accumulation when the fill
-count in its firing cycle is at least ``SKEW + FILL_MARGIN``. A clear happens
-on reset, while ``CTRL.ENABLE`` is 0, on a word with the gap flag, and in the
-two core cycles after a write to ``CTRL``, ``SKEW``, ``INT_LEN`` or a
-coefficient. A clear also zeroes the correlator and discards every decision in
+saturates at 2047. A word with the gap flag clears it in the word's cycle 0.
+A fired decision is marked for accumulation when the fill count in its firing
+cycle is at least ``SKEW + FILL_MARGIN``. A clear happens on reset, while the
+core's copy of ``CTRL.ENABLE`` is 0, on a word with the gap flag, and in the
+two core cycles of the restart pulse that follows a write to ``CTRL``,
+``SKEW``, ``INT_LEN`` or a coefficient (section 2). A clear also zeroes the correlator and discards every decision in
 the alignment and correlation pipeline, so every integration uses one setting.
 
 4.9 Alignment of the difference channel

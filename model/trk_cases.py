@@ -288,7 +288,7 @@ class TopCase:
         self.flags = 0
         self.end_cycle = None
 
-    # time helpers ------------------------------------------------------
+    # time functions ------------------------------------------------------
 
     def core_time(self, k):
         return self.core_offset_ps + (k * self.core_period_x10) // 10

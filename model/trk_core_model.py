@@ -198,6 +198,7 @@ class CoreModel:
         self.queue_depth = queue_depth
         self.fill_margin = fill_margin
         self.norm_latency = norm_latency
+        self.registered = None
         self.cycle = 0
         self.events = {}
         self.results = []          # (accumulation cycle, beat, zero power, known)
@@ -262,6 +263,8 @@ class CoreModel:
     # ------------------------------------------------------------------
 
     def status(self, cfg):
+        if self.registered is not None:
+            cfg = self.registered[0]
         filled = 1 if self.fill >= cfg["skew"] + self.fill_margin else 0
         return filled | (self.zero_power << 1) | (self.stream_valid << 2) | (self.slot_valid << 3)
 
@@ -270,6 +273,18 @@ class CoreModel:
     # ------------------------------------------------------------------
 
     def step(self, in_valid, in_word, cfg, restart, tready, coef, reset=False):
+        # The core registers its configuration for one cycle (specification,
+        # section 4.12), so this cycle works with the values of the last one.
+        if self.registered is None:
+            self.registered = (dict(cfg, enable=0), 0, list(coef))
+        used_cfg, used_restart, used_coef = self.registered
+        if reset:
+            self.registered = (dict(cfg, enable=0), 0, list(coef))
+        else:
+            self.registered = (dict(cfg), restart, list(coef))
+        return self.step_registered(in_valid, in_word, used_cfg, used_restart, tready, used_coef, reset)
+
+    def step_registered(self, in_valid, in_word, cfg, restart, tready, coef, reset=False):
         c = self.cycle
         out = CycleOutput()
         out.tvalid = self.stream_valid

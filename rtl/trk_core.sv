@@ -41,6 +41,19 @@ module trk_core (
   output logic signed [13:0]                   probe_queue_sin
 );
 
+  logic                                 core_enable;
+  logic                                 core_restart;
+  logic        [1:0]                    core_modulation;
+  logic        [9:0]                    core_skew;
+  logic        [4:0]                    core_int_len;
+  logic        [26:0]                   core_timing_step;
+  logic        [4:0]                    core_timing_kp;
+  logic        [4:0]                    core_timing_ki;
+  logic        [4:0]                    core_carrier_kp;
+  logic        [4:0]                    core_carrier_ki;
+  logic        [15:0]                   core_amp_init;
+  logic        [3:0]                    core_amp_shift;
+  logic        [trk_pkg::MF_TAPS*12-1:0] core_coef;
   logic               unit_clear;
   logic               fill_clear;
   logic               mf_valid;
@@ -94,11 +107,38 @@ module trk_core (
   logic signed [19:0] error_i;
   logic signed [19:0] error_q;
 
+  // Configuration registered in the core clock. The register file sits far
+  // from the data path, so every setting is taken over one core cycle before
+  // it is used, and acts from the second core cycle after its write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_enable  <= 1'b0;
+      core_restart <= 1'b0;
+    end else begin
+      core_enable  <= cfg_enable;
+      core_restart <= cfg_restart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    core_modulation  <= cfg_modulation;
+    core_skew        <= cfg_skew;
+    core_int_len     <= cfg_int_len;
+    core_timing_step <= cfg_timing_step;
+    core_timing_kp   <= cfg_timing_kp;
+    core_timing_ki   <= cfg_timing_ki;
+    core_carrier_kp  <= cfg_carrier_kp;
+    core_carrier_ki  <= cfg_carrier_ki;
+    core_amp_init    <= cfg_amp_init;
+    core_amp_shift   <= cfg_amp_shift;
+    core_coef        <= cfg_coef;
+  end
+
   // Clears. The loops, the sample index and the queue clear while the receiver
   // is disabled. The fill counter and the correlator also clear on a gap word
   // and for the two core cycles of a restart.
-  assign unit_clear = !cfg_enable;
-  assign fill_clear = !cfg_enable || (in_valid && in_word[40]) || cfg_restart;
+  assign unit_clear = !core_enable;
+  assign fill_clear = !core_enable || (in_valid && in_word[40]) || core_restart;
 
   // Samples received, whatever the enable
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +156,7 @@ module trk_core (
     .clear     (unit_clear),
     .in_valid  (in_valid),
     .in_sample (in_word[39:0]),
-    .coef      (cfg_coef),
+    .coef      (core_coef),
     .out_valid (mf_valid),
     .out_index (mf_index),
     .sum_i     (mf_sum_i),
@@ -134,9 +174,9 @@ module trk_core (
     .in_index     (mf_index),
     .in_i         (mf_sum_i),
     .in_q         (mf_sum_q),
-    .step_nominal (cfg_timing_step),
-    .gain_kp      (cfg_timing_kp),
-    .gain_ki      (cfg_timing_ki),
+    .step_nominal (core_timing_step),
+    .gain_kp      (core_timing_kp),
+    .gain_ki      (core_timing_ki),
     .sym_valid    (sym_valid),
     .sym_i        (sym_i),
     .sym_q        (sym_q),
@@ -153,11 +193,11 @@ module trk_core (
     .sym_q           (sym_q),
     .sym_mu          (sym_mu),
     .sym_base        (sym_base),
-    .modulation      (cfg_modulation),
-    .gain_kp         (cfg_carrier_kp),
-    .gain_ki         (cfg_carrier_ki),
-    .amp_init        (cfg_amp_init),
-    .amp_shift       (cfg_amp_shift),
+    .modulation      (core_modulation),
+    .gain_kp         (core_carrier_kp),
+    .gain_ki         (core_carrier_ki),
+    .amp_init        (core_amp_init),
+    .amp_shift       (core_amp_shift),
     .dec_valid       (dec_valid),
     .dec_base        (dec_base),
     .dec_mu          (dec_mu),
@@ -176,7 +216,7 @@ module trk_core (
     .rst_n        (rst_n),
     .clear        (fill_clear),
     .scan_mode    (scan_mode),
-    .skew         (cfg_skew),
+    .skew         (core_skew),
     .write_valid  (mf_valid),
     .write_index  (mf_index),
     .write_i      (mf_diff_i),
@@ -251,7 +291,7 @@ module trk_core (
     .clk          (clk),
     .rst_n        (rst_n),
     .clear        (fill_clear),
-    .int_len      (cfg_int_len),
+    .int_len      (core_int_len),
     .in_valid     (aligned_valid),
     .e_i          (aligned_e_i),
     .e_q          (aligned_e_q),
