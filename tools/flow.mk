@@ -1,0 +1,33 @@
+# ============================================================================
+# flow.mk : synthesis and layout tool commands
+# ============================================================================
+
+SYNTHESIS := gatesyn
+LAYOUT    := /usr/local/bin/laypnr
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+$(NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) $(SYNTH_LIBS) $(SYNTH_LEFS) | $(SYNTH_DIR)
+	DESIGN=$(DESIGN) NUM_CORES=$(NUM_CORES) NETLIST=$@ SYNTH_DIR=$(SYNTH_DIR) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+	SYNTH_SDC=$(FLOW_SDC) SDC_READ_DIR=$(SDC_READ_DIR) \
+	$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
+
+# ----------------------------------------------------------------------------
+# Layout, on the stock flow's make file and scripts
+# ----------------------------------------------------------------------------
+# The netlist and constraints are copied in by this make file, so the stock
+# flow is told never to remake them.
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES) \
+       BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+       -o $(abspath $(RESULTS))/1_2_yosys.v -o $(abspath $(RESULTS))/1_2_yosys.sdc
+
+# DEF of a layout database, for sign-off and the picture
+write_def = DATABASE=$(1) DEF=$(2) $(LAYOUT) -exit -no_init flow/scripts/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1 \
+            || { tail -20 $(BUILD_DIR)/write_def.log; exit 1; }
