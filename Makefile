@@ -1,0 +1,153 @@
+# ============================================================================
+# Makefile : synthesis, layout and sign-off of Carnlough-TRK
+# ============================================================================
+
+DESIGN    := carnlough_trk
+BUILD_DIR ?= build
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
+export TMPDIR := /tmp
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan global_place place cts route gds def picture signoff clean
+
+all: gds
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+# From design.json where it exists, its keys given as a path
+ifneq ($(wildcard design.json),)
+DESIGN_FIELD  = python3 -c 'import functools, json, sys; \
+                  value = functools.reduce(lambda part, key: part[key], sys.argv[1:], json.load(open("design.json"))); \
+                  print(" ".join(value or []))'
+RTL_FILES    ?= $(shell $(DESIGN_FIELD) files)
+RTL_INCLUDES ?= $(shell $(DESIGN_FIELD) inc)
+FLOW_SDC     ?= $(firstword $(shell $(DESIGN_FIELD) flow sdc))
+endif
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/trk_pkg.sv $(filter-out rtl/trk_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+ifeq ($(strip $(FLOW_SDC)),)
+FLOW_SDC := flow/sdc/$(DESIGN).sdc
+endif
+SDC_READ_DIR := /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+KIT_DIR      := $(PDK_ROOT)/sky130A/libs.ref
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM         := sky130_sram_1kbyte_1rw1r_8x1024_8
+SLOW_LIB     := $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+TECH_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF     := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+
+DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*
+
+# ----------------------------------------------------------------------------
+# Build folders
+# ----------------------------------------------------------------------------
+SYNTH_DIR := $(BUILD_DIR)/synth
+VIEWS_DIR := $(BUILD_DIR)/views
+RESULTS   := $(BUILD_DIR)/flow/results/sky130hd/$(DESIGN)/base
+NETLIST   := $(SYNTH_DIR)/$(DESIGN).v
+DEF       := $(BUILD_DIR)/$(DESIGN).def
+PICTURE   := $(BUILD_DIR)/$(DESIGN).png
+
+
+$(SYNTH_DIR) $(VIEWS_DIR) $(RESULTS):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------------
+# Run-time SRAM views
+# ----------------------------------------------------------------------------
+SRAM_LIB := $(VIEWS_DIR)/$(SRAM).lib
+SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
+
+# The kit's view limits slew on the address and mask pins to 0.04 ns, which
+# no cell meets. The copy drops it, and the SDC sets the limit on those pins.
+$(SRAM_LIB): $(KIT_DIR)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib | $(VIEWS_DIR)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The kit's LEF has no antenna figures, so the router would not protect the
+# SRAM inputs. The copy gives each input a gate area.
+$(SRAM_LEF): $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM).lef | $(VIEWS_DIR)
+	sed '/DIRECTION INPUT/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+SYNTH_LIBS := $(SLOW_LIB) $(SRAM_LIB)
+SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
+
+# ----------------------------------------------------------------------------
+# Synthesis and layout stages
+# ----------------------------------------------------------------------------
+include tools/flow.mk
+
+FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan.tcl scan_insert.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
+PLACE_SCRIPTS     := $(addprefix flow/scripts/,place.tcl scan_stitch.tcl release_regions.tcl)
+
+synth: $(NETLIST)
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) | $(RESULTS)
+	cp -p $< $@
+
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) | $(RESULTS)
+	cp -p $< $@
+
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc $(SRAM_LIB) $(SRAM_LEF) $(FLOORPLAN_SCRIPTS)
+	$(FLOW) do-1_synth do-floorplan
+
+global_place: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place: $(RESULTS)/3_place.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+	$(FLOW) do-cts
+
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
+	$(FLOW) do-route
+
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+
+# ----------------------------------------------------------------------------
+# Views of the layout
+# ----------------------------------------------------------------------------
+# The DEF is written afresh on each call, from the stage whose database was
+# written last.
+STAGE_DBS := $(foreach stage,6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan,$(RESULTS)/$(stage).odb)
+
+def:
+	@latest=$$(ls -t $(STAGE_DBS) 2>/dev/null | head -1); \
+	test -n "$$latest" || { echo "No layout database in $(RESULTS): run make floorplan first"; exit 1; }; \
+	echo "DEF of $$latest"; \
+	$(call write_def,$$latest,$(DEF))
+
+picture: def
+	$(MAKE) --no-print-directory $(PICTURE)
+
+# The picture is drawn by OpenROAD's own viewer, from the DEF.
+$(PICTURE): $(DEF) flow/scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$< PICTURE=$@ \
+	openroad -exit -no_init -no_splash flow/scripts/picture.tcl > $(BUILD_DIR)/picture.log 2>&1 \
+	|| { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+signoff: gds
+	signoff run signoff/$(DESIGN).toml
+
+clean:
+	rm -rf $(SYNTH_DIR) $(VIEWS_DIR) $(BUILD_DIR)/flow $(DEF) $(PICTURE) $(BUILD_DIR)/*.log

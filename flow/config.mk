@@ -1,0 +1,65 @@
+# ============================================================================
+# config.mk : layout settings of carnlough_trk
+# ============================================================================
+
+FLOW_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD_DIR ?= $(abspath $(FLOW_DIR)/../build)
+FLOW_SDC  ?= $(FLOW_DIR)/sdc/carnlough_trk_func.sdc
+KIT_DIR    = $(PDK_ROOT)/sky130A/libs.ref
+SRAM       = sky130_sram_1kbyte_1rw1r_8x1024_8
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM            = sky130hd
+export DESIGN_NAME         = carnlough_trk
+export DESIGN_NICKNAME     = carnlough_trk
+export WORK_HOME           = $(BUILD_DIR)/flow
+export SYNTH_NETLIST_FILES = $(BUILD_DIR)/synth/carnlough_trk.v
+export SDC_FILE            = $(FLOW_SDC)
+
+# The stock scripts drop SDC_FILE after synthesis, so hooks that read the SDC
+# again, as after the clock tree, take it from here
+export FLOW_SDC
+
+# The functional SDC leaves scan_mode and scan_en free and adds scan_clk, so
+# that every repair covers the shift paths too
+export SDC_SCAN_FREE = 1
+
+# SRAM views, the Liberty and LEF as run-time copies made by the top make file
+export ADDITIONAL_LEFS = $(BUILD_DIR)/views/$(SRAM).lef
+export ADDITIONAL_LIBS = $(BUILD_DIR)/views/$(SRAM).lib
+export ADDITIONAL_GDS  = $(KIT_DIR)/sky130_sram_macros/gds/$(SRAM).gds
+
+# Sign-off corners, ss 100C 1.60 V and ff -40C 1.95 V
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/scan_insert.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
+
+# Halo around each SRAM, kept free of rows and so of cells
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL      = $(FLOW_DIR)/scripts/tapcell.tcl
+
+# Signals and clocks on met1 to met4, the grid on met4 and met5
+export MIN_ROUTING_LAYER     = met1
+export MAX_ROUTING_LAYER     = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/scripts/release_regions.tcl
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+export PLACE_DENSITY          = 0.50
