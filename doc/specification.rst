@@ -482,3 +482,100 @@ on ``scan_en``. The 42 capture registers stay off the chains, because a scan
 register's setup at ss (0.43 ns against 0.25 ns) would take most of the lane's
 setup margin. Their 42 stuck-at sites and the fan-in of the assembly register
 are therefore tested only functionally.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+Utilization is the area of the standard cells and taps plus the macros, over
+the core area. The floorplan script takes the synthesized netlist, counts each
+flip-flop at the area of its scan twin, adds the taps at their row share and
+sizes the core for 46%:
+
+    core area = (cells + taps + macros) / 0.46
+
+The die is a 2:1 rectangle with a 10 um margin around the core, and the north
+edge, a long side, carries the wide interfaces. Its half width lies on a met2
+track so that ``rx_fclk`` stands exactly at the centre. The table gives the
+figures of the current netlist (floorplan of the run in progress, RTL of
+commit 77ca3e9).
+
+=====================================  ==========================
+Item                                   Value
+=====================================  ==========================
+Standard cells, flops as scan twins    662,108 um2
+Six SRAMs (455.3 x 446.46 um each)     1,219,639 um2
+Taps                                   48,826 um2
+Core                                   2,907.66 x 1,441.60 um
+Die                                    2,927.90 x 1,463.95 um
+Utilization at the floorplan           46.1%
+=====================================  ==========================
+
+7.2 Pins
+--------
+
+All pins are on met2. The north edge holds, from west to east, the AXI4-Lite
+ports, the 22 lane pins and the error stream. The lanes stand at a 40 um pitch
+in the order ``rx_d[0]`` to ``rx_d[9]``, ``rx_fclk``, ``rx_v``, ``rx_d[10]``
+to ``rx_d[19]``, with ``rx_fclk`` at the die's horizontal centre, so the lane
+span covers 880 um of the middle 900 um. The clocks and resets stand on the
+south edge just west of the SRAM block, with ``clk_core`` nearest to it, and
+the scan ports on the south edge in the west part.
+
+7.3 SRAM block and regions
+--------------------------
+
+The six SRAMs form two rows of three in the south-east, with 60 um channels
+between macros and 40 um to the south and east core edges. The south row is
+placed R0 and the north row MX, so every macro's read port faces the middle
+channel, which holds the 48 read registers. Each top edge stands 0.8 um above a
+line of the 6.9 um routing grid. A soft placement blockage covers the block,
+its channels and a 20 um halo, so only buffers, tie cells and the read
+registers stand there.
+
+The logic follows the data. The table lists the placement regions.
+
+=====================================  =========================================
+Region                                 Contents
+=====================================  =========================================
+North centre, under the lanes          capture registers within 20 um of their
+                                       pins, rx_fclk spine, FIFO
+West, x below about 1,260 um           matched filter
+South-west                             timing and carrier recovery, slicer
+North-west                             register file
+North-east, above the SRAMs            delay-line control, alignment, correlator,
+                                       normalizer, result stream
+=====================================  =========================================
+
+7.4 Power grid
+--------------
+
+The grid uses met1 rails under the rows, met4 vertical straps and met5
+horizontal straps. Over the SRAMs only met5 runs, joined to the macros' met4
+supply pins. The block's supply pins are the met5 straps, where the chip's met5
+straps land. Signals and clocks route on met1 to met4.
+
+8. Clock structure
+==================
+
+``clk_core`` and ``clk_cfg`` enter on the south edge, pass their scan
+multiplexers and feed trees built by the tree builder and balanced against
+each other, with the SRAM clock pins on the clk_core tree. The coefficient
+bank of the register file sits behind one clock gate on clk_cfg. The targets
+are a skew of at most 0.7 ns and an insertion of at most 3.5 ns, measured over
+both clocks together.
+
+``rx_fclk`` enters at the north centre, and its multiplexer sits under the pin.
+A spine of its own feeds only the 42 capture registers, so that their
+insertion stays at 2.0 ns or less, and the FIFO write side hangs on a separate
+branch. The whole tree keeps a skew of at most 0.5 ns and an insertion of at
+most 3 ns. Each lane's data path carries delay cells of the spine's family so
+that the data-to-clock skew at its capture registers stays between -0.4 ns and
++0.15 ns (data early) at both corners.
+
+The lane window leaves little setup margin at ss: 1.3 ns, less 0.333 ns of
+uncertainty and about 0.36 ns of falling-edge register setup, leaves about
+0.6 ns for skew and the 5% derates of both paths, so the spine's insertion is
+kept short and the data paths are matched to it.
