@@ -1,0 +1,699 @@
+# ============================================================================
+# check_floorplan.tcl : placed design against floorplan and scan targets
+# ============================================================================
+#
+# Usage: DEF=placed.def LEF_FILES="tech.lef cells.lef sram.lef" \
+#        [FLOW_CONFIG=flow/config.mk] openroad -exit -no_init scripts/check_floorplan.tcl
+
+set repo [file dirname [file dirname [file normalize [info script]]]]
+set failures 0
+
+proc fail {rule text} {
+  global failures
+  incr failures
+  puts "check_floorplan: FAIL $rule: $text"
+}
+
+proc pass {rule text} {
+  puts "check_floorplan: ok   $rule: $text"
+}
+
+proc finish {} {
+  global failures
+  if {$failures > 0} {
+    puts "check_floorplan: $failures rules failed"
+    exit 1
+  }
+  puts "check_floorplan: all rules met"
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set target_utilization 46.0
+
+# The core is sized to 46% from the synthesized netlist with its scan twins and
+# the taps, so the figure without placement growth stays within 1 point unless
+# the netlist has moved by about 3% of its cell area since the outline was set.
+set utilization_tolerance 1.0
+
+set outline_ratio   2.0
+set min_channel     40.0
+set lane_pitch      40.0
+set lane_span       900.0
+set south_reach     150.0
+set chain_count     8
+set chain_spread    0.10
+set signal_layers   {met1 met2 met3 met4}
+set grid_layers     {met1 met4 met5}
+set lane_pattern    {^rx_(d\[[0-9]+\]|v)$}
+
+# Cells that placement repair adds, by the names the resizer gives them
+set growth_pattern {^(input|output|rebuffer|split|wire|max_length|max_cap|load_slew|fanout|clone|place)[0-9]+$}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+foreach name {DEF LEF_FILES} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail inputs "$name is not set"
+  }
+}
+if {$failures > 0} {
+  finish
+}
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$repo/flow/config.mk"}]
+foreach file [concat $::env(LEF_FILES) [list $::env(DEF) $config_file]] {
+  if {![file readable $file]} {
+    fail inputs "cannot read $file"
+  }
+}
+if {$failures > 0} {
+  finish
+}
+
+# Flow settings, as make sees them in the layout configuration
+proc config_value {name} {
+  global config_file
+  set rule "print-%:\n\t@echo \$(\$*)\n"
+  if {[catch {exec make --no-print-directory -s -f $config_file -f - print-$name << $rule} value]} {
+    fail inputs "cannot read $name from $config_file: $value"
+    return ""
+  }
+  return [string trim $value]
+}
+
+foreach file $::env(LEF_FILES) {
+  read_lef $file
+}
+read_def $::env(DEF)
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set tech  [$db getTech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
+proc box_um {box} {
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+proc overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+set die [box_um [$block getDieArea]]
+set core [box_um [$block getCoreArea]]
+lassign $die die_left die_bottom die_right die_top
+lassign $core core_left core_bottom core_right core_top
+set die_width  [expr {$die_right - $die_left}]
+set die_height [expr {$die_top - $die_bottom}]
+set centre     [expr {($die_left + $die_right) / 2}]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Outline and utilization
+# ----------------------------------------------------------------------------
+
+set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+if {abs($die_width - $outline_ratio * $die_height) > $site_width} {
+  fail outline [format "die %.2f x %.2f um is not 2:1" $die_width $die_height]
+} else {
+  pass outline [format "die %.2f x %.2f um, north edge long" $die_width $die_height]
+}
+
+set core_area  [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+set macro_area 0.0
+set cell_area  0.0
+set growth     0.0
+foreach inst $macros {
+  set master [$inst getMaster]
+  set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+foreach inst $cells {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[regexp $growth_pattern [$inst getName]]} {
+    set growth [expr {$growth + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+set placed_utilization [expr {100 * ($cell_area + $growth + $macro_area) / $core_area}]
+set text [format "%.2f%% without placement growth, %.2f%% with it" $utilization $placed_utilization]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+  fail utilization "$text, target $target_utilization +- $utilization_tolerance"
+} else {
+  pass utilization $text
+}
+
+# ----------------------------------------------------------------------------
+# Macros: count, place, spacing, orientation
+# ----------------------------------------------------------------------------
+
+set halo_setting [config_value MACRO_PLACE_HALO]
+lassign [concat $halo_setting 0 0] halo_x halo_y
+
+if {[llength $macros] != 6} {
+  fail macros "[llength $macros] SRAMs, expected 6"
+}
+set macro_boxes {}
+set lefts {}
+set bottoms {}
+foreach inst $macros {
+  set box [box_um [$inst getBBox]]
+  lappend macro_boxes $box
+  lappend lefts [format %.2f [lindex $box 0]]
+  lappend bottoms [format %.2f [lindex $box 1]]
+}
+if {[llength $macros] > 0} {
+  set block_left   [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 0}]]
+  set block_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes {lindex $box 1}]]
+  set block_right  [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 2}]]
+  set block_top    [tcl::mathfunc::max {*}[lmap box $macro_boxes {lindex $box 3}]]
+  set rows    [llength [lsort -unique $bottoms]]
+  set columns [llength [lsort -unique $lefts]]
+  set south_east [expr {($block_left + $block_right) / 2 > $centre
+                        && ($block_bottom + $block_top) / 2 < ($die_bottom + $die_top) / 2}]
+  if {$rows != 2 || $columns != 3 || !$south_east} {
+    fail macros "$rows rows and $columns columns, block centre [expr {$south_east ? {} : {not }}]in the south-east"
+  } else {
+    pass macros [format "two rows of three in the south-east, x %.1f to %.1f, y %.1f to %.1f" \
+      $block_left $block_right $block_bottom $block_top]
+  }
+}
+
+# Channels between macros and to the core edge
+set spacing_failures 0
+foreach a $macro_boxes name_a [lmap inst $macros {$inst getName}] {
+  lassign $a ax0 ay0 ax1 ay1
+  foreach {edge gap} [list west [expr {$ax0 - $core_left}] south [expr {$ay0 - $core_bottom}] \
+                           east [expr {$core_right - $ax1}] north [expr {$core_top - $ay1}]] {
+    if {$gap < $min_channel - 1e-3} {
+      fail spacing [format "%s is %.2f um from the core's %s edge" $name_a $gap $edge]
+      incr spacing_failures
+    }
+  }
+  foreach b $macro_boxes name_b [lmap inst $macros {$inst getName}] {
+    if {[string compare $name_a $name_b] >= 0} continue
+    lassign $b bx0 by0 bx1 by1
+    set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+    set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+    if {max($gap_x, $gap_y) < $min_channel - 1e-3} {
+      fail spacing [format "%s and %s are %.2f um apart" $name_a $name_b [expr {max($gap_x, $gap_y)}]]
+      incr spacing_failures
+    }
+  }
+}
+if {$spacing_failures == 0 && [llength $macros] > 0} {
+  pass spacing "every channel at least $min_channel um"
+}
+
+# Read port side: the dout1 pins must face a gap of at least a channel, and
+# the registers they drive must stand in it, beside their macro.
+proc free_space {box side} {
+  global macro_boxes core_left core_bottom core_right core_top
+  lassign $box x0 y0 x1 y1
+  switch $side {
+    north { set space [expr {$core_top - $y1}] }
+    south { set space [expr {$y0 - $core_bottom}] }
+    east  { set space [expr {$core_right - $x1}] }
+    west  { set space [expr {$x0 - $core_left}] }
+  }
+  foreach other $macro_boxes {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$other eq $box} continue
+    switch $side {
+      north { if {$ox0 < $x1 && $x0 < $ox1 && $oy0 >= $y1} { set space [expr {min($space, $oy0 - $y1)}] } }
+      south { if {$ox0 < $x1 && $x0 < $ox1 && $oy1 <= $y0} { set space [expr {min($space, $y0 - $oy1)}] } }
+      east  { if {$oy0 < $y1 && $y0 < $oy1 && $ox0 >= $x1} { set space [expr {min($space, $ox0 - $x1)}] } }
+      west  { if {$oy0 < $y1 && $y0 < $oy1 && $ox1 <= $x0} { set space [expr {min($space, $x0 - $ox1)}] } }
+    }
+  }
+  return $space
+}
+
+set orientation_failures 0
+foreach inst $macros box $macro_boxes {
+  lassign $box x0 y0 x1 y1
+  set sides {}
+  set registers {}
+  foreach iterm [$inst getITerms] {
+    if {![string match {dout1*} [[$iterm getMTerm] getName]]} continue
+    lassign [box_um [$iterm getBBox]] px0 py0 px1 py1
+    set distances [list north [expr {$y1 - $py1}] south [expr {$py0 - $y0}] \
+                        east [expr {$x1 - $px1}] west [expr {$px0 - $x0}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    lappend sides $side
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach sink [$net getITerms] {
+      if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+        lappend registers [$sink getInst]
+      }
+    }
+  }
+  set sides [lsort -unique $sides]
+  if {[llength $sides] != 1} {
+    fail orientation "[$inst getName] has read pins on sides $sides"
+    incr orientation_failures
+    continue
+  }
+  set side [lindex $sides 0]
+  set space [free_space $box $side]
+  if {$space < $min_channel - 1e-3} {
+    fail orientation [format "%s (%s) turns its read pins %s onto %.1f um" \
+      [$inst getName] [$inst getOrient] $side $space]
+    incr orientation_failures
+    continue
+  }
+  switch $side {
+    north { set channel [list $x0 $y1 $x1 [expr {$y1 + $space}]] }
+    south { set channel [list $x0 [expr {$y0 - $space}] $x1 $y0] }
+    east  { set channel [list $x1 $y0 [expr {$x1 + $space}] $y1] }
+    west  { set channel [list [expr {$x0 - $space}] $y0 $x0 $y1] }
+  }
+  foreach register $registers {
+    lassign [box_um [$register getBBox]] rx0 ry0 rx1 ry1
+    set cx [expr {($rx0 + $rx1) / 2}]
+    set cy [expr {($ry0 + $ry1) / 2}]
+    lassign $channel chx0 chy0 chx1 chy1
+    if {$cx < $chx0 || $cx > $chx1 || $cy < $chy0 || $cy > $chy1} {
+      fail orientation [format "read register %s of %s stands at (%.1f, %.1f), outside its %s channel" \
+        [$register getName] [$inst getName] $cx $cy $side]
+      incr orientation_failures
+    }
+  }
+}
+if {$orientation_failures == 0 && [llength $macros] > 0} {
+  pass orientation "read pins of every SRAM face a channel that holds their registers"
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set keep_outs {}
+foreach inst $macros box $macro_boxes {
+  set halo [$inst getHalo]
+  if {$halo ne "NULL"} {
+    set extra [box_um $halo]
+    lassign $extra left bottom right top
+  } else {
+    lassign [list $halo_x $halo_y $halo_x $halo_y] left bottom right top
+  }
+  lassign $box x0 y0 x1 y1
+  lappend keep_outs [list "halo of [$inst getName]" hard \
+    [list [expr {$x0 - $left}] [expr {$y0 - $bottom}] [expr {$x1 + $right}] [expr {$y1 + $top}]]]
+}
+foreach blockage [$block getBlockages] {
+  set kind [expr {[$blockage isSoft] ? "soft" : "hard"}]
+  lappend keep_outs [list "$kind placement blockage" $kind [box_um [$blockage getBBox]]]
+}
+
+# A soft blockage over the SRAM channels still admits the registers fixed
+# beside the SRAM pins, taps, the ties of SRAM inputs, and buffers that repair
+# puts in.
+set keep_out_failures 0
+foreach inst $cells {
+  if {![$inst isPlaced]} continue
+  set box [box_um [$inst getBBox]]
+  set master_name [[$inst getMaster] getName]
+  foreach keep_out $keep_outs {
+    lassign $keep_out what kind area
+    if {![overlap $box $area]} continue
+    if {$kind eq "soft"} {
+      if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}
+          || [[$inst getMaster] isEndCap] || [regexp {__(tap|conb|buf|clkbuf|inv|clkinv|dlygate|dlymetal)} $master_name]} {
+        continue
+      }
+    }
+    incr keep_out_failures
+    if {$keep_out_failures <= 20} {
+      fail keep-out [format "%s (%s) inside the %s" [$inst getName] $master_name $what]
+    }
+  }
+}
+if {$keep_out_failures > 20} {
+  fail keep-out "$keep_out_failures cells in all"
+} elseif {$keep_out_failures == 0} {
+  pass keep-out "no cell inside a halo, and only fixed registers and buffers in blockages"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc pin_place {name} {
+  global block die_left die_bottom die_right die_top
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    return {}
+  }
+  set box [$bterm getBBox]
+  lassign [box_um $box] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  if {abs($y1 - $die_top) < 0.01} {
+    set side north
+  } elseif {abs($y0 - $die_bottom) < 0.01} {
+    set side south
+  } elseif {abs($x0 - $die_left) < 0.01} {
+    set side west
+  } elseif {abs($x1 - $die_right) < 0.01} {
+    set side east
+  } else {
+    set side inside
+  }
+  list $side $x $y [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+}
+
+proc ports_matching {pattern} {
+  global block
+  set names {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp $pattern [$bterm getName]] && ![[$bterm getNet] isSpecial]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Sides
+set side_failures 0
+foreach {pattern side} {^s_axil_ north ^rx_ north ^err_ north ^clk_ south ^rst_ south ^scan_ south} {
+  foreach name [ports_matching $pattern] {
+    set place [pin_place $name]
+    if {[$block findBTerm $name] eq "NULL" || [[lindex [[$block findBTerm $name] getBPins] 0] getPlacementStatus] in {NONE UNPLACED}} {
+      fail pins "$name is not placed"
+      incr side_failures
+    } elseif {[lindex $place 0] ne $side} {
+      fail pins "$name is on the [lindex $place 0] edge, expected $side"
+      incr side_failures
+    }
+  }
+}
+if {$side_failures == 0} {
+  pass pins "interfaces north, clocks, resets and scan south"
+}
+
+# Lanes: order and pitch about rx_fclk at the die centre
+# Each pin may stand half a track of its layer off its place on the 40 um
+# grid, since the pin placer puts pins on tracks.
+set lanes {}
+for {set bit 0} {$bit < 10} {incr bit} {
+  lappend lanes "rx_d\[$bit\]"
+}
+lappend lanes rx_fclk rx_v
+for {set bit 10} {$bit < 20} {incr bit} {
+  lappend lanes "rx_d\[$bit\]"
+}
+set lane_failures 0
+set lane_xs {}
+set clock_index [lsearch $lanes rx_fclk]
+foreach lane $lanes index [lsearch -all $lanes *] {
+  set place [pin_place $lane]
+  if {$place eq ""} {
+    fail lanes "no port $lane"
+    incr lane_failures
+    continue
+  }
+  set x [lindex $place 1]
+  set tolerance [expr {[um [[lindex $place 3] getPitch]] / 2 + 0.005}]
+  set ideal [expr {$centre + ($index - $clock_index) * $lane_pitch}]
+  if {abs($x - $ideal) > $tolerance} {
+    fail lanes [format "%s at x %.3f, expected %.3f (lane %d of the %.0f um grid about the centre)" \
+      $lane $x $ideal $index $lane_pitch]
+    incr lane_failures
+  }
+  lappend lane_xs $x
+}
+if {[llength $lane_xs] > 0} {
+  set lanes_west [tcl::mathfunc::min {*}$lane_xs]
+  set lanes_east [tcl::mathfunc::max {*}$lane_xs]
+  if {$lanes_west < $centre - $lane_span / 2 || $lanes_east > $centre + $lane_span / 2} {
+    fail lanes [format "lanes span x %.1f to %.1f, outside the middle %.0f um" $lanes_west $lanes_east $lane_span]
+    incr lane_failures
+  }
+  if {$lane_failures == 0} {
+    pass lanes [format "22 lane pins in order at %.0f um, rx_fclk at the die centre x %.3f" $lane_pitch $centre]
+  }
+}
+
+# Interfaces around the lanes
+proc span_of {pattern} {
+  set xs [lmap name [ports_matching $pattern] {lindex [pin_place $name] 1}]
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]
+}
+set axi   [span_of ^s_axil_]
+set err   [span_of ^err_]
+set south [span_of {^(clk|rst)_}]
+set scan  [span_of ^scan_]
+set order_failures 0
+if {[llength $axi] == 0 || [lindex $axi 1] >= $lanes_west} {
+  fail pins "AXI4-Lite pins are not all west of the lanes"
+  incr order_failures
+}
+if {[llength $err] == 0 || [lindex $err 0] <= $lanes_east} {
+  fail pins "error stream pins are not all east of the lanes"
+  incr order_failures
+}
+if {[llength $south] == 0 || [llength $macros] == 0
+    || [lindex $south 1] >= $block_left || [lindex $south 0] < $block_left - $south_reach} {
+  fail pins "clock and reset pins are not within $south_reach um west of the SRAM block"
+  incr order_failures
+}
+if {[llength $scan] == 0 || [lindex $scan 1] >= $centre || ([llength $south] > 0 && [lindex $scan 1] >= [lindex $south 0])} {
+  fail pins "scan pins are not in the west part of the south edge"
+  incr order_failures
+}
+if {$order_failures == 0} {
+  pass pins [format "AXI west of the lanes, stream east, clocks and resets %.0f um west of the SRAMs, scan south-west" \
+    [expr {$block_left - [lindex $south 0]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers and power grid
+# ----------------------------------------------------------------------------
+
+set min_layer [config_value MIN_ROUTING_LAYER]
+set max_layer [config_value MAX_ROUTING_LAYER]
+if {$min_layer ne [lindex $signal_layers 0] || $max_layer ne [lindex $signal_layers end]} {
+  fail layers "signal routing set to '$min_layer' to '$max_layer', expected met1 to met4"
+} else {
+  pass layers "signal routing met1 to met4 in the flow settings"
+}
+
+set wire_layers {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia]} {
+      dict set wire_layers [[$shape getTechLayer] getName] 1
+    }
+  }
+}
+set stray {}
+foreach layer [dict keys $wire_layers] {
+  if {$layer ni [concat li1 $signal_layers]} {
+    lappend stray $layer
+  }
+}
+if {[llength $stray] > 0} {
+  fail layers "signal wires on [lsort $stray]"
+}
+
+set grid_failures 0
+set strap_layers {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      # Fill patches of the via stacks are part of the vias
+      if {[$shape isVia] || [$shape getWireShapeType] eq "DRCFILL"} continue
+      set layer [[$shape getTechLayer] getName]
+      dict incr strap_layers $layer
+      set vertical [expr {[$shape getDY] > [$shape getDX]}]
+      if {$layer ni $grid_layers
+          || ($layer eq "met4" && !$vertical) || ($layer eq "met5" && $vertical)} {
+        incr grid_failures
+        if {$grid_failures <= 5} {
+          fail grid [format "%s strap on %s, %s" [$net getName] $layer [expr {$vertical ? "vertical" : "horizontal"}]]
+        }
+      }
+    }
+  }
+}
+foreach layer {met4 met5} {
+  if {![dict exists $strap_layers $layer]} {
+    fail grid "no straps on $layer"
+    incr grid_failures
+  }
+}
+if {$grid_failures == 0} {
+  pass grid "straps on [lsort [dict keys $strap_layers]], met4 vertical and met5 horizontal"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc kind_of {master_name} {
+  switch -regexp -- $master_name {
+    {__(buf|clkbuf|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} { return buffer }
+    {__(inv|clkinv|clkinvlp)_[0-9]+$} { return inverter }
+    {__dlx(tn|tp)_[0-9]+$} { return latch }
+  }
+  return other
+}
+
+proc source_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [kind_of [[[$driver getInst] getMaster] getName]] ne "buffer"} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Capture registers
+set capture {}
+foreach inst $cells {
+  set d [$inst findITerm D]
+  if {[[$inst getMaster] isSequential] && $d ne "NULL"
+      && [regexp $lane_pattern [source_port [$d getNet]]]} {
+    lappend capture $inst
+  }
+}
+set lane_count [llength [ports_matching $lane_pattern]]
+if {[llength $capture] != 2 * $lane_count} {
+  fail capture "[llength $capture] capture registers on $lane_count lanes, expected [expr {2 * $lane_count}]"
+}
+foreach inst $capture {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    fail capture "[$inst getName] is a scan register"
+  }
+}
+
+# Chains, traced from each scan_out back to its scan_in
+set on_chain [dict create]
+set lengths {}
+set chain_failures 0
+for {set c 0} {$c < $chain_count} {incr c} {
+  set bterm [$block findBTerm "scan_out\[$c\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail chains "no scan_out\[$c\]"
+    incr chain_failures
+    continue
+  }
+  set net [$bterm getNet]
+  set length 0
+  set latches 0
+  set ends ""
+  set seen [dict create]
+  while {$ends eq ""} {
+    set port [source_port $net]
+    if {$port ne ""} {
+      set ends $port
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set ends "an undriven net [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    if {[dict exists $seen [$inst getName]]} {
+      set ends "a loop at [$inst getName]"
+      break
+    }
+    dict set seen [$inst getName] 1
+    set master [$inst getMaster]
+    switch [kind_of [$master getName]] {
+      buffer -
+      inverter {
+        set net [[$inst findITerm A] getNet]
+      }
+      latch {
+        incr latches
+        set net [[$inst findITerm D] getNet]
+      }
+      default {
+        if {![$master isSequential] || [$master findMTerm SCD] eq "NULL"} {
+          set ends "[$inst getName] ([$master getName])"
+          break
+        }
+        incr length
+        dict set on_chain [$inst getName] $c
+        set net [[$inst findITerm SCD] getNet]
+      }
+    }
+  }
+  if {$ends ne "scan_in\[$c\]"} {
+    fail chains "chain $c from scan_out\[$c\] ends at $ends after $length registers"
+    incr chain_failures
+  } else {
+    lappend lengths $length
+    puts [format "check_floorplan:      chain %d: %d registers, %d lock-up latches" $c $length $latches]
+  }
+}
+if {[llength $lengths] == $chain_count} {
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest > (1 + $chain_spread) * $shortest} {
+    fail chains "lengths $shortest to $longest differ by more than [expr {round(100 * $chain_spread)}]%"
+    incr chain_failures
+  }
+}
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {[$master isSequential] && [$master findMTerm SCD] ne "NULL" && ![dict exists $on_chain [$inst getName]]} {
+    incr chain_failures
+    if {$chain_failures <= 20} {
+      fail chains "scan register [$inst getName] is on no chain"
+    }
+  }
+}
+foreach inst $capture {
+  if {[dict exists $on_chain [$inst getName]]} {
+    fail capture "[$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+    incr chain_failures
+  }
+}
+if {$chain_failures == 0} {
+  pass chains [format "%d chains of %d to %d registers, %d capture registers off them" \
+    $chain_count $shortest $longest [llength $capture]]
+}
+
+finish
