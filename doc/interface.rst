@@ -61,8 +61,12 @@ Port                       Dir    Width   Clock       Function
 ``scan_mode``              in     1                   test mode, 0 in operation
 ``scan_en``                in     1       scan_clk    shift enable, 0 in operation
 ``scan_in``                in     8       scan_clk    chain inputs
-``scan_out``               out    8       scan_clk    chain outputs, 0 before stitching
+``scan_out``               out    8       scan_clk    chain outputs, defined in scan_mode
 =========================  =====  ======  ==========  ===================================
+
+Each ``scan_out`` bit follows the last register of its chain, so it is defined
+only while ``scan_mode`` is 1 and the chains have been loaded. In operation it
+carries no information.
 
 2.2 ADC lanes
 -------------

@@ -6,9 +6,12 @@
 # Usage: scripts/scan_shift.sh NETLIST CHAIN_FILE [WORK_DIR]
 #
 # NETLIST is a netlist of carnlough_trk after scan stitching, CHAIN_FILE the
-# chain order written with it. SIMULATOR chooses verilator (the default) or
-# icarus; VERILATOR and ICARUS name the commands, so that a wrapper can stand
-# in for either.
+# chain order written with it. SIMULATION_COMMAND, where it is set, is a
+# four-state simulator's command that builds and runs scan_shift_tb at once
+# from a file list given after it as "-f FILE", with the kit's cell models
+# (the tool make include sets it). Otherwise SIMULATOR chooses verilator (the
+# default) or icarus; VERILATOR and ICARUS name the commands, so that a
+# wrapper can stand in for either.
 
 set -euo pipefail
 
@@ -22,6 +25,9 @@ chain_file=$(realpath "$2")
 work=$(realpath -m "${3:-build/scan_shift}")
 repo=$(cd "$(dirname "$0")/.." && pwd)
 simulator=${SIMULATOR:-verilator}
+if [ -n "${SIMULATION_COMMAND:-}" ]; then
+  simulator=command
+fi
 cells=${PDK_ROOT:?PDK_ROOT is not set}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 liberty=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 sram=$repo/tests/scan/sram_shift_model.sv
@@ -79,6 +85,7 @@ fi
 # there: Verilator drops their unit delay, and a register behind a clock
 # buffer can then take its neighbour's new value in the same edge. Icarus
 # keeps the delay and runs the kit's models, about a hundred times slower.
+# The four-state command keeps it too, and runs the kit's models in seconds.
 case $simulator in
   verilator)
     yosys -q -p "read_liberty -ignore_miss_func $liberty; write_verilog -noattr $work/cells.v" \
@@ -99,6 +106,12 @@ case $simulator in
     }
     run=("$work/obj/scan_shift" +verilator+rand+reset+2)
     ;;
+  command)
+    printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY=#1 "+incdir+$work" \
+      -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+      "$sram" "$netlist" "$repo/tests/scan/scan_shift_tb.sv" > "$work/files.f"
+    run=($SIMULATION_COMMAND -f "$work/files.f")
+    ;;
   icarus)
     ${ICARUS:-iverilog} -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -I "$work" \
       -o "$work/scan_shift.vvp" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram" \
@@ -117,6 +130,11 @@ esac
 
 # Run, naming the register of each mismatch from the chain file
 "${run[@]}" > "$work/run.log" 2>&1 || true
+if ! grep -q '^scan_shift: chain' "$work/run.log"; then
+  grep -v -E '^ +[0-9]+ (Reading|Writing) ' "$work/run.log" | tail -20 >&2 || true
+  echo "scan_shift: FAIL, the simulation did not run to its end" >&2
+  exit 1
+fi
 grep -v '^#' "$chain_file" | awk -F'\t' '
   FNR == NR {
     if ($3 == "flop") {
