@@ -21,6 +21,9 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGET = 8000
 EPS = 0.1 + 0.05j
 
+# Constant sum and difference samples of the limits case
+DC_SAMPLE = (284, 284, -210, 509)
+
 
 def design_taps():
     """MF_TAPS from the design's size package, else the specification's 9."""
@@ -181,6 +184,41 @@ def register_map(case, start):
     return case
 
 
+def register_sweep(case, issue):
+    for address in range(0, COEF0 + 4 * TAPS, 4):
+        case.read(issue, address)
+
+
+def split_writes(case, issue):
+    """Address and data presented apart, each register once either way.
+
+    While one channel waits, the lines of the other carry other values:
+    inverted data and strobes, or the address of the register written just
+    before. Each register is read back after each pass.
+    """
+    coefficients = [COEF0 + 4 * k for k in range(TAPS)]
+    first = [(AMP_CTRL, 0x00045A5A, 0x4), (SKEW, 0x00000155, 0x1), (INT_LEN, 0x0000000E, 0x1),
+             (TIMING_STEP, 0x00003C00, 0x2), (TIMING_GAIN, 0x00000700, 0x2), (CARRIER_GAIN, 0x00000009, 0x1),
+             (CTRL, 0x0000AA00, 0x2)]
+    first += [(address, 0x300 | (0x15 * k), 0x2) for k, address in enumerate(coefficients)]
+    for lead, (address, data, strobe) in enumerate(first):
+        case.write(issue, address, data, strobe=strobe, lead=1 + lead % 3)
+    register_sweep(case, issue + 100)
+
+    second = [(CTRL, 0x00000002, 0xF), (SKEW, 0x000002AD, 0xF), (INT_LEN, 0x0000000F, 0xF),
+              (TIMING_STEP, 0x01400000, 0xF), (TIMING_GAIN, 0x00000C06, 0xF), (CARRIER_GAIN, 0x00000B05, 0xF),
+              (AMP_CTRL, 0x00061234, 0xF)]
+    second += [(address, 0xA4C - 0x111 * k, 0xF) for k, address in enumerate(coefficients)]
+    # the last one writes no field of CTRL and leaves the last coefficient's lines behind
+    second += [(CTRL, 0x00000F00, 0x2)]
+    other = INFO
+    for lead, (address, data, strobe) in enumerate(second):
+        case.write(issue + 200, address, data, strobe=strobe, lead=1 + lead % 4, data_first=True, other_address=other)
+        other = address
+    register_sweep(case, issue + 300)
+    return issue + 400
+
+
 def top_8psk_4sps():
     case = TopCase(taps=TAPS, name="8psk_4sps", rx_start_ps=12345)
     coef, level = settings(4)
@@ -192,6 +230,8 @@ def top_8psk_4sps():
     case.write(edge, AMP_CTRL, 0x00050123)
     case.read(edge, AMP_CTRL)
     case.idle(20)
+    edge = case.cfg_edge_after(case.rx_time(case.now))
+    case.idle(2 * (split_writes(case, edge) - edge))
     configure(case, case.cfg_edge_after(case.rx_time(case.now)), 1, 4, coef, skew=300, timing=(9, 17),
               carrier=(7, 13), amp=(7600, 5))
     case.idle(70)
@@ -259,6 +299,10 @@ def top_stream():
     held = 4
     case.tready += [(results[held] - 300, 0), (results[-1] + 300, 1)]
     case.overrun_results = len(results) - 1 - held
+    # the count after every overrun, read halfway between two results
+    for before, after in zip(results[held:], results[held + 1:]):
+        case.read((before + after) // 4, OVERRUNS)
+    case.reads.sort(key=lambda transfer: transfer["issue"])
     case.end_cycle = None
     case.run()
     return case
@@ -271,9 +315,14 @@ def top_limits():
     standard_start(case, 0, 2, coef, skew=10)
     data = signal(2, 0, 5600, 81, level, skew=10, snr_db=32, timing=0.7, phase=0.5)
     case.samples(data[:600])
-    for block in range(500):
-        case.half_framed(1, first_half=True)
-        case.half_framed(1, first_half=False)
+    # 341 framing errors first, whose Gray code has bits 0 to 8 set, then
+    # 659 more for a count of 1000, which has bit 9 set
+    for block in range(1000):
+        case.half_framed(1, first_half=block % 2 == 0)
+        if block == 340:
+            case.idle(30)
+            case.read_at(case.now, FRAMING_ERRORS)
+            case.idle(30)
     case.samples(data[600:1400])
     case.idle(30)
     j = case.now
@@ -301,6 +350,31 @@ def top_limits():
     spinning = make_samples(3000, 2, 3, 152, 600.0, snr_db=20, eps=-1.3 + 1.1j, timing=0.3, phase=0.5,
                             carrier=0.2)
     case.samples(loud + spinning)
+
+    # coefficients near 1/128 of the matched filter's and a sum channel of
+    # about 16, so that the sum power stays below 2^19 and the lowest bits of
+    # each product and of the dividend move the result
+    case.zeros(16)
+    disable(case, 0)
+    case.idle(40)
+    faint = [int(round(h / 128)) for h in coef]
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 0, 2, faint, amp=(16, 0))
+    case.idle(60)
+    clean_enable(case, 0)
+    case.samples(make_samples(12000, 2, 0, 161, 16 / mf_gain(2, faint), snr_db=30, eps=0.3 + 0.2j, timing=0.3,
+                              phase=0.5))
+
+    # constant input at one sample per symbol with the loops held still. The
+    # quotient of error Q passes its limit by an amount at which the
+    # remainder of the division wraps, so only the limit check saturates it.
+    case.zeros(16)
+    disable(case, 0)
+    case.idle(40)
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 0, 1, [2047] * TAPS, timing=(31, 31),
+              carrier=(31, 31), amp=(TARGET, 0))
+    case.idle(60)
+    clean_enable(case, 0)
+    case.samples([DC_SAMPLE] * 1200)
     final_reads(case)
     return case.run()
 

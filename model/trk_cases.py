@@ -357,8 +357,10 @@ class TopCase:
         self.reset_port(RX, stop, 1)
         return start, stop
 
-    def write(self, issue, address, data, strobe=0xF, delay=0):
-        transfer = {"issue": issue, "address": address, "data": data & 0xFFFFFFFF, "strobe": strobe, "delay": delay}
+    def write(self, issue, address, data, strobe=0xF, delay=0, lead=0, data_first=False, other_address=0):
+        """With lead, one channel is valid that many cfg cycles before the other."""
+        transfer = {"issue": issue, "address": address, "data": data & 0xFFFFFFFF, "strobe": strobe, "delay": delay,
+                    "lead": lead, "data_first": data_first, "other_address": other_address}
         self.writes.append(transfer)
         return transfer
 
@@ -497,8 +499,10 @@ class TopCase:
         for cycle, value in sorted(self.tready):
             lines.append(record(TREADY, 0, cycle, value))
         for transfer in self.writes:
+            split = ((transfer["other_address"] & 0xFF) << 16) | (int(transfer["data_first"]) << 8) \
+                | (transfer["lead"] & 0xFF)
             lines.append(record(WRITE, transfer["delay"], transfer["issue"],
-                                (transfer["strobe"] << 8) | (transfer["address"] & 0xFF), transfer["data"], 0,
+                                (transfer["strobe"] << 8) | (transfer["address"] & 0xFF), transfer["data"], split,
                                 transfer["edge"]))
         for transfer in self.reads:
             flags = transfer.get("flags", 0)

@@ -125,6 +125,7 @@ class AxiBenchProcess:
         self.valid = 0
         self.ready = 1
         self.delay_count = 0
+        self.lead = 0
         self.current = None
 
     def drive_edge(self, e, handshake, response):
@@ -144,13 +145,19 @@ class AxiBenchProcess:
                 self.delay_count += 1
                 if self.delay_count >= self.current.get("delay", 0):
                     self.ready = 1
+        elif self.state == "active" and self.lead > 0:
+            # one write channel waits for the other
+            self.lead -= 1
+            if self.lead == 0:
+                self.valid = 1
         if self.state == "idle" and self.position < len(self.transfers):
             transfer = self.transfers[self.position]
             if e >= transfer["issue"]:
                 self.position += 1
                 self.current = transfer
                 transfer["start"] = e
-                self.valid = 1
+                self.lead = transfer.get("lead", 0)
+                self.valid = 1 if self.lead == 0 else 0
                 self.state = "active"
 
 
