@@ -1,0 +1,142 @@
+# ============================================================================
+# ci.mk : continuous integration steps and their summary
+# ============================================================================
+
+CI_DIR := $(BUILD_DIR)/ci
+CI_DEF := $(CI_DIR)/$(DESIGN)_placed.def
+comma  := ,
+
+# Steps, in the order in which they run
+CI_STEPS := tables unit-loops unit-datapath unit-periphery core signoff-function \
+            flow flow-checks equivalence signoff-early floorplan
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+
+# ----------------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------------
+# Every step runs, whatever the ones before it gave, and its log is kept in
+# $(CI_DIR). A step that needs the layout fails by itself where the flow did.
+ci:
+	@mkdir -p $(CI_DIR); \
+	passed=0; failed=0; : > $(CI_DIR)/summary.txt; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory ci-$$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); lines=15; \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); lines=60; \
+	  fi; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  tail -n $$lines $(CI_DIR)/$$step.log; \
+	  echo "==== $$step: $$result in $$seconds s"; \
+	  printf '%-18s %-4s %6d s\n' $$step $$result $$seconds >> $(CI_DIR)/summary.txt; \
+	done; \
+	echo; \
+	echo "Step               Result   Time"; \
+	cat $(CI_DIR)/summary.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# A step whose tool is missing fails
+ci_require = for tool in $(1); do \
+               command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+             done
+
+# A step that reads a file which an earlier step did not make fails
+ci_need = for file in $(1); do \
+            test -f $$file || { echo "missing file: $$file"; exit 1; }; \
+          done
+
+# ----------------------------------------------------------------------------
+# Sources and testbenches
+# ----------------------------------------------------------------------------
+ci-tables:
+	@$(call ci_require,python3)
+	python3 scripts/gen_tables.py --check
+
+ci-unit-loops:
+	@$(call ci_require,verilator python3 timeout)
+	UNIT_BUILD=$(abspath $(CI_DIR))/unit/loops tests/unit/run.sh
+
+ci-unit-datapath:
+	@$(call ci_require,verilator timeout)
+	DATAPATH_BUILD=$(abspath $(CI_DIR))/unit/datapath tests/unit/run_datapath.sh
+
+ci-unit-periphery:
+	@$(call ci_require,verilator)
+	BUILD_DIR=$(abspath $(CI_DIR))/unit/periphery tests/unit/run_periphery.sh
+
+ci-core:
+	@$(call ci_require,verilator timeout bc xargs)
+	BUILD_DIR=$(abspath $(CI_DIR))/core tests/core/run.sh
+
+# The sign-off command passes a run whose every failure stands in its pending
+# list, and gives its verdict on the last line.
+signoff_verdict = status=0; signoff run signoff/$(DESIGN).toml $(1) || status=$$?; \
+                  test $$status -eq 0 || { echo "sign-off exit $$status"; exit 1; }
+
+ci-signoff-function:
+	@$(call ci_require,signoff)
+	@$(call signoff_verdict,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+
+# ----------------------------------------------------------------------------
+# Layout to placement
+# ----------------------------------------------------------------------------
+ci-flow:
+	@$(call ci_require,$(firstword $(SYNTHESIS)) $(firstword $(LAYOUT)) python3)
+	$(MAKE) --no-print-directory clean
+	rm -f $(CI_DEF)
+	$(MAKE) --no-print-directory synth floorplan global_place place
+
+# The flow's SDC, read as the flow reads it, with scan_clk beside the
+# functional clocks
+ci-flow-checks:
+	@$(call ci_require,$(firstword $(LAYOUT)))
+	@$(call ci_need,$(RESULTS)/3_3_place_gp.odb $(SYNTH_LIBS))
+	DATABASE=$(RESULTS)/3_3_place_gp.odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(FLOW_SDC) SDC_SCAN_FREE=1 \
+	$(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl
+
+ci-equivalence:
+	@$(call ci_require,$(EQUIVALENCE_TOOLS))
+	@$(call ci_need,$(RESULTS)/3_place.odb $(NETLIST))
+	$(MAKE) --no-print-directory equivalence
+
+# DEF of the placed database
+$(CI_DEF):
+	@$(call ci_need,$(RESULTS)/3_place.odb)
+	mkdir -p $(CI_DIR)
+	$(call write_def,$(RESULTS)/3_place.odb,$@)
+
+ci-signoff-early:
+	@$(call ci_require,signoff $(firstword $(LAYOUT)))
+	@$(MAKE) --no-print-directory $(CI_DEF)
+	@$(call signoff_verdict,--early $(CI_DEF))
+
+ci-floorplan:
+	@$(call ci_require,openroad $(firstword $(LAYOUT)))
+	@$(MAKE) --no-print-directory $(CI_DEF)
+	DEF=$(CI_DEF) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Bad input for the layout checks
+# ----------------------------------------------------------------------------
+# A database and SDC with planted faults, each of which must fail its rule
+ci-flow-checks-bad:
+	@$(call ci_need,$(RESULTS)/3_3_place_gp.odb $(SYNTH_LIBS))
+	mkdir -p $(CI_DIR)/bad
+	DATABASE=$(RESULTS)/3_3_place_gp.odb BAD_DATABASE=$(CI_DIR)/bad/placed.odb \
+	SDC_FILE=$(FLOW_SDC) BAD_SDC_FILE=$(CI_DIR)/bad/constraints.sdc \
+	$(LAYOUT) -exit -no_init tests/ci/make_bad_inputs.tcl
+	@status=0; \
+	DATABASE=$(CI_DIR)/bad/placed.odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(CI_DIR)/bad/constraints.sdc \
+	SDC_SCAN_FREE=1 $(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl > $(CI_DIR)/bad/checks.log 2>&1 \
+	|| status=$$?; \
+	grep -E '^(ci_checks| {4})' $(CI_DIR)/bad/checks.log; \
+	for rule in sdc constrained unconstrained_paths macros supplies; do \
+	  grep -q "FAIL $$rule:" $(CI_DIR)/bad/checks.log || { echo "rule $$rule did not fail"; exit 1; }; \
+	done; \
+	test $$status -ne 0 || { echo "the checks passed the bad input"; exit 1; }; \
+	echo "the checks failed the bad input on every planted fault (exit $$status)"
