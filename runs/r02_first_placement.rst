@@ -10,7 +10,7 @@ Run 02: first placement
 The first full run went from synthesis through detailed placement on the
 floorplan of the plan, with scan flops inserted after the floorplan and eight
 chains stitched after global placement (commit 297c543, RTL before the
-configuration registers of run 03).
+configuration registers of commit 77ca3e9).
 
 =====================================  ===================================
 Figure                                 Value
@@ -45,6 +45,6 @@ ends with::
     Endpoint: u_core.u_matched_filter.u_sum_q.products[3][20]$_DFF_P_
                                      -0.01   slack (VIOLATED)
 
-The fix was made in the RTL (run 03): every setting passes one clk_core
+The fix was made in the RTL (commit 77ca3e9): every setting passes one clk_core
 register inside the core before use. The placed timing already met the issue's
 bar of 5% of each period (-0.67 ns for clk_core).
