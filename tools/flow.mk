@@ -31,3 +31,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # DEF of a layout database, for sign-off and the picture
 write_def = DATABASE=$(1) DEF=$(2) $(LAYOUT) -exit -no_init flow/scripts/write_def.tcl > $(BUILD_DIR)/write_def.log 2>&1 \
             || { tail -20 $(BUILD_DIR)/write_def.log; exit 1; }
+
+# The tree builder bounds its own skew well inside the 0.5 ns of rx_fclk, so
+# that cts_balance.tcl can align the branches afterwards.
+export CTS_TOOL_OPTIONS := -max_skew 0.25

@@ -72,15 +72,16 @@ fourstate_lost_reset: $(NETLIST) $(RTL_FILES) $(FOURSTATE_BENCH) tests/fourstate
 # ----------------------------------------------------------------------------
 # Scan shift simulation
 # ----------------------------------------------------------------------------
-# On the placed netlist, whose chains are stitched, with the chain order that
-# the stitching wrote beside it. The script builds the file list and judges
-# the run.
-SCAN_NETLIST := $(SIM_DIR)/3_place.v
+# On the placed netlist (SCAN_DB, the routed one at sign-off), whose chains
+# are stitched, with the chain order that the stitching wrote beside it. The
+# script builds the file list and judges the run.
+SCAN_DB      ?= $(RESULTS)/3_place.odb
+SCAN_NETLIST := $(SIM_DIR)/$(basename $(notdir $(SCAN_DB))).v
 SCAN_CHAINS  := $(RESULTS)/scan_chains.tsv
 SHIFT_SIM    := timeout $(SIM_TIMEOUT) $(SIMULATION) sim --top scan_shift_tb --timescale 1ns/1ps \
                 --seed 1 --threads $(SIM_THREADS) -nospecify
 
-$(SCAN_NETLIST): $(RESULTS)/3_place.odb
+$(SCAN_NETLIST): $(SCAN_DB)
 	mkdir -p $(SIM_DIR)
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(SIM_DIR)/write_netlist.tcl
 	$(LAYOUT) -exit -no_init -no_splash -threads $(NUM_CORES) $(SIM_DIR)/write_netlist.tcl > $(SIM_DIR)/write_netlist.log 2>&1 \
