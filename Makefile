@@ -4,14 +4,15 @@
 
 DESIGN    := carnlough_trk
 BUILD_DIR ?= build
-NUM_CORES ?= 4
+NUM_CORES := 4
+ROUTE_CORES ?= $(NUM_CORES)
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global_place place cts route gds def picture signoff clean
+.PHONY: all synth floorplan global_place place cts global_route route gds def picture signoff clean
 
 all: gds
 
@@ -62,10 +63,12 @@ $(SYNTH_DIR) $(VIEWS_DIR) $(RESULTS):
 	mkdir -p $@
 
 # ----------------------------------------------------------------------------
-# Run-time SRAM views
+# Run-time views
 # ----------------------------------------------------------------------------
-SRAM_LIB := $(VIEWS_DIR)/$(SRAM).lib
-SRAM_LEF := $(VIEWS_DIR)/$(SRAM).lef
+SRAM_LIB     := $(VIEWS_DIR)/$(SRAM).lib
+SRAM_LEF     := $(VIEWS_DIR)/$(SRAM).lef
+FILL_RULES   := $(VIEWS_DIR)/fill.json
+STREAM_TECH  := $(VIEWS_DIR)/sky130hd.lyt
 
 # The kit's view limits slew on the address and mask pins to 0.04 ns, which
 # no cell meets. The copy drops it, and the SDC sets the limit on those pins.
@@ -77,6 +80,22 @@ $(SRAM_LIB): $(KIT_DIR)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib | $(VIEWS
 $(SRAM_LEF): $(KIT_DIR)/sky130_sram_macros/lef/$(SRAM).lef | $(VIEWS_DIR)
 	sed '/DIRECTION INPUT/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
 
+# The chip's supply straps cross the block on met5, so the fill rules keep
+# met1 to met4 only.
+$(FILL_RULES): $(PLATFORM_DIR)/fill.json | $(VIEWS_DIR)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; \
+	            json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
+
+# The platform's stream map knows no fill layers, and the stream then takes
+# made-up numbers (met1 fill on 5/28). The copy maps fill onto the kit's
+# fill layers, and leaves out the placement blockages, which would land on a
+# layer (14/0) that the kit does not have.
+$(STREAM_TECH): $(PLATFORM_DIR)/sky130hd.lyt | $(VIEWS_DIR)
+	sed -e "s|layer_map('|layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'|" \
+	    -e "s|<produce-placement-blockages>true<|<produce-placement-blockages>false<|" $< > $@
+	grep -q "met4.FILL : 51/28" $@
+	grep -q "<produce-placement-blockages>false<" $@
+
 SYNTH_LIBS := $(SLOW_LIB) $(SRAM_LIB)
 SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
@@ -84,9 +103,13 @@ SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # Synthesis and layout stages
 # ----------------------------------------------------------------------------
 include tools/flow.mk
+include tools/eqcheck.mk
+include tools/sim.mk
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan.tcl scan_insert.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)
 PLACE_SCRIPTS     := $(addprefix flow/scripts/,place.tcl scan_stitch.tcl release_regions.tcl)
+CTS_SCRIPTS       := $(addprefix flow/scripts/,padding.tcl clock_cells.tcl cts.tcl cts_balance.tcl cts_repair.tcl)
+ROUTE_SCRIPTS     := $(addprefix flow/scripts/,padding.tcl global_route.tcl antennas.tcl)
 
 synth: $(NETLIST)
 
@@ -105,21 +128,33 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place: $(RESULTS)/3_place.odb
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/padding.tcl
 	$(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
+# The tree step reads the SDC again itself, once the tree stands
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC)
 	$(FLOW) do-cts
 
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb
-	$(FLOW) do-route
+global_route: $(RESULTS)/5_1_grt.odb
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	$(FLOW) do-5_1_grt
 
+# Detailed routing, filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/scripts/route_gate.tcl
+	$(FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Metal fill, final database and DEF, stream
+# The stream's pin shapes are drawn on the metal datatype too, so that the
+# chip's wires that end on them connect.
 gds: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FILL_RULES) $(STREAM_TECH) flow/scripts/pin_shapes.py
 	$(FLOW) do-finish
 	$(FLOW) do-gds
+	klayout -zz -rd input=$(RESULTS)/6_1_merged.gds -rd output=$@ -r flow/scripts/pin_shapes.py \
+	  > $(BUILD_DIR)/pin_shapes.log 2>&1 || { tail -20 $(BUILD_DIR)/pin_shapes.log; exit 1; }
+	cat $(BUILD_DIR)/pin_shapes.log
 
 # ----------------------------------------------------------------------------
 # Views of the layout
@@ -144,10 +179,10 @@ $(PICTURE): $(DEF) flow/scripts/picture.tcl
 	|| { tail -20 $(BUILD_DIR)/picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
-# Sign-off
+# Cleaning
 # ----------------------------------------------------------------------------
-signoff: gds
-	signoff run signoff/$(DESIGN).toml
-
 clean:
 	rm -rf $(SYNTH_DIR) $(VIEWS_DIR) $(BUILD_DIR)/flow $(DEF) $(PICTURE) $(BUILD_DIR)/*.log
+
+include signoff.mk
+include ci.mk

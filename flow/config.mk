@@ -60,6 +60,56 @@ export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scripts/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_DIR)/scripts/release_regions.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/scripts/padding.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.50
+
+# Repair margins
+# Sign-off extracts the wires afresh with the kit's own rules, which gave
+# long nets about 20% more slew than the flow's extraction, and times each
+# corner alone. Slew repair therefore keeps a fifth of the limit in hand and
+# hold is repaired 0.15 ns past zero.
+export SLEW_MARGIN       = 20
+export HOLD_SLACK_MARGIN = 0.15
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# cts.tcl builds the rx_fclk spine, the lane delays and the trunks of
+# clk_core and clk_cfg before the tree builder grows the leaves, and
+# cts_balance.tcl aligns the branches afterwards. The tree step's own repair
+# would run before the SDC sees the built tree, so it is skipped;
+# CTS_REPAIR_TCL reads the SDC again on propagated clocks and repairs, at the
+# end of cts_balance.tcl. The balancing reads the slow corner, which CORNERS
+# lists first.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/cts.tcl
+export CTS_REPAIR_TCL         = $(FLOW_DIR)/scripts/cts_repair.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_balance.tcl
+export CTS_BUF_LIST           = sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 \
+                                sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Antennas are repaired with a margin after global routing, so the stock
+# repair there is skipped
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/scripts/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antennas.tcl
+export SKIP_ANTENNA_REPAIR   = 1
+
+# Detailed routing starts from a global route within these slacks (ns)
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/route_gate.tcl
+export ROUTE_MIN_SETUP_SLACK = -0.25
+export ROUTE_MIN_HOLD_SLACK  = -0.05
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# Metal fill on met1 to met4 only, since the chip's straps cross the block
+# on met5. The stream map copy puts fill on the kit's fill layers. Both are
+# run-time copies made by the top make file, and override the platform's.
+export USE_FILL = 1
+override export FILL_CONFIG       = $(BUILD_DIR)/views/fill.json
+override export KLAYOUT_TECH_FILE = $(BUILD_DIR)/views/sky130hd.lyt

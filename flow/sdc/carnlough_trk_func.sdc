@@ -118,8 +118,12 @@ set_input_delay -clock rx_fclk_pin -min 1.3    -clock_fall -add_delay $lanes
 
 # A lane bit launched after one edge is captured at the next, opposite edge,
 # and must hold past the edge of its own sense. The same-edge setup and
-# opposite-edge hold pairs are no transfers. Only the lanes launch from
-# rx_fclk_pin, so these cuts reach no other path.
+# opposite-edge hold pairs are no transfers: a bit captured at a rising edge
+# was launched after the falling edge before it and is replaced 1.3 ns after
+# that rising edge, so no bit is ever meant for the rising edge a full period
+# on, and the same holds for the falling edge. The top-level bench drives the
+# lanes by this rule and compares every captured word with the model. Only
+# the lanes launch from rx_fclk_pin, so these cuts reach no other path.
 set_false_path -setup -rise_from [get_clocks rx_fclk_pin] -rise_to [get_clocks rx_fclk]
 set_false_path -setup -fall_from [get_clocks rx_fclk_pin] -fall_to [get_clocks rx_fclk]
 set_false_path -hold  -rise_from [get_clocks rx_fclk_pin] -fall_to [get_clocks rx_fclk]
