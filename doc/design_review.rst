@@ -22,39 +22,80 @@ are named by their plusargs (top-level bench) or by their core-level case.
 
 The table lists the findings of the first review.
 
-=====  ================================================  ========  ===============================================  ==============================================
-ID     Failing case                                      Severity  Fix                                              Covered by
-=====  ================================================  ========  ===============================================  ==============================================
-O1     Four difference samples per decision from one     high      Stream read of one word per word written at      core bench ``o1``, skew 0 and 1,000 at 2 and 3
-       read port overruns the event queue at 2 sps.                 write index minus skew minus 16, into a four-    samples per symbol
-                                                                    sample window, one fire per cycle.
-O2     At 2 sps and a symbol rate just above half the    high      Two interpolant lanes and a timing controller    core bench ``o2``, +100 and -100 ppm
-       sample rate, one sample needs two interpolants.              that emits up to two strobes per base sample.
-O3     Fixed-scale decisions make the error scale with   medium    Remodulated point scaled by the tracked           top bench ``test=level``, two levels 6 dB apart
-       the signal level.                                            amplitude.
-O4     The 60 MSps workload never shows one sample per   medium    Core-level run with a sample in every cycle for  core bench ``o4``, 2, 3 and 4 sps
-       core cycle.                                                  a whole integration.
-O5     The SRAM block covers the die centre, where the   medium    Matched filter west of the block; clock and      floorplan check on the placed design
-       matched filter and the clock pins were planned.              reset pins on the south edge west of it.
-L1     A core reset alone with rx_fclk stopped rereads   high      Pointers cleared only when both resets are       top bench ``test=resets``
-       consumed words; an rx reset alone races its                  asserted; Gray-step flush of the read side; gap
-       flush.                                                       flag on the first word after an rx reset.
-L2     Skew 1,000 and L = 10 read unwritten words in     medium    Fill counter holds the correlator until every    top bench ``test=skew_fill``
-       the first integration.                                       word it reads was written since the clear.
-L3     Replacing an offered result breaks the stream     medium    Offered beat held; one waiting slot; overruns    top bench ``test=backpressure`` with a stream
-       rule.                                                        counted.                                         assertion
-L4     Chains stitched by location cross clock trees     medium    Lock-up latch at every change of tree; hold      scan shift simulation; shift-mode sign-off at ff
-       and fail hold in shift.                                      repaired with scan_en free.
-L5     Events at 60 MHz cannot be counted in clk_cfg,    medium    Each event counted in its own domain, rx counts  top bench ``test=counters``
-       and a one-cycle core pulse is missed.                        read through Gray synchronisers.
-B1     A falling-edge capture register at ss with 3 ns  high      Capture registers on their own spine, off the    per-lane capture report at ss and ff
-       insertion and +0.4 ns skew misses setup.                     chains, insertion at most 2.0 ns, data-to-clock
-                                                                    skew between -0.4 and +0.15 ns.
-B2     The carrier loop needs 10 cycles with a separate  medium    Point taken from a table in the slicer's second  core bench latency measurement, at most 9
-       remodulation stage.                                          stage; filter and NCO merged; loop 8 cycles.
-B3     Clock and reset pins at the south centre fall in  medium    As O5.                                           floorplan check on the placed design
-       a macro channel.
-=====  ================================================  ========  ===============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Four difference samples per decision from one read port overruns the event queue at 2 sps.
+     - high
+     - Stream read of one word per word written at write index minus skew minus 16, into a four-sample window, one fire per cycle.
+     - core bench ``sustain_2sps_skew0`` and ``sustain_2sps_skew1000``, ``sustain_3sps_*``
+   * - O2
+     - At 2 sps and a symbol rate just above half the sample rate, one sample needs two interpolants.
+     - high
+     - Two interpolant lanes and a timing controller that emits up to two strobes per base sample.
+     - core bench ``ppm_plus`` and ``ppm_minus``
+   * - O3
+     - Fixed-scale decisions make the error scale with the signal level.
+     - medium
+     - Remodulated point scaled by the tracked amplitude.
+     - top bench ``test=qpsk_level``, levels 6 dB apart
+   * - O4
+     - The 60 MSps workload never shows one sample per core cycle.
+     - medium
+     - Core-level run with a sample in every cycle for a whole integration.
+     - core bench ``sustain_*``, 2, 3 and 4 sps
+   * - O5
+     - The SRAM block covers the die centre, where the matched filter and the clock pins were planned.
+     - medium
+     - Matched filter west of the block; clock and reset pins on the south edge west of it.
+     - ``scripts/check_floorplan.tcl`` in CI
+   * - L1
+     - A core reset alone with rx_fclk stopped rereads consumed words; an rx reset alone races its flush.
+     - high
+     - Pointers cleared only when both resets are asserted; Gray-step flush of the read side; gap flag on the first word after an rx reset.
+     - top bench ``test=reset_core``, ``test=reset_rx``
+   * - L2
+     - Skew 1,000 and L = 10 read unwritten words in the first integration.
+     - medium
+     - Fill counter holds the correlator until every word it reads was written since the clear.
+     - top bench ``test=skew1000``
+   * - L3
+     - Replacing an offered result breaks the stream rule.
+     - medium
+     - Offered beat held; one waiting slot; overruns counted.
+     - top bench ``test=stream`` with a stream assertion
+   * - L4
+     - Chains stitched by location cross clock trees and fail hold in shift.
+     - medium
+     - Lock-up latch at every change of tree; hold repaired with scan_en free.
+     - scan shift simulation; shift-mode hold at ff
+   * - L5
+     - Events at 60 MHz cannot be counted in clk_cfg, and a one-cycle core pulse is missed.
+     - medium
+     - Each event counted in its own domain, rx counts read through Gray synchronisers.
+     - top bench ``test=limits``, ``test=stream``
+   * - B1
+     - A falling-edge capture register at ss with 3 ns  h insertion and +0.4 ns skew misses setup.
+     - igh      C
+     - apture registers on their own spine, off the    ` chains, insertion at most 2.0 ns, data-to-clock skew between -0.4 and +0.15 ns.
+     - `scripts/capture_report.tcl`` at ss and ff
+   * - B2
+     - The carrier loop needs 10 cycles with a separate remodulation stage.
+     - medium
+     - Point taken from a table in the slicer's second stage; filter and NCO merged; loop 8 cycles.
+     - core bench ``latency``: 8 cycles
+   * - B3
+     - Clock and reset pins at the south centre fall in a macro channel.
+     - medium
+     - As O5.
+     - ``scripts/check_floorplan.tcl`` in CI
 
 3. Second review
 ================
@@ -62,21 +103,37 @@ B3     Clock and reset pins at the south centre fall in  medium    As O5.       
 The second review was again made from the plan alone. Its cases and their
 outcome in this design are listed below.
 
-=====  ================================================  ========  ===============================================  ==============================================
-Case   Failing case                                      Severity  Fix                                              Covered by
-=====  ================================================  ========  ===============================================  ==============================================
-R1     A framing error drops a sample without a gap      high      The gap flag is set on the first word written    top bench ``test=framing_gap`` at skew 1,000
-       flag, so at skew 1,000 half an integration is                after any dropped sample, framing errors
-       correlated half a symbol early.                              included.
-R2     A skew write in traffic skips the window base     high      Each read carries the tag n - 16 and the head    top bench ``test=skew_step``; core bench ``o1``
-       that the head waits for; the queue stays out of              is matched against the tag; the skew moves only
-       step until a reset.                                          the read address; a passed head is discarded.
-R3     An asynchronous reset assertion lands inside      high      Each domain's reset is asserted and released     top bench ``test=resets``, resets at each phase
-       the setup window of registers that it does not               through its two-register synchroniser; only the
-       clear, e.g. the FIFO write pointer.                          joint pointer clear stays asynchronous.
-R4     Scan capture cycles (scan_mode 1, scan_en 0)      medium    The flow repairs hold with scan_en free, which   not built yet: a capture-mode hold analysis at
-       have hold paths between trees that neither                   times capture paths under scan_clk.              ss and ff on the routed design is planned
-       sign-off mode times.
-R5     A skew or coefficient change in mid-integration   medium    Every clear of the fill counter also zeroes      top bench ``test=skew_step``
-       gives one result mixing two settings.                        the correlator and discards pairs in flight.
-=====  ================================================  ========  ===============================================  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A framing error drops a sample without a gap flag, so at skew 1,000 half an integration is correlated half a symbol early.
+     - high
+     - The gap flag is set on the first word written after any dropped sample, framing errors included.
+     - top bench ``test=skew1000``
+   * - R2
+     - A skew write in traffic skips the window base that the head waits for; the queue stays out of step until a reset.
+     - high
+     - Each read carries the tag n - 16 and the head is matched against the tag; the skew moves only the read address; a passed head is discarded.
+     - top bench ``test=skew_write``
+   * - R3
+     - An asynchronous reset assertion lands inside the setup window of registers that it does not clear, e.g. the FIFO write pointer.
+     - high
+     - Each domain's reset is asserted and released through its two-register synchroniser; only the joint pointer clear stays asynchronous.
+     - top bench ``test=reset_core``, ``test=reset_rx``, resets at each phase
+   * - R4
+     - Scan capture cycles (scan_mode 1, scan_en 0) have hold paths between trees that neither sign-off mode times.
+     - medium
+     - The flow repairs hold with scan_en free, which times capture paths under scan_clk.
+     - ``scripts/capture_hold.tcl`` at ss and ff on the routed design
+   * - R5
+     - A skew or coefficient change in mid-integration gives one result mixing two settings.
+     - medium
+     - Every clear of the fill counter also zeroes the correlator and discards pairs in flight.
+     - top bench ``test=skew_write``

@@ -94,13 +94,13 @@ The ADC sends sum and difference I/Q, 10 bits each, as centre-aligned DDR on
 rising-edge and one falling-edge register of the ``rx_fclk`` capture spine,
 42 registers in all. The lane meaning follows.
 
-==============  ==============================  ==============================
-Lanes           Rising edge                     Falling edge
-==============  ==============================  ==============================
-``rx_d[9:0]``   sum I                           sum Q
-``rx_d[19:10]`` difference I                    difference Q
-``rx_v``        valid, first half               valid, second half
-==============  ==============================  ==============================
+================  ============================  ==============================
+Lanes             Rising edge                   Falling edge
+================  ============================  ==============================
+``rx_d[9:0]``     sum I                         sum Q
+``rx_d[19:10]``   difference I                  difference Q
+``rx_v``          valid, first half             valid, second half
+================  ============================  ==============================
 
 One rx_fclk cycle is a rising edge followed by its falling edge. At the next
 rising edge the two halves are assembled into a 40-bit word
@@ -273,7 +273,7 @@ zero, and the direction ``D[K]`` is the point of radius 8191.
 
 Stage 1 (end of t+2 for a symbol derotated in cycle t, z from t+1):
 
-    aI = usat15(|zI|),  aQ = usat15(|zQ|),  sI = zI < 0,  sQ = zQ < 0
+    aI = usat15(abs(zI)),  aQ = usat15(abs(zQ)),  sI = zI < 0,  sQ = zQ < 0
     sw = aQ > aI,  u = max(aI, aQ),  w = min(aI, aQ)
     m2 = aI^2 + aQ^2                                           (31 bits)
     cB = (w * 65536 >= u * T_B) for B = 11.25, 22.5, 30, 33.75 degrees
@@ -395,7 +395,7 @@ correlator starts again from zero.
 The normalizer divides sequentially, within 64 cycles, for X = CI and CQ:
 
     P = 0:    result = 524287 and STATUS.ZERO_POWER is set
-    else:     Q = min(floor(|X| * 2^13 / P), 524287),  result = sign(X) * Q
+    else:     Q = min(floor(abs(X) * 2^13 / P), 524287),  result = sign(X) * Q
 
 The beat is ``{error Q, error I}``, each 20 bits.
 
@@ -464,7 +464,7 @@ Reset             Effect alone                                           Minimum
                   The FIFO read side discards one word per cycle, so
                   the read pointer moves in Gray steps to the write
                   pointer. ``err_tvalid`` is 0.
-``rst_cfg_n``     Registers return to their reset values, which         4 clk_cfg cycles
+``rst_cfg_n``     Registers return to their reset values, which          4 clk_cfg cycles
                   disable the receiver. AXI ready outputs are 0.
 ``rst_rx_n``      Capture, assembly and rx counters cleared, no words    4 rx_fclk cycles
                   written. The first word afterwards has the gap flag.
