@@ -16,21 +16,21 @@ to the build folder. The constraint files are the block's own and source the
 sign-off helper for the mean clock arrival, so at the chip they serve as a
 reference rather than as a file to read.
 
-=====================  ==========================================  ===========================================
-View                   File                                        Contents
-=====================  ==========================================  ===========================================
-Layout                 ``views/handoff/carnlough_trk.gds``                 full layout, pin shapes on the pin datatype
-Abstract               ``views/handoff/carnlough_trk.lef``                 outline, pins, met1 to met4 obstructions,
-                                                                   met5 supply pins
-Timing models          ``views/handoff/carnlough_trk_CORNER.lib``          one per corner (ss_100C_1v60, tt_025C_1v80,
-                                                                   ff_n40C_1v95), written in a session of its
-                                                                   own, with the lane window as setup and hold
-                                                                   arcs against ``rx_fclk``
-Netlist                ``views/handoff/carnlough_trk.v``                   routed netlist with scan
-Parasitics             ``views/handoff/carnlough_trk_CORNER.spef``         extracted per corner
-Constraints            ``views/handoff/carnlough_trk_func.sdc``,           the block's own constraints by mode
+=====================  ================================================  ===========================================
+View                   File                                              Contents
+=====================  ================================================  ===========================================
+Layout                 ``views/handoff/carnlough_trk.gds``               full layout, pin shapes on the pin datatype
+Abstract               ``views/handoff/carnlough_trk.lef``               outline, pins, met1 to met4 obstructions,
+                                                                         met5 supply pins
+Timing models          ``views/handoff/carnlough_trk_CORNER.lib``        one per corner (ss_100C_1v60, tt_025C_1v80,
+                                                                         ff_n40C_1v95), written in a session of its
+                                                                         own, with the lane window as setup and hold
+                                                                         arcs against ``rx_fclk``
+Netlist                ``views/handoff/carnlough_trk.v``                 routed netlist with scan
+Parasitics             ``views/handoff/carnlough_trk_CORNER.spef``       extracted per corner
+Constraints            ``views/handoff/carnlough_trk_func.sdc``,         the block's own constraints by mode
                        ``views/handoff/carnlough_trk_shift.sdc``
-=====================  ==========================================  ===========================================
+=====================  ================================================  ===========================================
 
 2. Outline and pins
 ===================
