@@ -41,3 +41,13 @@ accumulates at 61 bits, and the decision queue holds 16 entries of 119 bits.
 The carrier unit carries the sine table, two threshold squares and the
 amplitude tracker besides its two complex multiplies. The locked ceiling is
 80,000 cells, and the size check allows 1.5 times that.
+
+Before the full design, the carrier loop with the slicer was synthesized alone
+at the slow corner, as the hardest unit. Synthesized at 13.3333 ns it counted
+12,401 cells with its own estimate of +0.04 ns, because synthesis spends any
+spare time on area; held to 1.5 ns of extra uncertainty it counted 13,132
+cells and met with +1.52 ns. The worst stage, timed without wires, was the
+threshold square (+0.92 ns at the plain period). Its unit bench measured the
+carrier loop at 8 cycles. Timing recovery, synthesized the same way, counted
+8,294 cells with its worst stage in the Gardner difference (+0.98 ns without
+wires).

@@ -1,0 +1,31 @@
+..
+   ===========================================================================
+   README.rst : table of the runs of Carnlough-TRK
+   ===========================================================================
+
+==============
+Run records
+==============
+
+Each run that decided something has a record beside this file. The table
+gives the figures of each run at the stage it reached. Timing is the flow's
+own at placement and routing, and the sign-off command's in the sign-off
+rows; setup is at ss and hold at ff, both in ns.
+
+=====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
+Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    Cells       Area, utilization
+=====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
+01     synthesis, MF_TAPS 9        -3.77     -5031                             63,418      1,838,079 um2
+01     synthesis, MF_TAPS 7        -3.01     -3528                             57,489      1,823,965 um2
+02     detailed placement          -0.01     small           0.097             67,539      47.5%
+03     GDS, stock clock tree       +0.648    0       +0.129  0          0                  47.9%
+03     sign-off on that GDS        +0.798    0       +0.135             0      69,364      741,402 um2, 47.9%
+03     GDS, 20% slew margin        +0.712    0       +0.138  0          0                  48.0%
+=====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
+
+Synthesis slack is by ideal clocks and fan-out wires before any repair, as
+synthesis reports it. Area in the synthesis rows includes the six SRAMs
+(1,219,639 um2). Cells in the sign-off rows are placed cells without fill.
+
+The records are Run 01 (first synthesis and MF_TAPS), Run 02 (first
+placement), and Run 03 (first routed design and sign-off).
