@@ -21,6 +21,8 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 03     GDS, stock clock tree       +0.648    0       +0.129  0          0                  47.9%
 03     sign-off on that GDS        +0.798    0       +0.135             0      69,364      741,402 um2, 47.9%
 03     GDS, 20% slew margin        +0.712    0       +0.138  0          0                  48.0%
+04     GDS, project clock trees    +0.37     0                          0                  48.05%
+04     sign-off, SIGNOFF PASS      +0.616    0       +0.106             0      70,474      748,554 um2, 48.05%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
@@ -28,4 +30,7 @@ synthesis reports it. Area in the synthesis rows includes the six SRAMs
 (1,219,639 um2). Cells in the sign-off rows are placed cells without fill.
 
 The records are Run 01 (first synthesis and MF_TAPS), Run 02 (first
-placement), and Run 03 (first routed design and sign-off).
+placement), Run 03 (first routed design and sign-off) and Run 04 (project
+clock trees and sign-off). The main sign-off figures of run 04 stand in
+``signoff.csv``, which the sign-off command wrote and compares later runs
+with.
