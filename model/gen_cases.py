@@ -54,17 +54,17 @@ def power_up(case):
     case.reset_port(CORE, mid(case.core_time(15), case.core_time(16)), 1)
 
 
-def configure(case, issue, modulation, sps, coef, skew=0, int_len=10, timing=(10, 18), carrier=(8, 14),
+def configure(case, start_edge, modulation, sps, coef, skew=0, int_len=10, timing=(10, 18), carrier=(8, 14),
               amp=(TARGET, 6), enable=0):
     for k, value in enumerate(coef):
-        case.write(issue, COEF0 + 4 * k, value & 0xFFF)
-    case.write(issue, SKEW, skew)
-    case.write(issue, INT_LEN, int_len)
-    case.write(issue, TIMING_STEP, sps << 23)
-    case.write(issue, TIMING_GAIN, timing[0] | (timing[1] << 8))
-    case.write(issue, CARRIER_GAIN, carrier[0] | (carrier[1] << 8))
-    case.write(issue, AMP_CTRL, amp[0] | (amp[1] << 16))
-    case.write(issue, CTRL, (modulation << 1) | enable)
+        case.write(start_edge, COEF0 + 4 * k, value & 0xFFF)
+    case.write(start_edge, SKEW, skew)
+    case.write(start_edge, INT_LEN, int_len)
+    case.write(start_edge, TIMING_STEP, sps << 23)
+    case.write(start_edge, TIMING_GAIN, timing[0] | (timing[1] << 8))
+    case.write(start_edge, CARRIER_GAIN, carrier[0] | (carrier[1] << 8))
+    case.write(start_edge, AMP_CTRL, amp[0] | (amp[1] << 16))
+    case.write(start_edge, CTRL, (modulation << 1) | enable)
 
 
 def clean_enable(case, modulation):
@@ -154,42 +154,42 @@ def top_qpsk_level():
 
 def register_map(case, start):
     """Reset values, field masks, clamps, strobes and handshake rules."""
-    issue = start
+    start_edge = start
     for address in range(0, 0x80, 4):
-        case.read(issue, address)
-    case.read(issue, 0xFC)
+        case.read(start_edge, address)
+    case.read(start_edge, 0xFC)
     patterns = [(CTRL, 0xFFFFFFF8), (SKEW, 0xFFFFFFFF), (SKEW, 999), (SKEW, 0x3E9), (INT_LEN, 3), (INT_LEN, 0xFF),
                 (INT_LEN, 17), (TIMING_STEP, 0xFFFFFFFF), (TIMING_GAIN, 0xFFFFFFFF), (CARRIER_GAIN, 0xA5A5A5A5),
                 (AMP_CTRL, 0xFFFFFFFF), (COEF0, 0xFFFFF800), (COEF0 + 4 * (TAPS - 1), 0x7FF),
                 (COEF0 + 4 * TAPS, 0x123), (INFO, 0x5555), (FRAMING_ERRORS, 0x77), (0x38, 0xFFFFFFFF)]
     for address, data in patterns:
-        case.write(issue, address, data)
-        case.read(issue + 1, address)
+        case.write(start_edge, address, data)
+        case.read(start_edge + 1, address)
     # byte strobes and ignored address bits
-    case.write(issue, TIMING_GAIN, 0x00001F03, strobe=0x1)
-    case.read(issue + 1, TIMING_GAIN)
-    case.write(issue, TIMING_GAIN, 0x00000B00, strobe=0x2)
-    case.read(issue + 1, TIMING_GAIN)
-    case.write(issue, AMP_CTRL, 0x000A0000, strobe=0x4)
-    case.read(issue + 1, AMP_CTRL)
-    case.write(issue, TIMING_STEP, 0x12345678, strobe=0x9)
-    case.read(issue + 1, TIMING_STEP + 3)
-    case.write(issue, SKEW + 2, 0x000001F4, strobe=0x3)
-    case.read(issue + 1, SKEW + 1)
+    case.write(start_edge, TIMING_GAIN, 0x00001F03, strobe=0x1)
+    case.read(start_edge + 1, TIMING_GAIN)
+    case.write(start_edge, TIMING_GAIN, 0x00000B00, strobe=0x2)
+    case.read(start_edge + 1, TIMING_GAIN)
+    case.write(start_edge, AMP_CTRL, 0x000A0000, strobe=0x4)
+    case.read(start_edge + 1, AMP_CTRL)
+    case.write(start_edge, TIMING_STEP, 0x12345678, strobe=0x9)
+    case.read(start_edge + 1, TIMING_STEP + 3)
+    case.write(start_edge, SKEW + 2, 0x000001F4, strobe=0x3)
+    case.read(start_edge + 1, SKEW + 1)
     # a response held off by bready and rready
-    case.write(issue, CARRIER_GAIN, 0x00000C07, delay=3)
-    case.write(issue, CARRIER_GAIN, 0x00000D06)
-    case.read(issue + 1, CARRIER_GAIN, delay=4)
-    case.read(issue + 1, CARRIER_GAIN)
+    case.write(start_edge, CARRIER_GAIN, 0x00000C07, delay=3)
+    case.write(start_edge, CARRIER_GAIN, 0x00000D06)
+    case.read(start_edge + 1, CARRIER_GAIN, delay=4)
+    case.read(start_edge + 1, CARRIER_GAIN)
     return case
 
 
-def register_sweep(case, issue):
+def register_sweep(case, start_edge):
     for address in range(0, COEF0 + 4 * TAPS, 4):
-        case.read(issue, address)
+        case.read(start_edge, address)
 
 
-def split_writes(case, issue):
+def split_writes(case, start_edge):
     """Address and data presented apart, each register once either way.
 
     While one channel waits, the lines of the other carry other values:
@@ -202,8 +202,8 @@ def split_writes(case, issue):
              (CTRL, 0x0000AA00, 0x2)]
     first += [(address, 0x300 | (0x15 * k), 0x2) for k, address in enumerate(coefficients)]
     for lead, (address, data, strobe) in enumerate(first):
-        case.write(issue, address, data, strobe=strobe, lead=1 + lead % 3)
-    register_sweep(case, issue + 100)
+        case.write(start_edge, address, data, strobe=strobe, lead=1 + lead % 3)
+    register_sweep(case, start_edge + 100)
 
     second = [(CTRL, 0x00000002, 0xF), (SKEW, 0x000002AD, 0xF), (INT_LEN, 0x0000000F, 0xF),
               (TIMING_STEP, 0x01400000, 0xF), (TIMING_GAIN, 0x00000C06, 0xF), (CARRIER_GAIN, 0x00000B05, 0xF),
@@ -213,10 +213,10 @@ def split_writes(case, issue):
     second += [(CTRL, 0x00000F00, 0x2)]
     other = INFO
     for lead, (address, data, strobe) in enumerate(second):
-        case.write(issue + 200, address, data, strobe=strobe, lead=1 + lead % 4, data_first=True, other_address=other)
+        case.write(start_edge + 200, address, data, strobe=strobe, lead=1 + lead % 4, data_first=True, other_address=other)
         other = address
-    register_sweep(case, issue + 300)
-    return issue + 400
+    register_sweep(case, start_edge + 300)
+    return start_edge + 400
 
 
 def top_8psk_4sps():
@@ -302,7 +302,7 @@ def top_stream():
     # the count after every overrun, read halfway between two results
     for before, after in zip(results[held:], results[held + 1:]):
         case.read((before + after) // 4, OVERRUNS)
-    case.reads.sort(key=lambda transfer: transfer["issue"])
+    case.reads.sort(key=lambda transfer: transfer["start_edge"])
     case.end_cycle = None
     case.run()
     return case

@@ -357,15 +357,15 @@ class TopCase:
         self.reset_port(RX, stop, 1)
         return start, stop
 
-    def write(self, issue, address, data, strobe=0xF, delay=0, lead=0, data_first=False, other_address=0):
+    def write(self, start_edge, address, data, strobe=0xF, delay=0, lead=0, data_first=False, other_address=0):
         """With lead, one channel is valid that many cfg cycles before the other."""
-        transfer = {"issue": issue, "address": address, "data": data & 0xFFFFFFFF, "strobe": strobe, "delay": delay,
+        transfer = {"start_edge": start_edge, "address": address, "data": data & 0xFFFFFFFF, "strobe": strobe, "delay": delay,
                     "lead": lead, "data_first": data_first, "other_address": other_address}
         self.writes.append(transfer)
         return transfer
 
-    def read(self, issue, address, delay=0, stable=4, mask=0xFFFFFFFF, exact=False):
-        transfer = {"issue": issue, "address": address, "delay": delay, "stable": stable, "mask": mask,
+    def read(self, start_edge, address, delay=0, stable=4, mask=0xFFFFFFFF, exact=False):
+        transfer = {"start_edge": start_edge, "address": address, "delay": delay, "stable": stable, "mask": mask,
                     "exact": exact}
         self.reads.append(transfer)
         return transfer
@@ -395,13 +395,13 @@ class TopCase:
             last = self.rx_time(len(self.lanes))
             self.end_cycle = self.core_edge_after(last) + tail_cycles
             if self.reads or self.writes:
-                latest = max(t["issue"] for t in self.writes + self.reads)
+                latest = max(t["start_edge"] for t in self.writes + self.reads)
                 self.end_cycle = max(self.end_cycle, 2 * latest + tail_cycles)
         model = TopModel(self.as_dict(), taps=self.taps).run()
         self.model = model
         for transfer in self.writes + self.reads:
             if "done" not in transfer:
-                raise ValueError("%s: transfer at edge %d did not finish" % (self.name, transfer["issue"]))
+                raise ValueError("%s: transfer at edge %d did not finish" % (self.name, transfer["start_edge"]))
         self.check_constraints()
         return self
 
@@ -501,12 +501,12 @@ class TopCase:
         for transfer in self.writes:
             split = ((transfer["other_address"] & 0xFF) << 16) | (int(transfer["data_first"]) << 8) \
                 | (transfer["lead"] & 0xFF)
-            lines.append(record(WRITE, transfer["delay"], transfer["issue"],
+            lines.append(record(WRITE, transfer["delay"], transfer["start_edge"],
                                 (transfer["strobe"] << 8) | (transfer["address"] & 0xFF), transfer["data"], split,
                                 transfer["edge"]))
         for transfer in self.reads:
             flags = transfer.get("flags", 0)
-            lines.append(record(READ, transfer["delay"], transfer["issue"], (flags << 16) | (transfer["address"] & 0xFF),
+            lines.append(record(READ, transfer["delay"], transfer["start_edge"], (flags << 16) | (transfer["address"] & 0xFF),
                                 transfer["value"], transfer["mask"], transfer["edge"]))
         core = model.core
         for (taken, beat), index in zip(model.beats, model.taken_results):

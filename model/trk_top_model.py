@@ -152,7 +152,7 @@ class AxiBenchProcess:
                 self.valid = 1
         if self.state == "idle" and self.position < len(self.transfers):
             transfer = self.transfers[self.position]
-            if e >= transfer["issue"]:
+            if e >= transfer["start_edge"]:
                 self.position += 1
                 self.current = transfer
                 transfer["start"] = e
