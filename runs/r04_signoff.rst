@@ -84,3 +84,13 @@ boxes, and glitch power. Power, IR drop and paths through the SRAMs rest on
 the SRAMs' typical-only view and are estimates. The IR drop of 0.035% is
 measured with each supply fed over its 53 met5 pin shapes, where the chip's
 straps land; the chip's own drop to those pins adds to it.
+
+The result was then rebuilt with ``make signoff`` from a clean clone of
+commit 9153ae7, into an empty build folder, in 54 min 7 s. It gave the same
+figures to the last digit and::
+
+    SIGNOFF PASS carnlough_trk: 30 passed; not applicable: frozen, rebuilt,
+    levels, faults
+
+with the record check now passing against ``signoff.csv``, and again
+``5 passed, 0 failed`` for the project's scripts.

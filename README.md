@@ -19,7 +19,7 @@ west edge from the south pins, and the lanes at the north centre.
 
 The design is signed off: the sign-off command gave SIGNOFF PASS on the
 routed layout in both modes at every corner (run 04), and the project's own
-sign-off scripts passed on the same layout. The pending list is empty. The
+sign-off scripts passed on the same layout. A clean clone rebuilt it with `make signoff` to the same figures. The pending list is empty. The
 figures below come from commit 65f5c31 of the flow and the RTL frozen at
 commit 77ca3e9, as recorded in run 04 and in `runs/signoff.csv`.
 
