@@ -489,18 +489,20 @@ are therefore tested only functionally.
 7.1 Outline
 -----------
 
-Utilization is the area of the standard cells and taps plus the macros, over
-the core area. The floorplan script takes the synthesized netlist, counts each
-flip-flop at the area of its scan twin, adds the taps at their row share and
-sizes the core for 46%:
+The outline was fixed at the RTL freeze (commit 77ca3e9) and is a property of
+the block from then on, as the chip's slot for it is. It was derived from the
+synthesized netlist of that commit. Utilization is the area of the standard
+cells and taps plus the macros, over the core area. Each flip-flop was counted
+at the area of its scan twin, the taps at their row share, and the core was
+sized for 46%:
 
     core area = (cells + taps + macros) / 0.46
 
 The die is a 2:1 rectangle with a 10 um margin around the core, and the north
 edge, a long side, carries the wide interfaces. Its half width lies on a met2
-track so that ``rx_fclk`` stands exactly at the centre. The table gives the
-figures of the current netlist (floorplan of the run in progress, RTL of
-commit 77ca3e9).
+track so that ``rx_fclk`` stands exactly at the centre, and the core stands on
+the site grid (0.46 x 2.72 um). The table gives the figures of the derivation
+and the outline that resulted.
 
 =====================================  ==========================
 Item                                   Value
@@ -508,10 +510,16 @@ Item                                   Value
 Standard cells, flops as scan twins    662,108 um2
 Six SRAMs (455.3 x 446.46 um each)     1,219,639 um2
 Taps                                   48,826 um2
-Core                                   2,907.66 x 1,441.60 um
-Die                                    2,927.90 x 1,463.95 um
+Die                                    (0, 0) to (2,927.90, 1,463.95) um
+Core                                   (10.12, 10.88) to (2,917.78, 1,452.48) um
+Die area                               4,286,299 um2
 Utilization at the floorplan           46.1%
 =====================================  ==========================
+
+The floorplan places this outline for any netlist and reports the utilization
+that the netlist gives inside it. A later change of cell area, such as an ECO
+or area recovery, moves that figure, which the floorplan check holds to 46%
+within one point, and never the outline.
 
 7.2 Pins
 --------

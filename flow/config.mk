@@ -39,6 +39,11 @@ export FAST_LIB_FILES = $(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
+# Outline of the RTL freeze, derived in the specification's floorplan section.
+# The core stands on the site grid with a 10 um margin.
+export DIE_AREA  = 0 0 2927.900 1463.950
+export CORE_AREA = 10.120 10.880 2917.780 1452.480
+
 export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/scripts/floorplan.tcl
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scripts/scan_insert.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/scripts/macros.tcl

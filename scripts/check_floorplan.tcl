@@ -144,6 +144,24 @@ if {abs($die_width - $outline_ratio * $die_height) > $site_width} {
   pass outline [format "die %.2f x %.2f um, north edge long" $die_width $die_height]
 }
 
+# The die and core stand where the frozen outline of the layout settings puts them
+foreach {name box} [list DIE_AREA $die CORE_AREA $core] {
+  set frozen [config_value $name]
+  set moved 0
+  if {[llength $frozen] != 4} {
+    fail outline "$name of the layout settings is \"$frozen\", not four numbers"
+    continue
+  }
+  foreach actual $box expected $frozen {
+    if {abs($actual - $expected) > 0.0005} { set moved 1 }
+  }
+  if {$moved} {
+    fail outline [format "%s is %s um, the frozen outline is %s um" $name [join [lmap value $box {format %.3f $value}]] $frozen]
+  } else {
+    pass outline "$name at the frozen [join $frozen] um"
+  }
+}
+
 set core_area  [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set macro_area 0.0
 set cell_area  0.0
