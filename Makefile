@@ -4,15 +4,18 @@
 
 DESIGN    := carnlough_trk
 BUILD_DIR ?= build
-NUM_CORES := 4
-ROUTE_CORES ?= $(NUM_CORES)
+
+# Thread count of every stage whose result depends on it (synthesis, the
+# layout stages, detailed routing among them). A value given on the command
+# line is ignored, so that every rebuild repeats the recorded layout.
+override NUM_CORES := 4
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 
 export TMPDIR := /tmp
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global_place place cts global_route route gds def picture signoff clean
+.PHONY: all synth floorplan global_place place cts global_route eco route gds def picture signoff clean
 
 all: gds
 
@@ -142,9 +145,24 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
 	$(FLOW) do-5_1_grt
 
 # Detailed routing, filler cells
+$(RESULTS)/5_3_fillcell.odb: $(RESULTS)/5_1_grt.odb flow/scripts/route_gate.tcl
+	$(FLOW) do-5_2_route do-5_3_fillcell
+
+# Repair on the routed and extracted layout. Its database becomes the routed
+# result that the finishing stages read.
+ECO_DIR := $(BUILD_DIR)/flow/objects/sky130hd/$(DESIGN)/base/eco
+
+eco: $(RESULTS)/5_4_eco.odb
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_fillcell.odb flow/scripts/eco.tcl flow/config.mk
+	$(FLOW) run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=$(abspath $<) ECO_OUTPUT=$(abspath $@) ECO_DIR=$(abspath $(ECO_DIR)) > $(ECO_DIR).log 2>&1 \
+	  || { tail -30 $(ECO_DIR).log; exit 1; }
+	grep '^eco: summary:' $(ECO_DIR).log || { tail -30 $(ECO_DIR).log; exit 1; }
+
 route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb flow/scripts/route_gate.tcl
-	$(FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco.odb
+	cp $< $@
+	$(FLOW) do-5_route.sdc
 
 # Metal fill, final database and DEF, stream
 # The stream's pin shapes are drawn on the metal datatype too, so that the
@@ -162,7 +180,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(FILL_RULES) $(STREAM_TECH) flow
 # ----------------------------------------------------------------------------
 # The DEF is written afresh on each call, from the stage whose database was
 # written last.
-STAGE_DBS := $(foreach stage,6_final 5_route 4_cts 3_place 3_3_place_gp 2_floorplan,$(RESULTS)/$(stage).odb)
+STAGE_DBS := $(foreach stage,6_final 5_route 5_4_eco 4_cts 3_place 3_3_place_gp 2_floorplan,$(RESULTS)/$(stage).odb)
 
 def:
 	@latest=$$(ls -t $(STAGE_DBS) 2>/dev/null | head -1); \

@@ -109,6 +109,21 @@ export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/scripts/route_gate.tcl
 export ROUTE_MIN_SETUP_SLACK = -0.25
 export ROUTE_MIN_HOLD_SLACK  = -0.05
 
+# Repair on the routed layout (eco.tcl) times the extracted wires at ss and
+# ff and repairs what misses these margins (ns, and percent of the slew and
+# load limits). Its extraction uses the kit's rules, as sign-off's does. On
+# run 04's layout its hold slack came within 0.02 ns of sign-off's, and its
+# setup slack 0.04 to 0.33 ns below it, because this timer gives no credit
+# for common clock path pessimism and derates the clock path of the port
+# reference register. The metal fill, which comes after this stage, adds
+# wire capacitance that it cannot see, so slew and load keep a tenth of the
+# limit in hand.
+export ECO_RULES_SLOW   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export ECO_RULES_FAST   = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN  = 0.05
+export ECO_SLEW_MARGIN  = 10
+
 # ----------------------------------------------------------------------------
 # Finishing
 # ----------------------------------------------------------------------------
