@@ -74,12 +74,15 @@ ci-core:
 
 # The sign-off command passes a run whose every failure stands in its pending
 # list, and gives its verdict on the last line.
-signoff_verdict = status=0; signoff run signoff/$(DESIGN).toml $(1) || status=$$?; \
+# Each step has its own report folder, since a run empties its folder first
+# and the full sign-off run's folder holds the parasitics that the views and
+# the project's scripts read.
+signoff_verdict = status=0; signoff run signoff/$(DESIGN).toml --out $(CI_DIR)/$(2) $(1) || status=$$?; \
                   test $$status -eq 0 || { echo "sign-off exit $$status"; exit 1; }
 
 ci-signoff-function:
 	@$(call ci_require,signoff)
-	@$(call signoff_verdict,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+	@$(call signoff_verdict,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,signoff_function)
 
 # ----------------------------------------------------------------------------
 # Layout to placement
@@ -112,7 +115,7 @@ $(CI_DEF):
 ci-signoff-early:
 	@$(call ci_require,signoff $(firstword $(LAYOUT)))
 	@$(MAKE) --no-print-directory $(CI_DEF)
-	@$(call signoff_verdict,--early $(CI_DEF))
+	@$(call signoff_verdict,--early $(CI_DEF),signoff_early)
 
 ci-floorplan:
 	@$(call ci_require,openroad $(firstword $(LAYOUT)))
