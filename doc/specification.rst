@@ -440,6 +440,32 @@ Matched filter                                         3
 Interpolator                                           3
 ==========================================  =========  ==========
 
+The core-level testbench measures both latencies cycle by cycle at the
+boundary where they are defined, and each count is the difference between
+the two cycles given below. The names are those of ``trk_core`` and its
+``carrier_recovery``.
+
+=============  ==========================================  ==========================================
+Latency        Count starts in the cycle in which          Count stops in the cycle in which
+=============  ==========================================  ==========================================
+Decision       the newest sample ``n = m + 2`` of the      the slicer's output register holds the
+               symbol is on ``in_valid`` and ``in_word``   decision (``decision_valid``), with its
+               (its cycle 0)                               base ``m`` in ``context_base[3]``
+Carrier loop   the marked symbol is on ``sym_valid`` at    the first later symbol whose table register
+               the derotator input                         (``table_cos``, ``table_sin``) differs from
+                                                           that of the marked symbol is on ``sym_valid``
+=============  ==========================================  ==========================================
+
+The decision latency is taken over every decision of every core case and
+must be the same for all of them. The carrier loop is measured in the
+``latency`` case, whose samples are zero around one impulse, so ``theta``
+stays at 0 until the phase error of one symbol moves it. That symbol is the
+marked one, and the reference model names its base in the case file. The
+bench reads each symbol's table register from its decision queue entry
+(``dec_cos``, ``dec_sin``). It prints ``FIGURE decision_latency`` and
+``FIGURE carrier_loop_latency`` with the count in cycles, and fails when a
+count exceeds its budget in the table above.
+
 5. Resets
 =========
 

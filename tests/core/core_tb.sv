@@ -130,7 +130,7 @@ module core_tb;
     if (!failed) begin
       failed = 1'b1;
       $display("BENCH FAIL %s: %s", test_name, reason);
-      $finish;
+      $fatal(1, "%s", reason);
     end
   endtask
 
@@ -155,6 +155,11 @@ module core_tb;
   int          sample_index = 0;
   int          latency_max = -1;
   int          latency_min = 1000;
+
+  // Latency budgets in core cycles, lowered by +decision_budget= and
+  // +loop_budget= only to show that the checks fail
+  int          decision_budget = 12;
+  int          loop_budget = 9;
 
   // Carrier loop latency
   longint      sym_cycle [65536];
@@ -266,6 +271,8 @@ module core_tb;
       test_name = "latency";
     if ($test$plusargs("trace"))
       trace = 1'b1;
+    void'($value$plusargs("decision_budget=%d", decision_budget));
+    void'($value$plusargs("loop_budget=%d", loop_budget));
     for (i = 0; i < MAX_RECORDS; i++) ctl[i] = '0;
     $readmemh({"tests/cases/core_", test_name, ".ctl.hex"}, ctl);
     $readmemh({"tests/cases/core_", test_name, ".pool.hex"}, pool);
@@ -394,19 +401,22 @@ module core_tb;
           T_END: begin
             if (beat_index != beat_count)
               fail($sformatf("%0d results taken, expected %0d", beat_index, beat_count));
-            if (dec_total > 0) begin
+            // Both figures are printed before either is judged
+            if (dec_total > 0)
               $display("FIGURE decision_latency %0d", latency_max);
-              if (latency_max > 12)
-                fail($sformatf("decision latency %0d cycles, budget 12", latency_max));
+            if (mark_set && loop_latency >= 0)
+              $display("FIGURE carrier_loop_latency %0d", loop_latency);
+            if (dec_total > 0) begin
+              if (latency_max > decision_budget)
+                fail($sformatf("decision latency %0d cycles, budget %0d", latency_max, decision_budget));
               if (latency_min != latency_max)
                 fail($sformatf("decision latency varies from %0d to %0d", latency_min, latency_max));
             end
             if (mark_set) begin
               if (loop_latency < 0)
                 fail("carrier loop latency not measured");
-              $display("FIGURE carrier_loop_latency %0d", loop_latency);
-              if (loop_latency > 9)
-                fail($sformatf("carrier loop latency %0d cycles, budget 9", loop_latency));
+              if (loop_latency > loop_budget)
+                fail($sformatf("carrier loop latency %0d cycles, budget %0d", loop_latency, loop_budget));
             end
             $display("%s: %0d results, %0d symbols, %0d decisions, %0d checks over %0d cycles", test_name,
                      beat_count, sym_total, dec_total, checks, edge_count);

@@ -6,6 +6,7 @@
 # Usage: tests/core/run.sh [case ...]
 #   BUILD_DIR  build folder (default /var/cache/carnlough/verif/core)
 #   JOBS       runs in parallel (default 4)
+#   PLUSARGS   more plusargs for every run
 
 set -u
 
@@ -37,7 +38,7 @@ run_one() {
   local name=$1 log="$build/logs/$1.log" start end status
   start=$(date +%s.%N)
   # the SRAM model reports every access; keep those lines out of the log
-  timeout 1200 "$build/obj/core_tb" +test="$name" +verilator+rand+reset+2 +verilator+seed+7 2>&1 \
+  timeout 1200 "$build/obj/core_tb" +test="$name" +verilator+rand+reset+2 +verilator+seed+7 $plusargs 2>&1 \
     | grep -v -E '^ +[0-9]+ (Reading|Writing) ' > "$log"
   end=$(date +%s.%N)
   if [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
@@ -50,6 +51,7 @@ run_one() {
 }
 export -f run_one
 export build
+export plusargs=${PLUSARGS:-}
 
 for name in $cases; do
   echo "$name"
