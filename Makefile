@@ -108,6 +108,7 @@ SYNTH_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 include tools/flow.mk
 include tools/eqcheck.mk
 include tools/sim.mk
+include tables.mk
 include tools/views.mk
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan.tcl scan_insert.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)

@@ -57,6 +57,8 @@ foreach lane $lanes index [lsort -integer [lsearch -all $lanes *]] {
 # Data-to-clock skew, the data's delay from its port to D less the clock's
 # from the rx_fclk port to the register, both without the derates
 unset_timing_derate
+puts [format "Budgets: setup and hold slack at least 0, skew from %.3f to %.3f ns" $skew_low $skew_high]
+puts ""
 puts [format "%-9s %-5s %9s %9s %11s %11s  %s" Lane Edge Setup Hold "Skew early" "Skew late" Result]
 puts [string repeat - 66]
 set failures 0
