@@ -55,11 +55,16 @@ if {[catch {
 }
 
 set stream [open $written]
-set lines [split [read $stream] \n]
+set lines [split [string map [list "\\\n" ""] [read $stream]] \n]
 close $stream
 set own_clock {}
 set delay_clocks {}
+set static_ports {}
 foreach line $lines {
+  # A port whose every path is false, such as scan_mode, is a static control
+  if {[regexp {^set_false_path\s+-from \[get_ports \{([^\}]+)\}\]\s*$} $line -> port]} {
+    dict set static_ports $port 1
+  }
   if {[regexp {^create_clock -name (\S+) .*\[get_ports \{([^\}]+)\}\]} $line -> clock port]} {
     dict set own_clock $port $clock
   } elseif {[regexp {^set_(?:input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*\[get_ports \{([^\}]+)\}\]\s*$} \
@@ -100,6 +105,9 @@ proc interface_of {name} {
 proc clock_of {name interface} {
   if {[dict exists $::own_clock $name]} {
     return [dict get $::own_clock $name]
+  }
+  if {[dict exists $::static_ports $name]} {
+    return "static"
   }
   if {$interface eq "resets"} {
     return "asynchronous"
