@@ -109,6 +109,7 @@ include tools/flow.mk
 include tools/eqcheck.mk
 include tools/sim.mk
 include tables.mk
+include flow/scripts/views/views.mk
 include tools/views.mk
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/scripts/,floorplan.tcl scan_insert.tcl macros.tcl pins.tcl tapcell.tcl pdn.tcl)

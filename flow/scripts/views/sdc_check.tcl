@@ -1,0 +1,151 @@
+# ============================================================================
+# sdc_check.tcl : hand-off SDC timed against the sign-off figures
+# ============================================================================
+
+foreach name {NETLIST LIB_FILES SPEF_FILE SDC_FILE DESIGN MODE CORNER SETUP_SLACK HOLD_SLACK TOLERANCE_PCT} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "sdc check: FAIL $name is not set"
+    exit 1
+  }
+}
+foreach file [concat $::env(LIB_FILES) [list $::env(NETLIST) $::env(SPEF_FILE) $::env(SDC_FILE)]] {
+  if {![file readable $file]} {
+    puts "sdc check: FAIL cannot read $file"
+    exit 1
+  }
+}
+set label "$::env(MODE) $::env(CORNER)"
+set failures 0
+
+proc fail {text} {
+  global failures label
+  incr failures
+  puts "sdc check: $label: FAIL $text"
+}
+
+# Every warning of a step is a miss: an object that is not in the netlist,
+# a net of the parasitics that it lacks, a line that cannot be read
+proc quiet {step script} {
+  sta::redirect_string_begin
+  set failed [catch {uplevel #0 $script} message]
+  set text [sta::redirect_string_end]
+  set warnings [regexp -all -inline -line {^.*(?:Warning|Error|WARNING|ERROR).*$} $text]
+  if {$failed} { lappend warnings $message }
+  if {[llength $warnings]} {
+    fail "$step: [llength $warnings] warnings"
+    foreach warning [lrange $warnings 0 9] { puts "    $warning" }
+  }
+}
+
+# ============================================================================
+# Design, parasitics and constraints
+# ============================================================================
+
+quiet liberty {
+  foreach library $::env(LIB_FILES) { read_liberty $library }
+}
+quiet netlist {
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN)
+}
+quiet parasitics { read_spef $::env(SPEF_FILE) }
+quiet constraints { read_sdc $::env(SDC_FILE) }
+
+# Analysis as at sign-off
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# ============================================================================
+# Unconstrained endpoints
+# ============================================================================
+
+# The timer counts an endpoint as unconstrained where an exception of the SDC
+# cuts every path into it. Such an endpoint is accepted where each of its
+# startpoints is an input port that has a delay (the SDC then cuts it on
+# purpose) or whose every path into it is bounded by a path delay (the
+# asynchronous resets). An endpoint reached from a register, or from a port
+# without a delay and without a bound, is a fault.
+proc listed {options} {
+  sta::redirect_string_begin
+  check_setup -verbose {*}$options
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s+(\S+)$} $line -> name]} { lappend names $name }
+  }
+  return $names
+}
+
+proc bounded {port pin} {
+  set ends [find_timing_paths -from $port -to $pin -unconstrained -group_path_count 1000 -endpoint_path_count 1]
+  if {![llength $ends]} { return 0 }
+  foreach end $ends {
+    if {[$end is_unconstrained]} { return 0 }
+  }
+  return 1
+}
+
+set undelayed {}
+foreach name [listed -no_input_delay] { dict set undelayed $name 1 }
+set open {}
+set accepted 0
+foreach name [listed -unconstrained_endpoints] {
+  # An output port without a required time is never cut on purpose, and the
+  # timer's fan-in search stops with a crash at one.
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  set explained [llength $pin]
+  if {!$explained} {
+    lappend open $name
+    continue
+  }
+  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+    if {![$start is_top_level_port]} {
+      set explained 0
+    } elseif {[dict exists $undelayed [get_full_name $start]] && ![bounded $start $pin]} {
+      set explained 0
+    }
+  }
+  if {$explained} { incr accepted } else { lappend open $name }
+}
+if {[llength $open]} {
+  fail "[llength $open] unconstrained endpoints"
+  foreach name [lrange $open 0 9] { puts "    $name" }
+} else {
+  puts "sdc check: $label: no unconstrained endpoint ($accepted cut by the SDC from ports)"
+}
+
+# ============================================================================
+# Worst slacks against sign-off
+# ============================================================================
+
+# The tolerance is a share of the period of the clock that captures the
+# worst path, or of the shortest period where that path has no clock.
+set periods [lmap clock [all_clocks] {$clock period}]
+foreach {side word expected} [list max setup $::env(SETUP_SLACK) min hold $::env(HOLD_SLACK)] {
+  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    fail "$word: no timed path"
+    continue
+  }
+  set worst [lindex $ends 0]
+  set slack [sta::time_sta_ui [$worst slack]]
+  set clock [$worst target_clk]
+  set period [expr {$clock eq "NULL" ? [tcl::mathfunc::min {*}$periods] : [$clock period]}]
+  set tolerance [expr {[sta::time_sta_ui $period] * $::env(TOLERANCE_PCT) / 100.0}]
+  set clock_name [expr {$clock eq "NULL" ? "none" : [get_name $clock]}]
+  set gap [expr {$slack - $expected}]
+  set line [format "%-5s %8.4f ns at %s, sign-off %8.4f ns, apart %+.4f ns, allowed %.4f ns (%s)" \
+              $word $slack [get_full_name [[$worst path] pin]] $expected $gap $tolerance $clock_name]
+  if {abs($gap) > $tolerance} {
+    fail $line
+  } else {
+    puts "sdc check: $label: $line"
+  }
+}
+
+if {$failures} {
+  puts "sdc check: $label: FAIL, $failures faults"
+  exit 1
+}
+puts "sdc check: $label: PASS"
