@@ -11,7 +11,7 @@ LIBS_ss      := $(SLOW_LIB) $(SRAM_LIB)
 LIBS_ff      := $(FAST_LIB) $(SRAM_LIB)
 LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization
+.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization insertion
 
 # ----------------------------------------------------------------------------
 # Everything from a clean checkout: layout, the command, then the scripts
@@ -59,10 +59,29 @@ clocks: $(SRAM_LIB) $(SRAM_LEF)
 	       LIB_FILES="$$libs" SPEF="$$spef" SDC_FILE=flow/sdc/$(DESIGN)_$$mode.sdc SDC_SCAN_FREE=0 \
 	       CORNER=$$corner MODE=$$mode openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 	       scripts/$$script.tcl > $$log 2>&1; \
-	    then tail -1 $$log; else tail -1 $$log; failed=1; fi; \
+	    then tail -1 $$log; else grep FAIL $$log || tail -1 $$log; failed=1; fi; \
 	  done; \
 	done; \
 	exit $$failed
+
+# Insertion delay of every clock at ss, tt and ff, for the chip's clock
+# balancing. The functional clocks are read in the func mode and scan_clk in
+# the shift mode, on the parasitics of the sign-off run.
+INSERTION_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+insertion: $(SRAM_LIB) $(SRAM_LEF)
+	@mkdir -p $(PROJECT_OUT)/insertion; \
+	for corner in $(INSERTION_CORNERS); do \
+	  for mode in func shift; do \
+	    log=$(PROJECT_OUT)/insertion/$$mode.$$corner.log; \
+	    DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" RC_FILE=$(PLATFORM_DIR)/setRC.tcl \
+	    LIB_FILES="$(KIT_DIR)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$$corner.lib $(SRAM_LIB)" \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$$corner.spef SDC_FILE=flow/sdc/$(DESIGN)_$$mode.sdc SDC_SCAN_FREE=0 \
+	    CORNER=$$corner MODE=$$mode openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+	    scripts/clock_report.tcl > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	    awk -v corner=$$corner 'NF >= 9 && $$1 ~ /^(clk_core|clk_cfg|rx_fclk|scan_clk)$$/ { printf "%-9s %-13s earliest %7.3f  latest %7.3f ns\n", $$1, corner, $$3, $$4 }' $$log; \
+	  done; \
+	done
 
 # Hold in scan capture cycles, which neither sign-off mode times
 capture-hold:
