@@ -165,3 +165,94 @@ reason = "registers are word-aligned, so address bits 1 and 0 are ignored (inter
 what   = "constant_output"
 names  = ["s_axil_bresp", "s_axil_rresp"]
 reason = "every response is OKAY (interface specification, section 2.4)"
+
+# ============================================================================
+# Faults in the project's own checks
+# ============================================================================
+
+# The sign-off command's copies of the project lack its run folder, so the
+# clock and capture scripts of these faults read the flow's parasitics and a
+# database of the routed DEF instead (tests/faults/flow_parasitics.sh).
+
+# Late clk_core branch, ten slow buffers ahead of one cluster
+[[fault]]
+name    = "late_branch"
+build   = "tests/faults/plant.sh late_branch"
+command = "tests/faults/flow_parasitics.sh build/faults/signoff && make clocks SIGNOFF_OUT=build/faults/signoff"
+says    = "clock_report: FAIL, 2 group(s) over their limits"
+needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
+release = true
+
+# Both capture registers of rx_d[5] straight off the port buffer
+[[fault]]
+name    = "bare_lane"
+build   = "tests/faults/plant.sh bare_lane"
+command = "tests/faults/flow_parasitics.sh build/faults/signoff && make clocks SIGNOFF_OUT=build/faults/signoff"
+says    = "FAIL (skew below"
+needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
+release = true
+
+# Clock-path slew limit of 0.1 ns in the func SDC
+[[fault]]
+name    = "tight_slew"
+build   = "tests/faults/plant.sh tight_slew"
+command = "tests/faults/flow_parasitics.sh build/faults/signoff && make clocks SIGNOFF_OUT=build/faults/signoff"
+says    = "clock_slew: FAIL, "
+needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
+release = true
+
+# Hold uncertainty of 1 ns on scan_clk in the shift SDC
+[[fault]]
+name    = "tight_hold"
+build   = "tests/faults/plant.sh tight_hold"
+command = "tests/faults/flow_parasitics.sh build/faults/signoff && make capture-hold SIGNOFF_OUT=build/faults/signoff"
+says    = "worst hold slack -"
+needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
+release = true
+
+# Lane pins rx_d[3] and rx_d[4] exchanged in the routed DEF
+[[fault]]
+name    = "swapped_lanes"
+build   = "tests/faults/plant.sh swapped_lanes"
+command = "make utilization"
+says    = "check_floorplan: FAIL lanes: rx_d"
+needs   = ["build/carnlough_trk.def"]
+release = true
+
+# DIE_AREA of the layout settings 10 um wider than the placed die
+[[fault]]
+name    = "outline"
+build   = "tests/faults/plant.sh outline"
+command = "make utilization"
+says    = "check_floorplan: FAIL outline: DIE_AREA is"
+needs   = ["build/carnlough_trk.def"]
+release = true
+
+# Two neighbouring registers of scan chain 0 swapped in the routed netlist
+[[fault]]
+name    = "swapped_links"
+build   = "tests/faults/plant.sh swapped_links"
+command = "make scan_shift SCAN_DB=build/flow/results/sky130hd/carnlough_trk/base/6_final.odb"
+says    = "scan_shift: mismatch chain"
+needs   = ["build/flow/results/sky130hd/carnlough_trk/base/6_final.odb"]
+release = true
+
+# Reset of the write response register dropped from the synthesized netlist
+[[fault]]
+name    = "lost_reset"
+build   = "tests/faults/plant.sh lost_reset"
+command = "make fourstate_netlist"
+says    = "fourstate: unknown s_axil_bvalid"
+needs   = ["build/synth/carnlough_trk.v"]
+
+# One NAND2 of the register file turned into a NOR2 in the placed netlist
+[[fault]]
+name    = "changed_gate"
+build   = "tests/faults/plant.sh changed_gate"
+command = "make equivalence"
+says    = "placed exit 1"
+needs   = ["build/synth/carnlough_trk.v", "build/synth/stages/*",
+           "build/flow/results/sky130hd/carnlough_trk/base/1_2_yosys.v",
+           "build/flow/results/sky130hd/carnlough_trk/base/2_floorplan.odb",
+           "build/flow/results/sky130hd/carnlough_trk/base/3_3_place_gp.odb",
+           "build/flow/results/sky130hd/carnlough_trk/base/3_place.odb"]

@@ -1,0 +1,103 @@
+#!/usr/bin/env bash
+# ============================================================================
+# plant.sh : one fault planted in a copy of the project
+# ============================================================================
+#
+# Usage: tests/faults/plant.sh FAULT
+#
+# Each fault is the bad input of one of the project's own tests, put where
+# the check reads its good input.
+
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+fault=${1:?usage: tests/faults/plant.sh FAULT}
+
+# A build folder that is a link leads to a real build, which a plant would
+# damage, so only a copy with a build of its own is planted.
+if [ -L build ] || [ ! -d build ]; then
+  echo "plant: build is a link or missing; plant only in a copy of the project with its build" >&2
+  exit 1
+fi
+
+results=build/flow/results/sky130hd/carnlough_trk/base
+work=build/faults/plant
+lefs="${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef"
+lefs+=" ${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
+lefs+=" build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+mkdir -p "$work"
+
+# Bad layouts and SDC of the clock report tests
+clock_inputs() {
+  DEF=build/carnlough_trk.def LEF_FILES="$lefs" SDC_FILE=flow/sdc/carnlough_trk_func.sdc BAD_DIR="$work" \
+    openroad -exit -no_init -no_splash tests/clock/make_bad_inputs.tcl > "$work/make_bad_inputs.log" 2>&1 \
+    || { tail -20 "$work/make_bad_inputs.log" >&2; exit 1; }
+  grep '^make_bad_inputs:' "$work/make_bad_inputs.log"
+}
+
+# The file is replaced, never written through, in case it is a link
+replace() {
+  mv -f "$1" "$2"
+  echo "plant: $2 replaced"
+}
+
+case $fault in
+  late_branch)
+    clock_inputs
+    replace "$work/late_branch.def" build/carnlough_trk.def
+    ;;
+  bare_lane)
+    clock_inputs
+    replace "$work/bare_lane.def" build/carnlough_trk.def
+    ;;
+  tight_slew)
+    clock_inputs
+    limit=$(grep '^set_max_transition' "$work/tight_slew.sdc")
+    cp flow/sdc/carnlough_trk_func.sdc "$work/func.sdc"
+    echo "$limit" >> "$work/func.sdc"
+    replace "$work/func.sdc" flow/sdc/carnlough_trk_func.sdc
+    echo "plant: $limit"
+    ;;
+  tight_hold)
+    uncertainty=$(grep '^set_clock_uncertainty' tests/capture/tight_hold.sdc)
+    cp flow/sdc/carnlough_trk_shift.sdc "$work/shift.sdc"
+    echo "$uncertainty" >> "$work/shift.sdc"
+    replace "$work/shift.sdc" flow/sdc/carnlough_trk_shift.sdc
+    echo "plant: $uncertainty"
+    ;;
+  swapped_lanes)
+    tclsh tests/floorplan/swap_lane_pins.tcl build/carnlough_trk.def "$work/swapped.def"
+    replace "$work/swapped.def" build/carnlough_trk.def
+    ;;
+  outline)
+    # The die of the layout settings grows 10 um to the east
+    awk '/^export DIE_AREA *=/ { split($0, word, "="); split(word[2], edge, " ")
+                                 $0 = sprintf("export DIE_AREA  = %s %s %.3f %s", edge[1], edge[2], edge[3] + 10, edge[4]) }
+         { print }' flow/config.mk > "$work/config.mk"
+    grep '^export DIE_AREA' "$work/config.mk"
+    if cmp -s flow/config.mk "$work/config.mk"; then
+      echo "plant: no DIE_AREA in flow/config.mk" >&2
+      exit 1
+    fi
+    replace "$work/config.mk" flow/config.mk
+    ;;
+  swapped_links)
+    make --no-print-directory build/sim/6_final.v SCAN_DB=$results/6_final.odb
+    tclsh tests/scan/swap_chain_links.tcl build/sim/6_final.v $results/scan_chains.tsv "$work/swapped.v"
+    replace "$work/swapped.v" build/sim/6_final.v
+    ;;
+  lost_reset)
+    tclsh tests/fourstate/drop_reset.tcl netlist build/synth/carnlough_trk.v u_cfg.bvalid "$work/lost_reset.v"
+    replace "$work/lost_reset.v" build/synth/carnlough_trk.v
+    ;;
+  changed_gate)
+    make --no-print-directory build/equivalence/in/netlist.v
+    tclsh tests/equivalence/change_gate.tcl build/equivalence/in/netlist.v "$work/changed.v"
+    replace "$work/changed.v" build/equivalence/in/netlist.v
+    ;;
+  *)
+    echo "plant: unknown fault $fault, expected late_branch, bare_lane, tight_slew, tight_hold," \
+         "swapped_lanes, outline, swapped_links, lost_reset or changed_gate" >&2
+    exit 2
+    ;;
+esac
