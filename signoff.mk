@@ -16,10 +16,12 @@ LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # ----------------------------------------------------------------------------
 # Everything from a clean checkout: layout, the command, then the scripts
 # ----------------------------------------------------------------------------
-# The project's scripts read the parasitics that the command extracted, so
-# they run after it; each runs whatever the others give, and the target fails
-# if any of them or the command failed.
+# The pin table is built first, since the command compares it with the
+# committed one. The project's scripts read the parasitics that the command
+# extracted, so they run after it; each runs whatever the others give, and
+# the target fails if any of them or the command failed.
 signoff: gds def
+	$(MAKE) --no-print-directory pin-table
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-project || status=1; \

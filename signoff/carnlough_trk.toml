@@ -81,6 +81,16 @@ name   = ["u_capture.capture_rise*", "u_capture.capture_fall*"]
 reason = "the capture registers are clocked from a spine of their own for pin timing of the DDR lanes, apart from the rest of rx_fclk"
 
 # ============================================================================
+# Committed views
+# ============================================================================
+
+# The pin table in doc/ is generated from the routed layout by make
+# pin-table, which make signoff runs ahead of the command.
+[[rebuilt]]
+committed = "doc/pin_order.rst"
+built     = "build/views/handoff/pin_order.rst"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
