@@ -509,6 +509,18 @@ register's setup at ss (0.43 ns against 0.25 ns) would take most of the lane's
 setup margin. Their 42 stuck-at sites and the fan-in of the assembly register
 are therefore tested only functionally.
 
+``scan_mode`` and ``scan_en`` are static and change only while every clock
+is low, because the clock multiplexers are plain multiplexer cells. With
+``scan_mode`` at 1 and ``scan_en`` at 0 (capture), every register loads its
+functional input on ``scan_clk``. In test mode a reset port clears its domain
+at once on assertion and release, without a clock edge, and a port held at 1
+clears nothing, so entering and leaving test mode changes no register. The
+synchroniser registers are on the chains, so after a scan test each reset
+must be held low for its minimum length with its clock running (section 5).
+SRAM read data is undefined in test mode, and the difference samples that
+reach the delay line then are never stored. The behaviour at the ports is
+given in the Carnlough-TRK interface, section 4.
+
 7. Floorplan
 ============
 
