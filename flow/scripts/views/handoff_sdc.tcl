@@ -81,7 +81,7 @@ proc outdent {body} {
 set items {}
 set references {}
 set slot 0
-set arrivals [open $::env(ARRIVALS) w]
+set arrivals {}
 
 proc arrival {pin clock} {
   sta::redirect_string_begin
@@ -147,7 +147,7 @@ proc walk {text} {
         dict set references $name [list $clock $pin]
         lassign [arrival $pin $clock] early late
         lappend items [list reference $clock $name]
-        puts $arrivals [join [list register $name $clock [get_full_name $pin] $early $late] \t]
+        lappend arrivals [join [list register $name $clock [get_full_name $pin] $early $late] \t]
       } else {
         lappend items [list set $body $name]
       }
@@ -177,7 +177,7 @@ proc walk {text} {
       incr slot
       regsub "(^|\\s)[string map {. \\.} $budget](?=\\s|$)" $text "\\1@$slot@" text
       lassign [arrival $pin $clock] early late
-      puts $arrivals [join [list slot $slot $direction $side $budget $clock $early $late] \t]
+      lappend arrivals [join [list slot $slot $direction $side $budget $clock $early $late] \t]
     }
     lappend items [list command $text]
   }
@@ -187,7 +187,12 @@ set source [open $::env(FLOW_SDC)]
 set flow_text [read $source]
 close $source
 walk $flow_text
-close $arrivals
+
+# The table is written only once the SDC has run, so that nothing the session
+# prints while it runs can reach the file
+set table [open $::env(ARRIVALS) w]
+puts $table [join $arrivals \n]
+close $table
 
 # ============================================================================
 # Template

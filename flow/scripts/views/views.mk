@@ -75,21 +75,25 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS) $(VIEW_SCRIPTS)/gds_pins.py | $(HANDO
 # Netlist and parasitics
 # ============================================================================
 
-# Sign-off's netlist and extraction where they are newer than the layout,
-# else the flow's own. The two netlists differ in the antenna diodes, which
-# the extraction names, so each pair is handed over together.
-$(HANDOFF_DIR)/$(DESIGN).v: $(FINAL_GDS) $(wildcard $(SIGNOFF_LAYOUT)/final.v) | $(HANDOFF_DIR) $(HANDOFF_WORK)
-	netlist=$(RESULTS)/6_final.v; \
-	if [ $(SIGNOFF_LAYOUT)/final.v -nt $(FINAL_DB) ]; then netlist=$(SIGNOFF_LAYOUT)/final.v; fi; \
-	cp $$netlist $@; \
-	echo "netlist from $$netlist" | tee $(HANDOFF_WORK)/netlist.txt
+# Sign-off's netlist and extraction, which name the same antenna diodes and
+# so are handed over together. A sign-off run older than the layout is
+# refused, since its views would describe another layout.
+signoff_current = test $(1) -nt $(FINAL_DB) \
+                  || { echo "views: $(1) is older than $(FINAL_DB): run make signoff"; exit 1; }
+
+$(SIGNOFF_LAYOUT)/final.v $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_SPEFS)/$(corner).spef):
+	@echo "views: $@ is missing: run make signoff"; exit 1
+
+$(HANDOFF_DIR)/$(DESIGN).v: $(SIGNOFF_LAYOUT)/final.v $(FINAL_GDS) | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@$(call signoff_current,$<)
+	cp $< $@
+	echo "netlist from $<" | tee $(HANDOFF_WORK)/netlist.txt
 
 define corner_spef
-$(HANDOFF_DIR)/$(DESIGN)_$(1).spef: $(FINAL_GDS) $(wildcard $(SIGNOFF_SPEFS)/$(1).spef) | $(HANDOFF_DIR) $(HANDOFF_WORK)
-	spef=$(RESULTS)/6_final.spef; \
-	if [ $(SIGNOFF_SPEFS)/$(1).spef -nt $(FINAL_DB) ]; then spef=$(SIGNOFF_SPEFS)/$(1).spef; fi; \
-	cp $$$$spef $$@; \
-	echo "$(1) parasitics from $$$$spef" | tee $(HANDOFF_WORK)/parasitics_$(1).txt
+$(HANDOFF_DIR)/$(DESIGN)_$(1).spef: $(SIGNOFF_SPEFS)/$(1).spef $(FINAL_GDS) | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@$$(call signoff_current,$$<)
+	cp $$< $$@
+	echo "$(1) parasitics from $$<" | tee $(HANDOFF_WORK)/parasitics_$(1).txt
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_spef,$(corner))))
 
