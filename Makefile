@@ -10,7 +10,7 @@ BUILD_DIR ?= build
 # line is ignored, so that every rebuild repeats the recorded layout.
 override NUM_CORES := 4
 FLOW_HOME ?= /opt/orfs/flow
-PDK_ROOT  ?= /opt/pdk
+export PDK_ROOT ?= /opt/pdk
 
 export TMPDIR := /tmp
 
