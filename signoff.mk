@@ -11,7 +11,7 @@ LIBS_ss      := $(SLOW_LIB) $(SRAM_LIB)
 LIBS_ff      := $(FAST_LIB) $(SRAM_LIB)
 LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization insertion
+.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization insertion mutant-proofs
 
 # ----------------------------------------------------------------------------
 # Everything from a clean checkout: layout, the command, then the scripts
@@ -33,7 +33,7 @@ signoff-command:
 # ----------------------------------------------------------------------------
 # The project's own scripts
 # ----------------------------------------------------------------------------
-PROJECT_CHECKS := clocks capture-hold utilization scan_shift fourstate
+PROJECT_CHECKS := clocks capture-hold utilization scan_shift fourstate mutant-proofs
 
 signoff-project:
 	@mkdir -p $(PROJECT_OUT); \
@@ -98,6 +98,10 @@ capture-hold:
 	  then tail -2 $$log | head -1; else tail -2 $$log | head -1; failed=1; fi; \
 	done; \
 	exit $$failed
+
+# Proofs that the mutants which the benches leave alive change no output
+mutant-proofs:
+	tests/mutants/run.sh $(BUILD_DIR)/mutants
 
 # Utilization, outline, pins, macros, chains and layers on the routed DEF
 utilization: $(SRAM_LEF)

@@ -1,0 +1,30 @@
+# ============================================================================
+# cfg_int_len.sby : the register file keeps INT_LEN within 10 to 20
+# ============================================================================
+
+# The tighter task claims a lower bound of 11, which the reset value breaks,
+# and must fail.
+
+[tasks]
+proof
+tighter
+
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+proof: read_slang -D FORMAL -D INT_LEN_LOW=10 trk_pkg.sv gate_stub.sv clock_gate.sv sync_bit.sv gray_sync.sv cfg_regs.sv cfg_int_len.sv --top cfg_int_len_check
+tighter: read_slang -D FORMAL -D INT_LEN_LOW=11 trk_pkg.sv gate_stub.sv clock_gate.sv sync_bit.sv gray_sync.sv cfg_regs.sv cfg_int_len.sv --top cfg_int_len_check
+prep -top cfg_int_len_check
+
+[files]
+trk_pkg.sv
+gate_stub.sv
+clock_gate.sv
+sync_bit.sv
+gray_sync.sv
+cfg_regs.sv
+cfg_int_len.sv

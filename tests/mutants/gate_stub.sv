@@ -1,0 +1,12 @@
+// ============================================================================
+// gate_stub.sv : clock gate cell as a black box
+// ============================================================================
+
+(* blackbox *)
+module sky130_fd_sc_hd__sdlclkp_1 (
+  input  logic CLK,
+  input  logic GATE,
+  input  logic SCE,
+  output logic GCLK
+);
+endmodule

@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : proofs that the surviving mutants 94 and 110 change no output
+# ============================================================================
+#
+# Usage: tests/mutants/run.sh [WORK_DIR]
+
+set -uo pipefail
+
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+work=$(realpath -m "${1:-build/mutants}")
+rm -rf "$work"
+mkdir -p "$work/src"
+export TMPDIR=${TMPDIR:-/tmp}
+
+command -v sby > /dev/null || { echo "mutant proofs: FAIL, sby is missing"; exit 1; }
+cp "$repo"/rtl/*.sv "$repo"/tests/mutants/*.sv "$repo"/tests/mutants/*.sby "$work/src/"
+
+# Copy of the carrier loop whose decision valid is not cleared with the queue
+awk '/end else if \(clear\) begin/ { in_clear = 1 }
+     in_clear && /dec_valid +<= 1.b0;/ { sub(/1.b0/, "detector_valid"); in_clear = 0 }
+     { print }' "$repo/rtl/carrier_recovery.sv" > "$work/src/carrier_recovery_unflushed.sv"
+if cmp -s "$repo/rtl/carrier_recovery.sv" "$work/src/carrier_recovery_unflushed.sv"; then
+  echo "mutant proofs: FAIL, the unflushed copy of the carrier loop is unchanged"
+  exit 1
+fi
+
+# expect FILE TASK RESULT: the task must end with RESULT (PASS or FAIL)
+failures=0
+expect() {
+  local file=$1 task=$2 wanted=$3 status=0 result
+  (cd "$work/src" && timeout 1200 sby -f -d "$work/${file%.sby}_$task" "$file" "$task") \
+    > "$work/${file%.sby}_$task.log" 2>&1 || status=$?
+  result=$(grep -o 'DONE (\(PASS\|FAIL\|UNKNOWN\|ERROR\|TIMEOUT\)' "$work/${file%.sby}_$task.log" | tail -1 | cut -c7-)
+  # The pdr engine's counterexample of the unflushed copy cannot be turned
+  # into a trace, which ends the task in ERROR after the engine found the
+  # failure. The engine's own verdict counts then, and nothing else does.
+  if [ "$result" = ERROR ] && grep -q 'summary: engine_0 (abc pdr) returned FAIL$' "$work/${file%.sby}_$task.log"; then
+    result=FAIL
+  fi
+  if [ "$result" = "$wanted" ]; then
+    echo "mutant proofs: pass, $file $task ended $result as it must"
+  else
+    echo "mutant proofs: FAIL, $file $task ended ${result:-without a result} (exit $status), wanted $wanted"
+    failures=$((failures + 1))
+  fi
+}
+
+expect cfg_int_len.sby     proof     PASS
+expect cfg_int_len.sby     tighter   FAIL
+expect core_invariants.sby proof     PASS
+expect core_invariants.sby unflushed FAIL
+expect inv_94.sby          pdr       PASS
+expect inv_94.sby          induction PASS
+expect inv_94.sby          wide      FAIL
+
+if [ "$failures" -gt 0 ]; then
+  echo "mutant proofs: FAIL, $failures task(s) did not end as they must"
+  exit 1
+fi
+echo "mutant proofs: PASS, mutants 94 and 110 change no output, and every broken variant fails"
