@@ -38,7 +38,7 @@
     {"port": "clk_core", "period_ns": 13.3333, "target_ns": 13.3333},
     {"port": "clk_cfg", "period_ns": 26.6666, "target_ns": 26.6666},
     {"port": "rx_fclk", "period_ns": 16.6666, "target_ns": 16.6666},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {"port": "scan_clk", "period_ns": 40.0, "target_ns": 40.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
@@ -57,7 +57,7 @@
       "+test=limits",
       "+test=qpsk_level",
       "+test=reset_cfg",
-      "+test=reset_core",
+      "+test=reset_core +scan_clock",
       "+test=reset_min",
       "+test=reset_rx",
       "+test=skew1000",

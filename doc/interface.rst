@@ -183,3 +183,105 @@ Result completes at the edge a beat is taken       the waiting result, if any, i
                                                    offered
 Out-of-range ``SKEW`` or ``INT_LEN``               clamped as in section 3.2
 =================================================  ==================================================
+
+4. Test mode
+============
+
+Test mode serves the scan test of the manufactured block. It is entered with
+``scan_mode`` at 1, and in operation both ``scan_mode`` and ``scan_en`` are 0.
+The two controls are static. They may change only while ``clk_core``,
+``clk_cfg``, ``rx_fclk`` and ``scan_clk`` are all low, because the clock
+multiplexers that ``scan_mode`` switches are plain multiplexer cells and can
+pass a short pulse otherwise.
+
+4.1 Modes
+---------
+
+The table gives the modes that the two controls select.
+
+=============  ===========  ==========  ===============================================
+``scan_mode``  ``scan_en``  Mode        Registers
+=============  ===========  ==========  ===============================================
+0              0            operation   each on its own functional clock
+1              1            shift       on ``scan_clk``, the chains shift from
+                                        ``scan_in`` to ``scan_out``
+1              0            capture     on ``scan_clk``, each loads its functional
+                                        input
+0              1            not used
+=============  ===========  ==========  ===============================================
+
+In capture mode the block works as in operation, with every domain on
+``scan_clk``. In the RTL there are no chains, so shift mode differs from
+capture mode only in the clock gate, whose test input holds it open.
+
+4.2 Clocks
+----------
+
+While ``scan_mode`` is 1, the multiplexer at the root of each functional clock
+selects ``scan_clk``. Every register and all six SRAMs are then clocked by
+``scan_clk``, at 25 MHz at most. The 42 capture registers sample ``rx_d`` and
+``rx_v`` on both ``scan_clk`` edges as they do on ``rx_fclk``, so lane words
+centred on the ``scan_clk`` edges are captured, pass the FIFO and reach the
+core. Edges on ``clk_core``, ``clk_cfg`` and ``rx_fclk`` change no register.
+
+4.3 Resets
+----------
+
+While ``scan_mode`` is 1, each reset synchroniser is bypassed and the reset
+port drives the asynchronous clear of its domain directly. The table gives
+what each reset port does in test mode. The registers that each domain clears
+are those of the Carnlough-TRK specification, section 5.
+
+================  =========================================================
+Reset             In test mode
+================  =========================================================
+``rst_core_n``    Clears the core at once, with no clock edge: ``SAMPLES``,
+                  ``OVERRUNS`` and ``ALIGN_DROPS`` read 0 and the FIFO read
+                  side holds no word. Words already in the FIFO stay there.
+                  ``err_tvalid`` is 0 while the port is low.
+``rst_cfg_n``     Returns every register to its reset value at once, with no
+                  clock edge. The AXI ready and valid outputs are 0 while the
+                  port is low, and a write held valid is taken at the second
+                  ``scan_clk`` rising edge after the port rises.
+``rst_rx_n``      Clears the capture stage, ``FRAMING_ERRORS`` and
+                  ``OVERFLOWS`` at once, with no clock edge. Words already in
+                  the FIFO stay there.
+================  =========================================================
+
+A domain leaves reset when its port rises, with no synchroniser delay. The
+FIFO pointers are cleared only while both ``rst_rx_n`` and ``rst_core_n`` are
+low, in every mode. A reset port held at 1 leaves its domain as it is, so
+entering and leaving test mode with the clocks stopped changes no register.
+
+When test mode is left, each domain takes its reset from its synchroniser
+again, whose registers hold whatever the scan test left in them. Before
+operation, each reset port must therefore be held low for its minimum length
+with its clock running (Carnlough-TRK specification, section 5).
+
+4.4 SRAMs
+---------
+
+While ``scan_mode`` is 1, both chip selects of every SRAM (``csb0`` and
+``csb1``) are held at 1, so the SRAMs are neither written nor read. Every word
+stored before test mode is kept, and the difference samples that reach the
+delay line in test mode are never stored.
+
+The read data of an SRAM is undefined in test mode, so the delay line's read
+register and window take undefined words while samples flow on ``scan_clk``.
+A result whose integration uses a delay-line read made in test mode is
+undefined. A later result does not depend on the difference samples that
+reached the delay line in test mode. A read after test mode of an address
+that was due to be written in test mode returns the word stored there before.
+
+4.5 Outputs
+-----------
+
+Each ``scan_out`` bit follows the last register of its chain in the netlist.
+The chains are stitched after placement, so in the RTL ``scan_out`` is tied to
+0. It is never unknown, and it is defined in shift mode once the chains have
+been loaded. In operation it carries no information.
+
+``err_tvalid`` is 0 while ``rst_core_n`` is low, and the AXI ready and valid
+outputs are 0 while ``rst_cfg_n`` is low, in every mode. The other outputs
+follow their registers as in operation, clocked by ``scan_clk``. In shift mode
+they change with the shifted contents and carry no information.

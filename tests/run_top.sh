@@ -35,10 +35,12 @@ fi
 
 # Runs
 run_one() {
-  local name=$1 seed=$2 log="$build/logs/$1.seed$2.log" start end status
+  local name=$1 seed=$2 log="$build/logs/$1.seed$2.log" extra="" start end status
+  # the core reset run also streams samples on scan_clk, as in the design's run list
+  [ "$name" = reset_core ] && extra=+scan_clock
   start=$(date +%s.%N)
   # the SRAM model reports every access; keep those lines out of the log
-  timeout 600 "$build/obj/carnlough_trk_tb" +test="$name" +verilator+rand+reset+2 +verilator+seed+"$seed" \
+  timeout 600 "$build/obj/carnlough_trk_tb" +test="$name" $extra +verilator+rand+reset+2 +verilator+seed+"$seed" \
     +period_ns=13.3333 2>&1 | grep -v -E '^ +[0-9]+ (Reading|Writing) ' > "$log"
   end=$(date +%s.%N)
   if [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
