@@ -290,6 +290,11 @@ def top_stream():
     data = signal(2, 0, 9000, 71, level, skew=20, snr_db=32, timing=0.4, phase=0.9)
     case.samples(data)
     case.zeros(42600)
+    # Disable far into the sample index, past 2^15, with samples still
+    # flowing. The index restarts at 0 while the empty queue is still
+    # presented the base of the last decision, which ALIGN_DROPS must not count.
+    disable(case, 0)
+    case.zeros(60)
     final_reads(case)
     case.run()
 
