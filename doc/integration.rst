@@ -7,54 +7,112 @@
 Carnlough-TRK integration notes
 ==================================
 
+Carnlough-TRK is one flat hard block of sky130hd with six SRAM macros inside.
+It has two modes, func (operation) and shift (scan shift), and is signed off
+at ss (100 C, 1.60 V) for setup and at ss and ff (-40 C, 1.95 V) for hold.
+The figures in these notes come from run 05, the rebuild of the release
+commit named in the README, unless another run is named.
+
 1. Views
 ========
 
-The block is handed over as the views below, all built by ``make views`` from
-the routed database and checked as they are written. Their paths are relative
-to the build folder. The constraint files are the block's own and source the
-sign-off helper for the mean clock arrival, so at the chip they serve as a
-reference rather than as a file to read.
+``make views`` builds the views below from the routed database and the
+sign-off run's layout and parasitics, and checks each one as it is written.
+The paths are relative to the build folder.
 
-=====================  ================================================  ===========================================
-View                   File                                              Contents
-=====================  ================================================  ===========================================
-Layout                 ``views/handoff/carnlough_trk.gds``               full layout, pin shapes on the pin datatype
-Abstract               ``views/handoff/carnlough_trk.lef``               outline, pins, met1 to met4 obstructions,
-                                                                         met5 supply pins
-Timing models          ``views/handoff/carnlough_trk_CORNER.lib``        one per corner (ss_100C_1v60, tt_025C_1v80,
-                                                                         ff_n40C_1v95), written in a session of its
-                                                                         own, with the lane window as setup and hold
-                                                                         arcs against ``rx_fclk``
-Netlist                ``views/handoff/carnlough_trk.v``                 routed netlist with scan
-Parasitics             ``views/handoff/carnlough_trk_CORNER.spef``       extracted per corner
-Constraints            ``views/handoff/carnlough_trk_func.sdc``,         the block's own constraints by mode
-                       ``views/handoff/carnlough_trk_shift.sdc``
-=====================  ================================================  ===========================================
+=====================  ================================================  ===========  ================  ============================================
+View                   File                                              Modes        Corners           Check
+=====================  ================================================  ===========  ================  ============================================
+Layout                 ``views/handoff/carnlough_trk.gds``               both         all               every pin shape also on the metal datatype
+Abstract               ``views/handoff/carnlough_trk.lef``               both         all               written from the routed database
+Netlist                ``views/handoff/carnlough_trk.v``                 both         all               reads with each SPEF without a warning
+Parasitics             ``views/handoff/carnlough_trk_CORNER.spef``       both         one each          the sign-off extraction
+Timing models          ``views/handoff/carnlough_trk_func_CORNER.lib``   func         one each          lane window on every lane pin, both edges
+                       ``views/handoff/carnlough_trk_shift_CORNER.lib``  shift        one each          scan arcs against ``scan_clk``
+Constraints            ``views/handoff/carnlough_trk_func.sdc``,         one each     ss, tt, ff        sign-off's worst slacks within 2% of the
+                       ``views/handoff/carnlough_trk_shift.sdc``                                        period, no unconstrained endpoint
+Pin order              ``views/handoff/pin_order.rst``                   both         none              equal to the committed pin table
+Scan chains            ``views/handoff/scan_chains.rst``                 shift        none              traced through the routed netlist
+=====================  ================================================  ===========  ================  ============================================
+
+CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
+timing model is written in a session of its own, with that corner's cells
+and parasitics alone, from constraints without a driving cell on the inputs.
+
+The timing models are written per mode and corner. A Liberty model cannot
+hold the case analysis of ``scan_mode`` at the clock multiplexers, so a model
+with both clocks would carry ``scan_clk`` arcs on every functional pin and
+functional-clock arcs on the scan ports, which the chip could only remove
+with exceptions of its own. The clock also reaches the registers through a
+different path in each mode, so the arcs differ. The chip loads the model of
+the mode that its own constraints time. The functional model carries the
+lane window on ``rx_d`` and ``rx_v`` at both edges of ``rx_fclk``. The shift
+model carries setup and hold of ``scan_in`` and the clock-to-output of
+``scan_out`` against ``scan_clk``.
+
+The constraint files are plain SDC, which reads in an OpenSTA session with
+the hand-off netlist, any corner's SPEF and the kit's Liberty, and sources
+nothing. Each port budget is given as a delay against its clock, with each
+exception's reason as a comment. At sign-off the budgets count from the
+clock's mean arrival at the block's registers, which differs by corner. In
+these files each delay takes the arrival that binds the chip at every
+corner, and the arrivals by corner are listed above the delays, so a chip
+that meets the files at the pins meets the block's budgets at ss, tt and ff.
+The block's own port paths therefore have more slack in these files than at
+sign-off at the corners that do not bind them.
 
 2. Outline and pins
 ===================
 
-The die is a 2:1 rectangle of about 2,928 x 1,464 um; the current figures
-are in the README. All signal pins are on met2. The north edge carries, from
-west to east, the AXI4-Lite slave, the 22 lane pins and the error stream. The
-lanes stand at a 40 um pitch in the order ``rx_d[0]`` to ``rx_d[9]``,
-``rx_fclk``, ``rx_v``, ``rx_d[10]`` to ``rx_d[19]``, with ``rx_fclk`` at the
-die's horizontal centre, which is the order of the previous controller's pad
-plan. The lane window is defined at the block's pins, so the chip's routes
-from the pads must deliver it there, and the block's own matching covers only
-the paths inside it. The clocks and resets stand on the south edge just west of the SRAM
-block, and the scan ports on the south edge in the west part.
+The block is a rectangle of 2,927.90 x 1,463.95 um (4.2863 mm2), with its
+origin at the south-west corner and the core from (10.12, 10.88) to
+(2,917.78, 1,452.48) um. It must be placed unrotated (R0), since the north
+edge and the order of the interfaces along it follow the pad plan.
 
-3. Supplies
-===========
+All 192 signal pins are on met2, on the north and south edges. The table
+gives the interfaces along each edge, from west to east. Every pin with its
+direction, layer, centre, width, clock and interface is listed in
+Carnlough-TRK pin order, which is generated from the routed layout.
 
-The block's supply pins are its horizontal met5 straps, VDD and VSS, which the
-chip's met5 straps should overlay and join by via stacks along their length.
-The block routes no signal on met5. Its static IR drop, with the SRAMs at
-4 mW each, was measured from its met5 pins as given in the README; the
-chip's own drop down to those pins adds to it and must keep the sum within 3%
-per rail.
+============  =====  ====  ====================  ==========  ===========================================
+Interface     Edge   Pins  x range (um)          Pitch (um)  Order
+============  =====  ====  ====================  ==========  ===========================================
+AXI4-Lite     north  104   203.09 to 820.87      6.0         ``s_axil_awaddr[0]`` to ``s_axil_rvalid``
+ADC lanes     north  22    1,063.75 to 1,904.17  40.0        ``rx_d[0]`` to ``rx_d[9]``, ``rx_fclk``,
+                                                             ``rx_v``, ``rx_d[10]`` to ``rx_d[19]``
+Error stream  north  42    2,231.23 to 2,641.09  10.0        ``err_tdata[0]`` to ``err_tvalid``
+Scan          south  19    480.93 to 840.65      20.0        ``scan_clk`` to ``scan_out[7]``
+Resets        south  3     1,321.35 to 1,341.59  10.1        ``rst_cfg_n``, ``rst_core_n``, ``rst_rx_n``
+Clocks        south  2     1,351.71 to 1,361.37  9.7         ``clk_cfg``, ``clk_core``
+============  =====  ====  ====================  ==========  ===========================================
+
+``rx_fclk`` stands at the die's horizontal centre (1,463.95 um), which is the
+order of the previous controller's pad plan.
+
+3. Supplies, fill and power
+===========================
+
+The block's supply pins are horizontal met5 straps across the core, from x =
+10.12 to 2,917.78 um. The chip's met5 straps must land on them along their
+length, and no chip wire may cross the block on met5 elsewhere, since the
+block's grid uses that layer.
+
+=====  ======  ======  ==========  ===============  ==============  ===========
+Net    Layer   Straps  Width (um)  First centre y   Last centre y   Pitch (um)
+=====  ======  ======  ==========  ===============  ==============  ===========
+VDD    met5    53      1.60        38.08            1,452.48        27.20
+VSS    met5    53      1.60        24.48            1,438.88        27.20
+=====  ======  ======  ==========  ===============  ==============  ===========
+
+Signals and clocks are routed on met1 to met4, and the block carries metal
+fill on met1 to met4 on the kit's fill layers. It has no fill on met5.
+
+At the sustained workload (60 MSps, the bench run ``workload``) the block
+draws 132.5 mW, of which 41.0 mW is the six SRAMs at the 4 mW each that the
+specification assumes. The SRAMs have a typical view only, so this figure
+is an estimate. The static IR drop of the block alone, fed at its met5 pins,
+is 0.035% (0.63 mV). The chip's own drop down to those pins adds to it, and
+the sum must stay within 3% of each rail.
 
 4. Clocks and resets
 ====================
@@ -63,8 +121,21 @@ per rail.
 edges aligned at the block's pins, because every path between them is timed
 as synchronous. The block balances its two trees against each other, so the
 chip must deliver both with the same latency. ``rx_fclk`` is forwarded with
-the lanes and is asynchronous to both. The insertion delays of each tree are
-stated in the README for the chip's own clock balancing.
+the lanes and is asynchronous to both. ``scan_clk`` drives every register in
+shift mode through the clock multiplexers.
+
+The insertion delays from each clock pin to the block's registers, without
+derates, are given below for the chip's clock balancing (``make insertion``
+on the routed layout of run 05).
+
+==========  ===========================  ===========================  ===========================
+Clock       ss 100 C 1.60 V (ns)         tt 25 C 1.80 V (ns)          ff -40 C 1.95 V (ns)
+==========  ===========================  ===========================  ===========================
+clk_core    2.834 to 3.187               1.576 to 1.761               1.050 to 1.172
+clk_cfg     3.077 to 3.098               1.671 to 1.702               1.108 to 1.135
+rx_fclk     1.544 to 1.755               0.840 to 0.970               0.557 to 0.651
+scan_clk    2.961 to 3.962               1.635 to 2.198               1.087 to 1.465
+==========  ===========================  ===========================  ===========================
 
 After power-up ``rst_rx_n`` and ``rst_core_n`` must be low together at least
 once, with the clocks running for the minimum lengths of the specification
@@ -74,8 +145,8 @@ applied at any time.
 5. Timing at the ports
 ======================
 
-The block is constrained with the budgets below. Drivers are
-``sky130_fd_sc_hd__buf_4`` and loads 10 fF.
+The block is constrained with the budgets below. Inputs are driven by
+``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF.
 
 =====================  =================  ======================================
 Ports                  Clock              Budget outside the block
@@ -88,12 +159,51 @@ Ports                  Clock              Budget outside the block
 ``scan_out``
 =====================  =================  ======================================
 
+The lane window is defined at the block's pins. The block meets it with
+slack of its own: the worst lane edge has +0.616 ns of setup and +0.999 ns of
+hold at ss, and +0.880 ns and +1.148 ns at ff (Carnlough-TRK lane capture
+report). That slack is the block's margin and is not given to the chip. The
+ADC's window at its pads must therefore arrive at the block's pins whole,
+so the chip's routes from the pads to ``rx_d``, ``rx_v`` and ``rx_fclk``
+must be matched in length, layer and buffering. Any mismatch between a
+lane's route and the clock's route must come out of a wider window at the
+pads.
+
 6. Test
 =======
 
-The block has eight scan chains from ``scan_in[i]`` to ``scan_out[i]``, of
-muxed-D registers on ``scan_clk``, entered with ``scan_mode`` and ``scan_en``
-at 1. The chain lengths and order are written by the flow to
-``scan_chains.tsv`` beside the routed database. The 42 capture registers of
-the lanes are off the chains, so their stuck-at faults and the assembly
-register's fan-in are tested only functionally.
+The block has eight scan chains of muxed-D registers, each running from
+``scan_in[i]`` to ``scan_out[i]`` on the south edge and shifted on
+``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. They hold 9,191
+registers. Chains 0 to 6 stay on the clk_core tree. Chain 7 passes from
+clk_core to rx_fclk and then to clk_cfg, each time through a lock-up latch
+(``sky130_fd_sc_hd__dlxtn_1``) clocked by the tree that it leaves. No link of
+any chain is inverted. The scan chain view lists each chain's ports, length,
+clock trees, lock-up latches and first and last register.
+
+=========  ============  ==========================================  ===============
+Chain      Length        Clock trees (registers)                     Lock-up latches
+=========  ============  ==========================================  ===============
+0 to 6     1,149 each    clk_core                                    0
+7          1,148         clk_core (428), rx_fclk (449), clk_cfg      2 (at positions
+                         (271)                                       428 and 878)
+=========  ============  ==========================================  ===============
+
+The 42 capture registers of the lanes are off the chains, so their stuck-at
+faults and the fan-in of the assembly register are tested only
+functionally. In scan mode the reset synchronisers are bypassed and the
+SRAMs are not selected (Carnlough-TRK interface, section 4).
+
+7. Not checked
+==============
+
+The following were not checked for the hand-off:
+
+- Metal density. The sign-off command's density rules are not enabled.
+- The inside of the SRAM macros, which DRC and LVS take as black boxes, and
+  their timing beyond the kit's typical view, so every path through an SRAM
+  and the power and IR drop are estimates.
+- Crosstalk delay and glitch, and electromigration, for which the kit's
+  technology LEF gives no current limits.
+- The tt corner against the targets, which hold at ss and ff. The tt views
+  are checked only against the sign-off run's own tt timing.
