@@ -11,7 +11,7 @@ LIBS_ss      := $(SLOW_LIB) $(SRAM_LIB)
 LIBS_ff      := $(FAST_LIB) $(SRAM_LIB)
 LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization insertion mutant-proofs
+.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization insertion mutant-proofs scan-enable
 
 # ----------------------------------------------------------------------------
 # Everything from a clean checkout: layout, the command, then the scripts
@@ -33,7 +33,7 @@ signoff-command:
 # ----------------------------------------------------------------------------
 # The project's own scripts
 # ----------------------------------------------------------------------------
-PROJECT_CHECKS := clocks capture-hold utilization scan_shift fourstate mutant-proofs
+PROJECT_CHECKS := clocks capture-hold utilization scan_shift fourstate mutant-proofs scan-enable
 
 signoff-project:
 	@mkdir -p $(PROJECT_OUT); \
@@ -102,6 +102,11 @@ capture-hold:
 # Proofs that the mutants which the benches leave alive change no output
 mutant-proofs:
 	tests/mutants/run.sh $(BUILD_DIR)/mutants
+
+# Every scan select is scan_en through buffers, which the functional SDC's
+# bounded paths into the scan data pins rest on
+scan-enable: $(SRAM_LEF)
+	DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" openroad -exit -no_init -no_splash scripts/scan_enable_check.tcl
 
 # Utilization, outline, pins, macros, chains and layers on the routed DEF
 utilization: $(SRAM_LEF)

@@ -518,7 +518,15 @@ clears nothing, so entering and leaving test mode changes no register. The
 synchroniser registers are on the chains, so after a scan test each reset
 must be held low for its minimum length with its clock running (section 5).
 SRAM read data is undefined in test mode, and the difference samples that
-reach the delay line then are never stored. The behaviour at the ports is
+reach the delay line then are never stored.
+
+In operation the functional constraints bound the paths from the
+functional clocks into the scan data pins and leave them without a hold
+check, as a crossing. This is sound because every scan select pin is
+``scan_en`` itself through buffers and an even number of inverters, so with
+``scan_en`` at 0 each register loads its functional input. The project's
+scan select check (``make scan-enable``) traces every scan select of the
+routed layout back to the port. The behaviour at the ports is
 given in the Carnlough-TRK interface, section 4.
 
 7. Floorplan
