@@ -23,6 +23,8 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 03     GDS, 20% slew margin        +0.712    0       +0.138  0          0                  48.0%
 04     GDS, project clock trees    +0.37     0                          0                  48.05%
 04     sign-off, SIGNOFF PASS      +0.616    0       +0.106             0      70,474      748,554 um2, 48.05%
+05     GDS, repair stage           +0.336    0       +0.087  0          0                  48.05%
+05     sign-off, SIGNOFF PASS      +0.616    0       +0.106             0      70,474      748,554 um2, 48.05%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
@@ -30,7 +32,16 @@ synthesis reports it. Area in the synthesis rows includes the six SRAMs
 (1,219,639 um2). Cells in the sign-off rows are placed cells without fill.
 
 The records are Run 01 (first synthesis and MF_TAPS), Run 02 (first
-placement), Run 03 (first routed design and sign-off) and Run 04 (project
-clock trees and sign-off). The main sign-off figures of run 04 stand in
+placement), Run 03 (first routed design and sign-off), Run 04 (project
+clock trees and sign-off) and Run 05 (closure and the release rebuild). The
+run 05 GDS row gives the repair stage's own timing on the extracted layout,
+which is pessimistic against sign-off's (its record, section 1). The lane
+capture report of the release layout is the Carnlough-TRK lane capture
+report beside this file. The main sign-off figures stand in
 ``signoff.csv``, which the sign-off command wrote and compares later runs
 with.
+
+Every stage whose result depends on the thread count (synthesis, the
+layout stages and detailed routing) runs on 4 threads, which the top make
+file fixes and a command-line value does not change. The release rebuild
+of run 04 was routed on 4 threads too, as its route log shows.
