@@ -36,8 +36,8 @@ clone (commit f5d95a3, see Release below), unless another run is named.
 | Static IR drop within 3% per rail, 4 mW per SRAM | 0.035% (0.63 mV), fed at the met5 pins (estimate) | sign-off, run 05 |
 | About 40,000 cells | 57,489 at MF_TAPS 7, the lowest accepted | run 01 |
 | Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 05 |
-| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, run 05 |
-| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, run 05 |
+| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI on commit f5d95a3 |
+| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI on commit f5d95a3 |
 
 Beyond the targets, sign-off found 0 DRC markers, a clean LVS, 0 router and
 antenna violations, power of 132.5 mW at the workload (an estimate on the
@@ -71,8 +71,8 @@ Open points, written down but not blocking sign-off:
   was added after the release commit (`make scan-enable`, commit 422be10)
   and passed on the release layout; it is not yet a registered sign-off
   fault.
-- Metal density, crosstalk and electromigration were not checked (the
-  integration notes, section 7).
+- Metal density, crosstalk and electromigration were not checked
+  (Carnlough-TRK integration notes, section 7).
 - The clock and capture faults registered with sign-off run the project's
   scripts on the flow's extraction, because the command's copy of the
   project does not carry its own parasitics.
@@ -95,8 +95,10 @@ check, the early sign-off run and the floorplan check, in about 10 minutes.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
-the project's own scripts (about 55 minutes). `make views` then writes and
-checks the hand-off views (about 10 minutes with `make -j4 views`). The
+the project's own scripts (about 45 minutes). Only one sign-off run may go
+at a time on a machine of 48 GB, since two side by side ran out of memory.
+`make views` then writes and checks the hand-off views (about 13 minutes
+with `make -j4 views`). The
 stages are also targets: `make synth floorplan global_place place cts
 global_route eco route gds def picture`. Every stage runs on 4 threads,
 which the make file fixes. `build/` may be a link to a cache folder; it is
