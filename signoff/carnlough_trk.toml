@@ -266,3 +266,14 @@ needs   = ["build/synth/carnlough_trk.v", "build/synth/stages/*",
            "build/flow/results/sky130hd/carnlough_trk/base/2_floorplan.odb",
            "build/flow/results/sky130hd/carnlough_trk/base/3_3_place_gp.odb",
            "build/flow/results/sky130hd/carnlough_trk/base/3_place.odb"]
+
+# One scan select moved from the scan_en tree onto a NAND2 output in the
+# routed DEF. The scan select check is the proof of the functional SDC's
+# bounded paths into the scan data pins.
+[[fault]]
+name    = "moved_select"
+build   = "tests/faults/plant.sh moved_select"
+command = "make scan-enable"
+says    = "scan_enable_check: FAIL, 1 of"
+needs   = ["build/carnlough_trk.def"]
+release = true

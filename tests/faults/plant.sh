@@ -95,9 +95,16 @@ case $fault in
     tclsh tests/equivalence/change_gate.tcl build/equivalence/in/netlist.v "$work/changed.v"
     replace "$work/changed.v" build/equivalence/in/netlist.v
     ;;
+  moved_select)
+    DEF=build/carnlough_trk.def BAD_DEF="$work/moved_select.def" LEF_FILES="$lefs" \
+      openroad -exit -no_init -no_splash tests/scan_enable/move_select.tcl > "$work/move_select.log" 2>&1 \
+      || { tail -20 "$work/move_select.log" >&2; exit 1; }
+    grep '^move_select:' "$work/move_select.log"
+    replace "$work/moved_select.def" build/carnlough_trk.def
+    ;;
   *)
     echo "plant: unknown fault $fault, expected late_branch, bare_lane, tight_slew, tight_hold," \
-         "swapped_lanes, outline, swapped_links, lost_reset or changed_gate" >&2
+         "swapped_lanes, outline, swapped_links, lost_reset, changed_gate or moved_select" >&2
     exit 2
     ;;
 esac
