@@ -75,12 +75,22 @@ if {!$scan_free} {
 # checks it all the same, and chains stitched by location pass between clock
 # domains. Launched by a functional clock these paths are only bounded, like
 # a crossing, with no hold check. Under scan_clk they are timed in full. The
-# pins exist once the scan registers are in.
+# pins exist once the scan registers are in. scripts/scan_enable_check.tcl
+# shows on the routed layout that every scan select is scan_en.
+#
+# In operation every path into these pins starts at a functional clock, as
+# scan_in is held at 0, so the bound names only the pins. Written from the
+# three clocks, the same bound is carried in the arrival of every path that
+# they launch, which made each functional timing run some 25 times slower
+# (Carnlough-TRK run 06 record, section 1).
 set scan_data [get_pins -quiet */SCD]
-if {[llength $scan_data]} {
+if {[llength $scan_data] && $scan_free} {
   set functional_clocks [get_clocks {clk_core clk_cfg rx_fclk}]
   set_max_delay 13.3333 -ignore_clock_latency -from $functional_clocks -to $scan_data
   set_false_path -hold -from $functional_clocks -to $scan_data
+} elseif {[llength $scan_data]} {
+  set_max_delay 13.3333 -ignore_clock_latency -to $scan_data
+  set_false_path -hold -to $scan_data
 }
 
 # ============================================================================
