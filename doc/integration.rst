@@ -107,6 +107,26 @@ VSS    met5    53      1.60        24.48            1,438.88        27.20
 Signals and clocks are routed on met1 to met4, and the block carries metal
 fill on met1 to met4 on the kit's fill layers. It has no fill on met5.
 
+The kit's density rules pass on the filled block. They take each layer with
+its fill over the whole die and require at least 40% of it to be clear,
+that is at most 60% metal. The table gives the density that the rules
+measured in the sign-off run of release 1.0.1 (run 06).
+
+=====  ==============  ===========
+Layer  Metal density   Clear area
+=====  ==============  ===========
+li1    15.8%           84.2%
+met1   22.6%           77.4%
+met2   17.7%           82.3%
+met3   15.3%           84.7%
+met4   22.2%           77.8%
+met5   11.5%           88.5%
+=====  ==============  ===========
+
+The rules bound density over the die only. No windowed density check was
+run, so a chip that needs local density within windows must check it on
+its own layout.
+
 At the sustained workload (60 MSps, the bench run ``workload``) the block
 draws 132.5 mW, of which 41.0 mW is the six SRAMs at the 4 mW each that the
 specification assumes. The SRAMs have a typical view only, so this figure
@@ -199,7 +219,6 @@ SRAMs are not selected (Carnlough-TRK interface, section 4).
 
 The following were not checked for the hand-off:
 
-- Metal density. The sign-off command's density rules are not enabled.
 - The inside of the SRAM macros, which DRC and LVS take as black boxes, and
   their timing beyond the kit's typical view, so every path through an SRAM
   and the power and IR drop are estimates.

@@ -143,6 +143,15 @@ from   = ["scan_mode", "scan_en"]
 reason = "test controls, set by the tester while the clocks are stopped and held at 0 in operation"
 
 # ============================================================================
+# Layout decks
+# ============================================================================
+
+# The block carries metal fill on met1 to met4, so the kit's density rules
+# run on the filled layout.
+[decks]
+density = true
+
+# ============================================================================
 # Inserted logic
 # ============================================================================
 

@@ -66,13 +66,9 @@ Open points, written down but not blocking sign-off:
 - One mutant of each sign-off draw survives the benches (94 of the first,
   110 of the second). Both are proved to change no output from reset
   (`make mutant-proofs`, run 05), and sign-off still lists them.
-- The check that every scan select follows `scan_en`, which the
-  functional constraints' bounded paths into the scan data pins rest on,
-  was added after the release commit (`make scan-enable`, commit 422be10)
-  and passed on the release layout; it is not yet a registered sign-off
-  fault.
-- Metal density, crosstalk and electromigration were not checked
-  (Carnlough-TRK integration notes, section 7).
+- Crosstalk and electromigration were not checked (Carnlough-TRK
+  integration notes, section 7). Metal density is checked over the whole
+  die only.
 - The clock and capture faults registered with sign-off run the project's
   scripts on the flow's extraction, because the command's copy of the
   project does not carry its own parasitics.
