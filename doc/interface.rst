@@ -115,36 +115,57 @@ rises. ``err_tvalid`` is likewise 0 while
 3.1 Register map
 ----------------
 
-The table gives every register. An address not listed reads 0 and ignores
-writes. Fields not listed read 0.
+The register map has two revisions, which ``INFO.REVISION`` tells apart. The
+table gives the release of each revision and what it adds.
 
-=======  ====================  ======  =============  ============================================
-Offset   Name                  Access  Reset          Fields
-=======  ====================  ======  =============  ============================================
-0x00     ``CTRL``              RW      0x0            [0] ENABLE, [2:1] MOD (0 QPSK, 1 8PSK,
-                                                      2 16APSK, 3 32APSK)
-0x04     ``STATUS``            RO      0x0            [0] FILLED, [1] ZERO_POWER, [2] OFFERED,
-                                                      [3] WAITING
-0x08     ``SKEW``              RW      0x0            [9:0] skew of the difference channel,
-                                                      0 to 1000 samples
-0x0C     ``INT_LEN``           RW      0xA            [4:0] L, 2^L symbols per result, 10 to 20
-0x10     ``TIMING_STEP``       RW      0x1000000      [26:0] W0, samples per symbol times 2^23
-0x14     ``TIMING_GAIN``       RW      0x120A         [4:0] KP, [12:8] KI
-0x18     ``CARRIER_GAIN``      RW      0x0E08         [4:0] KP, [12:8] KI
-0x1C     ``AMP_CTRL``          RW      0x62000        [15:0] INIT, [19:16] SHIFT
-0x20     ``FRAMING_ERRORS``    RO      0x0            [15:0] saturating count
-0x24     ``OVERFLOWS``         RO      0x0            [15:0] saturating count
-0x28     ``OVERRUNS``          RO      0x0            [15:0] saturating count
-0x2C     ``SAMPLES``           RO      0x0            [31:0] samples that reached the core
-0x30     ``ALIGN_DROPS``       RO      0x0            [15:0] decisions dropped by the queue
-0x34     ``INFO``              RO      see text       [7:0] MF_TAPS, [15:8] LAG
-0x40     ``COEF0``             RW      0x0            [11:0] h[0], signed
-...      ...                   ...     ...            ...
-0x70     ``COEF12``            RW      0x0            [11:0] h[12], signed
-=======  ====================  ======  =============  ============================================
+========  =======  ====================================================
+Revision  Release  Registers
+========  =======  ====================================================
+0         1.0      every register below except those of revision 1
+1         1.1      adds ``ERROR_I``, ``ERROR_Q`` and ``INFO.REVISION``
+========  =======  ====================================================
+
+The map below is that of revision 1, and its Revision column gives the
+revision that first has each register or field. A block of revision 0 treats
+the offsets of later registers as unlisted and reads 0 in ``INFO[23:16]``.
+Writes to a read-only register are ignored. An address not listed reads 0 and
+ignores writes. Fields not listed read 0. Where the Reset column names no
+port, the register takes its reset value on the configuration reset
+(``rst_cfg_n``).
+
+=======  ====================  ======  ========  ====================  ============================================
+Offset   Name                  Access  Revision  Reset                 Fields
+=======  ====================  ======  ========  ====================  ============================================
+0x00     ``CTRL``              RW      0         0x0                   [0] ENABLE, [2:1] MOD (0 QPSK, 1 8PSK,
+                                                                       2 16APSK, 3 32APSK)
+0x04     ``STATUS``            RO      0         0x0 (``rst_core_n``)  [0] FILLED, [1] ZERO_POWER, [2] OFFERED,
+                                                                       [3] WAITING
+0x08     ``SKEW``              RW      0         0x0                   [9:0] skew of the difference channel,
+                                                                       0 to 1000 samples
+0x0C     ``INT_LEN``           RW      0         0xA                   [4:0] L, 2^L symbols per result, 10 to 20
+0x10     ``TIMING_STEP``       RW      0         0x1000000             [26:0] W0, samples per symbol times 2^23
+0x14     ``TIMING_GAIN``       RW      0         0x120A                [4:0] KP, [12:8] KI
+0x18     ``CARRIER_GAIN``      RW      0         0x0E08                [4:0] KP, [12:8] KI
+0x1C     ``AMP_CTRL``          RW      0         0x62000               [15:0] INIT, [19:16] SHIFT
+0x20     ``FRAMING_ERRORS``    RO      0         0x0 (``rst_rx_n``)    [15:0] saturating count
+0x24     ``OVERFLOWS``         RO      0         0x0 (``rst_rx_n``)    [15:0] saturating count
+0x28     ``OVERRUNS``          RO      0         0x0 (``rst_core_n``)  [15:0] saturating count
+0x2C     ``SAMPLES``           RO      0         0x0 (``rst_core_n``)  [31:0] samples that reached the core
+0x30     ``ALIGN_DROPS``       RO      0         0x0 (``rst_core_n``)  [15:0] decisions dropped by the queue
+0x34     ``INFO``              RO      0         constant              [7:0] MF_TAPS, [15:8] LAG,
+                                                                       [23:16] REVISION (revision 1)
+0x38     ``ERROR_I``           RO      1         0x0 (``rst_core_n``)  [31:0] error I of the newest result,
+                                                                       sign-extended from bit 19
+0x3C     ``ERROR_Q``           RO      1         0x0 (``rst_cfg_n``)   [31:0] error Q of the result that the last
+                                                                       ``ERROR_I`` read returned, sign-extended
+                                                                       from bit 19
+0x40     ``COEF0``             RW      0         0x0                   [11:0] h[0], signed
+...      ...                   ...     ...       ...                   ...
+0x70     ``COEF12``            RW      0         0x0                   [11:0] h[12], signed
+=======  ====================  ======  ========  ====================  ============================================
 
 ``COEFk`` exists for k below ``MF_TAPS``; the others read 0 and ignore writes.
-``INFO`` reads ``MF_TAPS`` and 16.
+``INFO`` reads ``MF_TAPS``, a ``LAG`` of 16 and a ``REVISION`` of 1.
 
 3.2 Field rules
 ---------------
@@ -155,8 +176,47 @@ Offset   Name                  Access  Reset          Fields
 - ``STATUS.FILLED`` is 1 while fired decisions are marked for accumulation.
   ``ZERO_POWER`` is the flag of the newest result. ``OFFERED`` equals
   ``err_tvalid`` and ``WAITING`` shows a result in the waiting slot.
-- The counters are cleared only by the reset of the domain that counts them:
-  rx for ``FRAMING_ERRORS`` and ``OVERFLOWS``, core for the others.
+- A counter is cleared only by the reset named in the map, so a reset of
+  another domain leaves it as it is.
+- ``ERROR_I`` and ``ERROR_Q`` are two's complement, in the scale of the error
+  stream (section 2.3).
+
+The newest result is the last result that the normalizer completed, whether
+the stream then offers it, holds it in the waiting slot or puts it in place of
+a waiting result (an overrun). Its I and Q are exactly the values that
+``err_tdata[19:0]`` and ``err_tdata[39:20]`` carry, or would carry, for it.
+The newest result changes at the clk_core rising edge at which the normalizer
+completes a result. That edge comes one clk_core cycle before the edge at
+which the stream offers the result on ``err_tdata`` or takes it into the
+waiting slot. From a core reset until the first result after it
+completes there is no newest result, and both of its halves count as 0.
+
+A read of ``ERROR_I`` takes both halves of the newest result at the clk_cfg
+edge of its read handshake, with the value before that edge as for every
+register. It returns I and stores Q, and a read of ``ERROR_Q`` returns the Q
+stored by the last ``ERROR_I`` read. An ``ERROR_I`` read followed by an
+``ERROR_Q`` read thus returns both halves of one result. A read of
+``ERROR_Q`` leaves the stored Q as it is.
+
+The newest result belongs to the core domain and the stored Q to the
+configuration domain. The table gives what the resets do to the two
+registers. In operation ``rst_core_n`` clears the newest result at the
+second clk_core rising edge after it falls, through the reset synchroniser
+(Carnlough-TRK specification, section 5).
+
+==============================  =============================================  =============================================
+Reset                           ``ERROR_I``                                    ``ERROR_Q``
+==============================  =============================================  =============================================
+``rst_core_n`` alone            reads 0 until the first result after the       keeps the Q of the last ``ERROR_I`` read,
+                                reset completes                                until the next ``ERROR_I`` read
+``rst_cfg_n`` alone             still returns the newest result, because the   reads 0 until the next ``ERROR_I`` read
+                                core is not reset
+both                            reads 0 until the first result after the       reads 0 until the next ``ERROR_I`` read
+                                core reset completes
+==============================  =============================================  =============================================
+
+An ``ERROR_I`` read made before the first result after a core reset returns 0
+and stores a Q of 0.
 
 3.3 Concurrent requests
 -----------------------
@@ -181,8 +241,24 @@ Result completes while a beat is offered           it waits in the slot, or repl
 Result completes at the edge a beat is taken       the waiting result, if any, is offered and the
                                                    new one waits; with none waiting the new one is
                                                    offered
+Result completes between an ``ERROR_I`` read and   ``ERROR_Q`` returns the Q of the result that the
+the ``ERROR_Q`` read that follows it               ``ERROR_I`` read returned
+Result completes at the edge of an ``ERROR_I``     the read returns the previous newest result, and
+read handshake                                     ``ERROR_Q`` then returns that result's Q
+Another ``ERROR_I`` read, by any master, between   ``ERROR_Q`` returns the Q of the most recent
+an ``ERROR_I`` read and its ``ERROR_Q`` read       ``ERROR_I`` read, because the slave serves one
+                                                   read at a time
+``ERROR_Q`` read with no ``ERROR_I`` read since    reads 0
+the configuration reset
+``ERROR_I`` read whose handshake edge comes        the I returned is undefined, and ``ERROR_Q`` is
+within one clk_cfg period after ``rst_core_n``     undefined until the next ``ERROR_I`` read
+falls
 Out-of-range ``SKEW`` or ``INT_LEN``               clamped as in section 3.2
 =================================================  ==================================================
+
+In the undefined case the clear of the newest result reaches its bits at
+different times, so the read can take a mixture of two results. The
+testbench makes no check of such a read.
 
 4. Test mode
 ============
@@ -236,13 +312,15 @@ are those of the Carnlough-TRK specification, section 5.
 Reset             In test mode
 ================  =========================================================
 ``rst_core_n``    Clears the core at once, with no clock edge: ``SAMPLES``,
-                  ``OVERRUNS`` and ``ALIGN_DROPS`` read 0 and the FIFO read
-                  side holds no word. Words already in the FIFO stay there.
-                  ``err_tvalid`` is 0 while the port is low.
+                  ``OVERRUNS``, ``ALIGN_DROPS`` and ``ERROR_I`` read 0 and
+                  the FIFO read side holds no word. Words already in the
+                  FIFO stay there. ``err_tvalid`` is 0 while the port is
+                  low.
 ``rst_cfg_n``     Returns every register to its reset value at once, with no
-                  clock edge. The AXI ready and valid outputs are 0 while the
-                  port is low, and a write held valid is taken at the second
-                  ``scan_clk`` rising edge after the port rises.
+                  clock edge, and ``ERROR_Q`` reads 0 until the next
+                  ``ERROR_I`` read. The AXI ready and valid outputs are 0
+                  while the port is low, and a write held valid is taken at
+                  the second ``scan_clk`` rising edge after the port rises.
 ``rst_rx_n``      Clears the capture stage, ``FRAMING_ERRORS`` and
                   ``OVERFLOWS`` at once, with no clock edge. Words already in
                   the FIFO stay there.
@@ -256,7 +334,10 @@ entering and leaving test mode with the clocks stopped changes no register.
 When test mode is left, each domain takes its reset from its synchroniser
 again, whose registers hold whatever the scan test left in them. Before
 operation, each reset port must therefore be held low for its minimum length
-with its clock running (Carnlough-TRK specification, section 5).
+with its clock running (Carnlough-TRK specification, section 5). Every
+register holds an undefined value after a scan shift until the reset of its
+domain. ``ERROR_I`` is defined again after ``rst_core_n`` and ``ERROR_Q``
+after ``rst_cfg_n``, so both resets are needed before the pair can be read.
 
 4.4 SRAMs
 ---------

@@ -17,7 +17,8 @@ without a beacon, remodulates each decision and correlates it with the
 difference channel. The correlation, normalized by the sum power, is the
 coherent pointing error. One 40-bit result per integration leaves on a
 valid/ready stream to the servo block. Configuration is a 32-bit AXI4-Lite
-slave.
+slave, through which the newest result can also be read from register map
+revision 1 on.
 
 The block is one flat level, ``carnlough_trk``, in sky130hd with six
 ``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros. Its sign-off timing modes are
@@ -407,6 +408,12 @@ arrives while a beat is offered and not taken waits in one slot. A newer result
 replaces a waiting one, and each replacement counts as an overrun. When a beat
 is taken the waiting result moves up in the same edge.
 
+The newest result, the last one that the normalizer completed, is readable
+in ``ERROR_I`` and ``ERROR_Q`` from register map revision 1 on, whether it
+is offered, waiting or has replaced a waiting result. It changes one core
+cycle before the stream offers the result or takes it into the slot
+(Carnlough-TRK interface, section 3.2).
+
 4.12 Disable and clear
 ----------------------
 
@@ -489,12 +496,26 @@ Reset             Effect alone                                           Minimum
 ``rst_core_n``    Core data path, loops, counters and stream cleared.    16 clk_core cycles
                   The FIFO read side discards one word per cycle, so
                   the read pointer moves in Gray steps to the write
-                  pointer. ``err_tvalid`` is 0.
+                  pointer. ``err_tvalid`` is 0. The newest result is
+                  cleared, so ``ERROR_I`` reads 0 until a result
+                  completes after the reset.
 ``rst_cfg_n``     Registers return to their reset values, which          4 clk_cfg cycles
                   disable the receiver. AXI ready outputs are 0.
+                  The Q stored by the last ``ERROR_I`` read is
+                  cleared, so ``ERROR_Q`` reads 0 until the next
+                  ``ERROR_I`` read. ``ERROR_I`` still returns the
+                  newest result.
 ``rst_rx_n``      Capture, assembly and rx counters cleared, no words    4 rx_fclk cycles
                   written. The first word afterwards has the gap flag.
 ================  =====================================================  ====================
+
+A core reset alone leaves the stored Q as it is, so ``ERROR_Q`` still
+returns the Q of the last ``ERROR_I`` read before the reset until the next
+``ERROR_I`` read. With both resets, ``ERROR_I`` reads 0 until a result
+completes after the core reset, and ``ERROR_Q`` until the next ``ERROR_I``
+read. The core reset clears the newest result through its synchroniser, so
+an ``ERROR_I`` read close to the fall of ``rst_core_n`` is undefined
+(Carnlough-TRK interface, sections 3.2 and 3.3).
 
 6. Test
 =======
@@ -517,6 +538,10 @@ at once on assertion and release, without a clock edge, and a port held at 1
 clears nothing, so entering and leaving test mode changes no register. The
 synchroniser registers are on the chains, so after a scan test each reset
 must be held low for its minimum length with its clock running (section 5).
+Every register is undefined after a scan shift until its domain is reset.
+The read pair needs both resets, because the newest result is defined
+again only after ``rst_core_n`` and the Q stored for ``ERROR_Q`` only after
+``rst_cfg_n``.
 SRAM read data is undefined in test mode, and the difference samples that
 reach the delay line then are never stored.
 
