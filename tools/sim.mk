@@ -17,6 +17,7 @@ SRAM_MODEL  := $(KIT_DIR)/sky130_sram_macros/verilog/$(SRAM).v
 # The kit's functional cell models run with their unit delay on registers
 # and without specify blocks. Every register and port starts unknown.
 FOURSTATE_BENCH   := tests/fourstate/fourstate_tb.sv
+FOURSTATE_RTL     := $(RTL_FILES)
 FOURSTATE_NETLIST := $(NETLIST)
 FOURSTATE_SIM      = timeout $(SIM_TIMEOUT) $(SIMULATION) sim --top fourstate_tb --timescale 1ns/1ps \
                      --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
@@ -51,8 +52,8 @@ endef
 
 fourstate: fourstate_rtl fourstate_netlist
 
-fourstate_rtl: $(RTL_FILES) $(FOURSTATE_BENCH)
-	$(call fourstate_pass,fourstate_rtl,$(RTL_FILES))
+fourstate_rtl: $(FOURSTATE_RTL) $(FOURSTATE_BENCH)
+	$(call fourstate_pass,fourstate_rtl,$(FOURSTATE_RTL))
 
 fourstate_netlist: $(FOURSTATE_NETLIST) $(FOURSTATE_BENCH)
 	$(call fourstate_pass,fourstate_netlist,$(FOURSTATE_NETLIST))
