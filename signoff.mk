@@ -18,13 +18,16 @@ LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # ----------------------------------------------------------------------------
 # The pin table is built first, since the command compares it with the
 # committed one. The project's scripts read the parasitics that the command
-# extracted, so they run after it; each runs whatever the others give, and
-# the target fails if any of them or the command failed.
+# extracted, so they run after it. ECO 1 follows the release with its own
+# layout, command and scripts (eco/signoff.mk). Each part runs whatever the
+# others give, one sign-off command at a time, and the target fails if any
+# of them failed.
 signoff: gds def
 	$(MAKE) --no-print-directory pin-table
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-project || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 signoff-command:
@@ -35,16 +38,22 @@ signoff-command:
 # ----------------------------------------------------------------------------
 PROJECT_CHECKS := clocks capture-hold utilization scan_shift fourstate mutant-proofs scan-enable
 
+# A dry run (make -n) prints each script's commands, and leaves the logs and
+# the summary of the last run as they are.
 signoff-project:
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+	@for check in $(PROJECT_CHECKS); do $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB); done
+else
 	@mkdir -p $(PROJECT_OUT); \
 	passed=0; failed=0; : > $(PROJECT_OUT)/summary.txt; \
 	for check in $(PROJECT_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(RESULTS)/6_final.odb > $(PROJECT_OUT)/$$check.log 2>&1; \
+	  if $(MAKE) --no-print-directory $$check SCAN_DB=$(FINAL_DB) > $(PROJECT_OUT)/$$check.log 2>&1; \
 	  then result=PASS; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "$$result  $$check" | tee -a $(PROJECT_OUT)/summary.txt; \
 	done; \
 	echo "$$passed passed, $$failed failed" | tee -a $(PROJECT_OUT)/summary.txt; \
 	test $$failed -eq 0
+endif
 
 # Clock skew and insertion, per-lane capture, clock-tree slew, at ss and ff
 CLOCK_RUNS := clock_report.func clock_report.shift capture_report.func clock_slew.func clock_slew.shift
@@ -100,8 +109,11 @@ capture-hold:
 	exit $$failed
 
 # Proofs that the mutants which the benches leave alive change no output
+MUTANT_SOURCES := $(CURDIR)
+MUTANT_DIR     := $(BUILD_DIR)/mutants
+
 mutant-proofs:
-	tests/mutants/run.sh $(BUILD_DIR)/mutants
+	cd $(MUTANT_SOURCES) && tests/mutants/run.sh $(abspath $(MUTANT_DIR))
 
 # Every scan select is scan_en through buffers, which the functional SDC's
 # bounded paths into the scan data pins rest on

@@ -18,8 +18,9 @@ HANDOFF_EXTRA += $(PIN_TABLE) $(CHAIN_TABLE)
 .PHONY: pin-table pin-table-doc chain-table capture-report tables-bad-inputs
 
 # The tables read the routed layout and the chain order as the flow wrote
-# them, and never start the flow themselves.
-$(FINAL_DEF) $(CHAIN_FILE):
+# them, and never start the flow themselves. The rule names the release's
+# files, so that FINAL_DEF and CHAIN_FILE can name another layout's.
+$(RESULTS)/6_final.def $(RESULTS)/scan_chains.tsv:
 	@echo "$@ is missing: make gds writes it"; exit 1
 
 # ----------------------------------------------------------------------------
