@@ -137,3 +137,46 @@ outcome in this design are listed below.
      - medium
      - Every clear of the fill counter also zeroes the correlator and discards pairs in flight.
      - top bench ``test=skew_write``
+
+4. Review of ECO 1
+==================
+
+The request of ECO 1 (the ``ERROR_I`` and ``ERROR_Q`` registers and
+``INFO.REVISION``, Carnlough-TRK interface, section 3) was reviewed before
+design work. Five faults were found in it and fixed in the request before
+the change was made. They are listed below with what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The ECO copies the resynthesized fan-in cone of the read data register, which is the whole read multiplexer over every readable register, and so replaces far more of the layout than the change.
+     - high
+     - The released multiplexer stays. A selection stage ahead of each D pin of the read data register, driven by the decode of the new addresses, and the cones of the new registers are added.
+     - ECO script steps 3 and 4; sign-off ``equiv`` of ``carnlough_trk_eco1`` against the resynthesized patched netlist; goal ``cells_removed`` at most 0
+   * - E2
+     - The list of exceptions to the frozen layout names only the added registers, so a lock-up latch between clock trees and a start cell that the repair resizes or moves fail the frozen check.
+     - medium
+     - The list names every new sink of a clock tree, any lock-up latch and every start cell that the repair moves; the cells that it only resizes are named beside the list.
+     - sign-off ``frozen`` of ``carnlough_trk_eco1``, whose item ``listed`` also fails an entry that matches no change
+   * - E3
+     - A core reset that falls at an ``ERROR_I`` read clears the result bits at different times, so the read can return a mixture of two results with no rule for it.
+     - medium
+     - A read whose handshake comes within one clk_cfg period after ``rst_core_n`` falls returns an undefined I, and ``ERROR_Q`` is undefined until the next ``ERROR_I`` read. The testbench makes no check of such a read.
+     - top bench ``test=reset_min,then=error_resets`` (reads before and after the window)
+   * - E4
+     - Another ``ERROR_I`` read between an ``ERROR_I`` read and its ``ERROR_Q`` read, for example by a second master, has no stated outcome.
+     - medium
+     - ``ERROR_Q`` returns the Q of the most recent ``ERROR_I`` read, as the table of concurrent requests states.
+     - top bench ``test=stream,then=error_stream``
+   * - E5
+     - The reset column gives 0x0 for both registers without naming the reset, although the newest result belongs to the core domain and the stored Q to the configuration domain.
+     - medium
+     - The reset column names ``rst_core_n`` for ``ERROR_I`` and ``rst_cfg_n`` for ``ERROR_Q``, and the field rules give the outcome of each reset alone and of both.
+     - top bench ``test=reset_min,then=error_resets`` (each reset alone and both, in traffic)
