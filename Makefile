@@ -214,3 +214,4 @@ include eco/bench.mk
 include eco/layout.mk
 include eco/signoff.mk
 include eco/views.mk
+include eco/picture.mk
