@@ -35,17 +35,20 @@ except = [
   # new sinks of the clk_cfg and clk_core trees
   "u_cfg.error_q_read*",
   "u_core.u_normalizer.result_held*",
-  # resized by the repair of the touched nets, and moved 2.72 um by
-  # legalization
-  "rebuffer1490",
+  # resized by the repair of the nets that the ECO touched, and moved by
+  # legalization: 8.16 um, 0.46 um and 0.46 um
+  "rebuffer11426",
+  "u_core.u_normalizer.result_i[1]$_DFFE_PP_",
+  "u_core.u_normalizer.result_i[4]$_DFFE_PP_",
 ]
-# The repair also resized four start cells in place: the register
+# The repair also resized seven start cells in place: the register
 # u_core.u_decision_queue.entries[6][6] (the old end of scan chain 3), the
-# register u_core.u_normalizer.result_i[0], and the buffers rebuffer737 and
-# rebuffer10465. A size alone changes neither placement nor the clock tree,
+# registers u_core.u_normalizer.result_i[0], [2], [3] and [5], whose nets now
+# also reach gates of the ECO, and the buffers rebuffer737 and
+# rebuffer11420. A size alone changes neither placement nor the clock tree,
 # and the check refuses an except name that matches no change, so they are
 # named here and not in the list.
-reason = "ECO 1 adds 21 registers on existing clock leaves; the repair of the nets that it touches resizes the start cells listed"
+reason = "ECO 1 adds 21 registers on existing clock leaves; the repair of the nets that it touches resized the start cells listed, and legalization moved them"
 
 # ============================================================================
 # Targets of the ECO

@@ -105,6 +105,8 @@ foreach name $eco1_new_registers {
   [$register findITerm Q] connect $q_net
 }
 
+write_db $work_dir/eco1_1_registers.odb
+
 # ----------------------------------------------------------------------------
 # Step 3: fan-in cones of the new registers
 # ----------------------------------------------------------------------------
@@ -128,6 +130,8 @@ foreach name $eco1_new_registers {
 }
 set cone_cells [expr {[llength $eco1_added] - [llength $eco1_new_registers]}]
 puts "eco1: $cone_cells gates copied into the fan-in cones"
+
+write_db $work_dir/eco1_2_cones.odb
 
 # ----------------------------------------------------------------------------
 # Step 4: selection stage ahead of the read data register
@@ -201,6 +205,8 @@ for {set bit 0} {$bit < 32} {incr bit} {
   $data_pin connect $selected
 }
 puts "eco1: selection stage ahead of 32 read data bits"
+
+write_db $work_dir/eco1_3_select.odb
 
 # ----------------------------------------------------------------------------
 # Step 5: scan chains
@@ -358,6 +364,8 @@ dict for {tree registers} $groups {
   puts "eco1: [llength $registers] registers of $tree appended to chain $best"
 }
 
+write_db $work_dir/eco1_4_chains.odb
+
 # ----------------------------------------------------------------------------
 # Step 6: sweep
 # ----------------------------------------------------------------------------
@@ -394,7 +402,7 @@ while {[llength $pending]} {
   incr removed_gates
 }
 puts "eco1: $removed_gates dead gates removed"
-write_db $work_dir/eco1_1_edit.odb
+write_db $work_dir/eco1_5_sweep.odb
 
 # ----------------------------------------------------------------------------
 # Step 7: placement of the new cells
@@ -404,7 +412,7 @@ write_db $work_dir/eco1_1_edit.odb
 set fillers_removed [legalize_cells $eco1_added 30 5]
 check_placement -verbose
 puts "eco1: [llength $eco1_added] new cells placed, $fillers_removed fillers removed for them"
-write_db $work_dir/eco1_2_place.odb
+write_db $work_dir/eco1_6_place.odb
 
 # ----------------------------------------------------------------------------
 # Step 8: incremental routing of the touched nets
@@ -413,7 +421,7 @@ set touched [touched_nets $start]
 route_touched $touched $work_dir/eco1_route_drc.rpt
 set rerouted [dict keys $touched]
 puts "eco1: [llength $rerouted] nets routed"
-write_db $work_dir/eco1_3_route.odb
+write_db $work_dir/eco1_7_route.odb
 
 # ----------------------------------------------------------------------------
 # Step 9: extraction, timing and repair of the touched paths
@@ -424,10 +432,34 @@ extract_corners routed
 report_checks -path_delay max -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -format end -digits 3
 
+# The setup and hold margins are the release's. The slew and load margin is
+# twice the release's, because the ECO's nets run up to 2 mm between the
+# result registers and the register file, over routed logic whose metal
+# fill, added after this step, raised the slew of such a net by a fifth at
+# sign-off. With the release's margin one 1.16 mm net ended 9% over its
+# limit, and with 1 mm nets split as well, 6% over.
+set slew_margin [expr {2 * $slew_margin}]
+
+# Only the ECO's nets are repaired. Every net that it has not touched is held
+# as it is, so that the wider margin does not reach the release's nets.
+set held_nets {}
+set eco_nets [touched_nets $start]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $eco_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+puts "eco1: [llength $held_nets] nets held, [dict size $eco_nets] nets of the ECO repaired"
+
 # A round of repair can leave long new nets over their slew limit, which the
-# next round sees once they are routed and extracted. Rounds go on while
-# misses remain, three at most.
-for {set round 1} {$round <= 3 && [dict get [timing_summary "repair round $round"] slews] > 0} {incr round} {
+# next round sees once they are routed and extracted, and the nets of the
+# buffers that a round adds are repaired with the margin only in the next
+# one. Rounds go on until one changes no cell, four at most, since a round
+# that stopped at no miss without the margin left a new buffer's net 0.6%
+# over its limit at sign-off.
+for {set round 1} {$round <= 4} {incr round} {
+  timing_summary "repair round $round"
   set repair_start [take_snapshot]
   set filler_places [dict create]
   foreach inst [$block getInsts] {
@@ -441,6 +473,11 @@ for {set round 1} {$round <= 3 && [dict get [timing_summary "repair round $round
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
 
   set repairs [compare_cells $repair_start]
+  if {[llength [concat [dict get $repairs added] [dict get $repairs resized] [dict get $repairs removed] [dict get $repairs moved]]] == 0} {
+    global_route -end_incremental
+    puts "eco1: repair round $round changed no cell"
+    break
+  }
   set repaired_cells [lmap name [concat [dict get $repairs added] [dict get $repairs resized]] {$block findInst $name}]
   puts "eco1: repair added [llength [dict get $repairs added]] and resized [llength [dict get $repairs resized]] cells"
 
@@ -472,7 +509,10 @@ for {set round 1} {$round <= 3 && [dict get [timing_summary "repair round $round
   set rerouted [lsort -unique $rerouted]
   extract_corners routed
 }
-write_db $work_dir/eco1_4_repair.odb
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+write_db $work_dir/eco1_8_repair.odb
 
 # ----------------------------------------------------------------------------
 # Step 10: fillers, supplies and final timing
@@ -489,7 +529,7 @@ report_checks -path_delay max -group_path_count 3 -format end -digits 3
 report_checks -path_delay min -group_path_count 3 -format end -digits 3
 report_checks -path_delay max -through [get_pins -of_objects [get_cells eco1_cell_*]] -format end -group_path_count 5 -digits 3
 
-write_db $work_dir/eco1_5_final.odb
+write_db $work_dir/eco1_9_final.odb
 write_db $::env(ECO_OUTPUT)
 
 # ----------------------------------------------------------------------------
