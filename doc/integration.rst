@@ -10,8 +10,8 @@ Carnlough-TRK integration notes
 Carnlough-TRK is one flat hard block of sky130hd with six SRAM macros inside.
 It has two modes, func (operation) and shift (scan shift), and is signed off
 at ss (100 C, 1.60 V) for setup and at ss and ff (-40 C, 1.95 V) for hold.
-The figures in these notes come from run 05, the rebuild of the release
-commit named in the README, unless another run is named.
+The figures in these notes come from run 06, the rebuild of release 1.0.1,
+whose layout is that of run 05, unless another run is named.
 
 1. Views
 ========
@@ -34,6 +34,19 @@ Constraints            ``views/handoff/carnlough_trk_func.sdc``,         one eac
 Pin order              ``views/handoff/pin_order.rst``                   both         none              equal to the committed pin table
 Scan chains            ``views/handoff/scan_chains.rst``                 shift        none              traced through the routed netlist
 =====================  ================================================  ===========  ================  ============================================
+
+``make views`` writes two view sets with the same file names and the same
+checks. ``views/handoff`` is the released layout, register map revision 0
+(``INFO[23:16]`` reads 0). ``views/handoff_eco1`` is the layout of ECO 1,
+register map revision 1 (``INFO[23:16]`` reads 1), which release 1.1 hands
+off. ECO 1 adds the read-only registers ``ERROR_I`` (0x38, cleared by
+``rst_core_n``) and ``ERROR_Q`` (0x3C, cleared by ``rst_cfg_n``) and the
+revision field (Carnlough-TRK interface, section 3). It changes no port,
+pin, other register, stream behaviour, latency or throughput: its pin
+table is built from its layout and must equal the committed one, and its
+timing models and constraints have the same pins and arcs. Its notes below
+differ from the release's only where section 6 says so, and its timing
+figures are in the Carnlough-TRK run 07 record, section 5.
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
 timing model is written in a session of its own, with that corner's cells
@@ -208,6 +221,12 @@ Chain      Length        Clock trees (registers)                     Lock-up lat
 7          1,148         clk_core (428), rx_fclk (449), clk_cfg      2 (at positions
                          (271)                                       428 and 878)
 =========  ============  ==========================================  ===============
+
+ECO 1 appends its 21 registers at the ends of two chains, each in the tree
+that the chain already ends in, so it adds no lock-up latch: chain 3 gains
+the clk_core result flag (1,150 registers) and chain 7 the 20 clk_cfg
+registers of the stored Q (1,168 registers, 291 of them on clk_cfg). The
+ECO's chains hold 9,212 registers, and its scan chain view lists them.
 
 The 42 capture registers of the lanes are off the chains, so their stuck-at
 faults and the fan-in of the assembly register are tested only

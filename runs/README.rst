@@ -26,6 +26,8 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 05     GDS, repair stage           +0.336    0       +0.087  0          0                  48.05%
 05     sign-off, SIGNOFF PASS      +0.616    0       +0.106             0      70,474      748,554 um2, 48.05%
 06     sign-off, SIGNOFF PASS      +0.616    0       +0.106             0      70,474      748,554 um2, 48.05%
+07     ECO 1 script, before fill   +0.336    0       +0.087             0
+07     ECO 1 sign-off              +0.618    0       +0.107             0      70,871      752,279 um2, 48.14%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
@@ -36,7 +38,9 @@ The records are Run 01 (first synthesis and MF_TAPS), Run 02 (first
 placement), Run 03 (first routed design and sign-off), Run 04 (project
 clock trees and sign-off), Run 05 (closure and the release rebuild) and
 Run 06 (release 1.0.1: functional timing run time, metal density and the
-scan select fault, on the same layout as run 05). The
+scan select fault, on the same layout as run 05) and Run 07 (ECO 1 on the
+layout of release 1.0.1; its sign-off row has the equivalence item open on
+the tool, as its record says). The
 run 05 GDS row gives the repair stage's own timing on the extracted layout,
 which is pessimistic against sign-off's (its record, section 1). The lane
 capture report of the release layout is the Carnlough-TRK lane capture

@@ -17,27 +17,34 @@ west edge from the south pins, and the lanes at the north centre.
 
 ## Targets and results
 
-The figures come from run 05, the rebuild of the release commit from a clean
-clone (commit f5d95a3, see Release below), unless another run is named.
+The figures come from run 06, the rebuild of release 1.0.1 from a clean
+clone (commit b392d73, see Release below), unless another run is named. Its
+layout and figures are those of run 05, the rebuild of release 1.0.
+
+ECO 1 (release 1.1, run 07) keeps every target on its layout: setup
++0.618 ns (func, ss), hold +0.127 ns (func, ff) and +0.107 ns (shift, ff),
+the same clock skews and insertion within 0.01 ns, the 42 lane edges within
+budget, utilization 48.14%, the same outline and pins, and 0 DRC markers
+(run 07 record, sections 4 and 5).
 
 | Target (customer's requirements) | Measured | Source |
 |---|---|---|
-| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.616 ns worst setup slack (func, ss) | sign-off, run 05 |
-| scan_clk 25 MHz, shift mode | +6.692 ns setup at ss, +0.106 ns hold at ff | sign-off, run 05 |
-| Hold at ss and ff, 50 ps uncertainty | +0.127 ns (func, ff), +0.106 ns (shift, ff) | sign-off, run 05 |
+| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.616 ns worst setup slack (func, ss) | sign-off, run 06 |
+| scan_clk 25 MHz, shift mode | +6.692 ns setup at ss, +0.106 ns hold at ff | sign-off, run 06 |
+| Hold at ss and ff, 50 ps uncertainty | +0.127 ns (func, ff), +0.106 ns (shift, ff) | sign-off, run 06 |
 | Lane window 1.3 ns around each edge, both corners | setup +0.616 to +0.932 ns, hold +0.999 to +1.190 ns over 42 lane edges | lane capture report, run 05 |
 | Per-lane data-to-clock skew within 0.4 ns | -0.190 to -0.008 ns at ss, -0.085 to -0.006 ns at ff | lane capture report, run 05 |
-| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.211 ns, 1.755 ns at ss (1.739 ns at the capture registers) | clock report, run 05 |
-| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.354 ns, 3.187 ns at ss | clock report, run 05 |
-| AXI4-Lite budgets 12 ns, stream 5.5 ns | met, port skew 0.130 ns | sign-off, run 05 |
-| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, fixed at the RTL freeze | sign-off goal, run 05 |
-| Utilization 46% | 46.1% at the floorplan, 48.05% on the routed layout | floorplan and utilization check, run 05 |
-| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 05 |
-| Static IR drop within 3% per rail, 4 mW per SRAM | 0.035% (0.63 mV), fed at the met5 pins (estimate) | sign-off, run 05 |
+| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.211 ns, 1.755 ns at ss (1.739 ns at the capture registers) | clock report, run 06 |
+| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.354 ns, 3.187 ns at ss | clock report, run 06 |
+| AXI4-Lite budgets 12 ns, stream 5.5 ns | met, port skew 0.130 ns | sign-off, run 06 |
+| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, fixed at the RTL freeze | sign-off goal, run 06 |
+| Utilization 46% | 46.1% at the floorplan, 48.05% on the routed layout | floorplan and utilization check, run 06 |
+| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 06 |
+| Static IR drop within 3% per rail, 4 mW per SRAM | 0.035% (0.63 mV), fed at the met5 pins (estimate) | sign-off, run 06 |
 | About 40,000 cells | 57,489 at MF_TAPS 7, the lowest accepted | run 01 |
-| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 05 |
-| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI on commit f5d95a3 |
-| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI on commit f5d95a3 |
+| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 06 |
+| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI on commit b392d73 |
+| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI on commit b392d73 |
 
 Beyond the targets, sign-off found 0 DRC markers, a clean LVS, 0 router and
 antenna violations, power of 132.5 mW at the workload (an estimate on the
@@ -48,13 +55,23 @@ reset. The per-lane capture report is in [runs/capture_report.rst](runs/capture_
 
 ## Status
 
-Closed: the design is signed off. In run 05 a clean clone of the release
-commit, built into an empty folder, gave SIGNOFF PASS with `make signoff`,
-whose project scripts all passed, and `signoff run
-signoff/carnlough_trk.toml --release` passed. `make views` built and
-checked every hand-off view. The pending list is empty. The RTL is frozen at
-commit 77ca3e9; later RTL changes need a reason from a report, a review or
-a failing test.
+Closed: release 1.0.1 is signed off. In run 06 a clean clone of it,
+built into an empty folder, gave SIGNOFF PASS with `make signoff`, whose
+project scripts all passed, and `signoff run signoff/carnlough_trk.toml
+--release` passed. `make views` built and checked every hand-off view. The
+pending list holds no item of the release. The RTL is frozen at commit
+77ca3e9; later RTL changes need a reason from a report, a review or a
+failing test, and come as ECOs.
+
+ECO 1 (release 1.1) passes sign-off but for one open item of the tool. In
+run 07 every check of its configuration passed except the equivalence
+proof's registers item, which leaves one register undecided and stands in
+`signoff/pending` as a `tool:` row, and the record check, which had no row
+of the ECO until a run of that configuration wrote it. The project's own
+equivalence run (`make eco1-equivalence`) proves the routed ECO netlist
+equal to the patched synthesis in its place. For the same reason the
+release run of the ECO's configuration (`--release`, where nothing may be
+open) cannot pass. All seven project scripts pass on the ECO layout.
 
 Open points, written down but not blocking sign-off:
 
@@ -65,10 +82,19 @@ Open points, written down but not blocking sign-off:
   pins; the chip's drop to those pins adds to it.
 - One mutant of each sign-off draw survives the benches (94 of the first,
   110 of the second). Both are proved to change no output from reset
-  (`make mutant-proofs`, run 05), and sign-off still lists them.
+  (`make mutant-proofs`, run 06), and sign-off still lists them.
 - Crosstalk and electromigration were not checked (Carnlough-TRK
   integration notes, section 7). Metal density is checked over the whole
   die only.
+- ECO 1: the sign-off command's equivalence proof leaves one register
+  undecided (`u_core.u_carrier_recovery.product_qs[14]`, untouched by the
+  ECO); it is a `tool:` item in `signoff/pending`, tried again with signoff
+  1.6d with the same result, and `make eco1-equivalence` stands in.
+- ECO 1 repairs the nets that it touched with twice the release's slew and
+  load margin, where the request asked for the release's margins: with
+  the release's margin a long new net ended over its slew limit at
+  sign-off, after fill (run 07 record, section 3). Setup and hold margins
+  are the release's, and no release net is repaired.
 - The clock and capture faults registered with sign-off run the project's
   scripts on the flow's extraction, because the command's copy of the
   project does not carry its own parasitics.
@@ -85,16 +111,22 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the unit, core-level and top-level benches, the sign-off command's
-function checks, the flow to placement with its checks, the equivalence
-check, the early sign-off run and the floorplan check, in about 10 minutes.
+It runs the unit, core-level and top-level benches, the top-level bench on
+the patched copy of ECO 1 (with the check that its new cases fail on the
+release RTL), the sign-off command's function checks, the flow to
+placement with its checks, the equivalence check, the early sign-off run
+and the floorplan check: twelve steps, in about 7 minutes (430 s on a clean
+clone of commit 228f6d9).
 
 `make signoff` rebuilds the design from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
-the project's own scripts (about 45 minutes). Only one sign-off run may go
-at a time on a machine of 48 GB, since two side by side ran out of memory.
-`make views` then writes and checks the hand-off views (about 13 minutes
-with `make -j4 views`). The
+the project's own scripts on it; then it builds ECO 1 on that layout and
+runs the ECO's configuration and the same scripts on it (about
+80 minutes in all, by the working copy's runs of release 1.1). Only one sign-off run may
+go at a time on a machine of 48 GB, since two side by side ran out of
+memory. `make views` then writes and checks the hand-off views of the
+release and of ECO 1 (about 3 minutes with `make -j4
+views`). The release's
 stages are also targets: `make synth floorplan global_place place cts
 global_route eco route gds def picture`. Every stage runs on 4 threads,
 which the make file fixes. `build/` may be a link to a cache folder; it is
@@ -102,22 +134,42 @@ not part of the repository.
 
 ## Release
 
-Release 1.0 is commit f5d95a3. A clean clone of it was built into an empty
-build folder (run 05, 2026-12-25) with these results:
+### Release 1.1
+
+Release 1.1 adds ECO 1, the registers `ERROR_I`
+and `ERROR_Q` and `INFO.REVISION` (register map revision 1), as a functional
+ECO on the routed layout of release 1.0.1, whose RTL, scripts and database
+stay as they are: `make` still builds the released layout, and the final
+DEF of the release built from this commit equals release 1.0's. The change
+is a patch to a copy of the sources ([eco/README.rst](eco/README.rst)) and
+a script on the released routed database
+(`flow/scripts/eco1/eco1.tcl`, run 07). `make signoff` builds and signs off
+the release, then the ECO, and `make views` writes both view sets. The
+results of a clean clone of the release commit, built into an empty build
+folder one run at a time, are added here once the runs are made.
+
+### Release 1.0.1
+
+Release 1.0.1 is commit b392d73. It changes no RTL and no layout against
+release 1.0 (commit f5d95a3): the functional constraints bound the scan data
+pins in a form that the timer handles 25 times faster, the kit's metal
+density rules run on the filled block, and the scan select check is a
+registered fault. A clean clone of it was built into an empty build folder,
+one run at a time (run 06, 2026-12-25):
 
 | Step | Result | Time |
 |---|---|---|
-| `make signoff`, layout stages | synthesis to GDS, repair stage included | 4 min |
-| `make signoff`, command and scripts | `SIGNOFF PASS carnlough_trk: 32 passed; not applicable: frozen, levels`; project scripts `6 passed, 0 failed` | 41 min |
-| `signoff run signoff/carnlough_trk.toml --release` | `SIGNOFF PASS carnlough_trk: 32 passed; not applicable: frozen, levels`, nine faults caught | 48 min |
-| `make -j4 views` | every view built; six SDC checks, the lane window in the functional models, the scan arcs in the shift models, the stream and the chain table passed | 13 min |
-| `.ci/run` (`make ci`), separate clone, empty HOME | 11 passed, 0 failed | 8 min |
+| `make signoff`, layout stages | synthesis to GDS, repair stage included; final DEF equal to release 1.0's | 5 min |
+| `make signoff`, command and scripts | `SIGNOFF PASS carnlough_trk: 32 passed; not applicable: frozen, levels`; project scripts `7 passed, 0 failed` | 34 min |
+| `signoff run signoff/carnlough_trk.toml --release` | `SIGNOFF PASS carnlough_trk: 32 passed; not applicable: frozen, levels`, ten faults caught | 31 min |
+| `make -j4 views` (second clean clone, after a machine restart cut the first run) | every view built and checked; `make signoff` there gave the same DEF and `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels` (no locked limits beside the clone) | 1.5 min |
+| `.ci/run` (`make ci`), separate clone, empty HOME | 11 passed, 0 failed | 9 min |
 
-The first attempt ran both sign-off runs side by side and ran out of memory
-in the routing rules, so the runs were made one after the other; the
-layout stages of that attempt stood. The details are in the
-[run 05 record](runs/r05_closure.rst). Later commits change only documents
-and add the scan select check named above.
+`make signoff` took 38.5 minutes in all. Its longest single tool run was
+the main DRC deck (17 minutes of the 90 that the sign-off command allows
+it), and each timing run took under 100 s of its 60 minutes. The time of
+every check is in the [run 06 record](runs/r06_release_1_0_1.rst), with the
+cause of the slow functional timing runs of release 1.0.
 
 ## Documents
 
