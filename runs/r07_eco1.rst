@@ -211,7 +211,9 @@ The other checks of the same run: 30 passed, ``equiv`` open on its tool
 item (section 8), ``record`` failed since the configuration had no row
 yet, ``levels`` and ``faults`` not applicable (both faults are planted only
 at a release). A run with ``--record`` of the function, size, layout and
-timing groups then wrote the ECO's row of ``runs/signoff.csv``. The
+timing groups and the frozen and goals checks (whose formula gives the
+recorded ``moved_beyond_resized``) then wrote the ECO's row of
+``runs/signoff.csv``. The
 mutants of the patched design: 30 of 30 caught in the first draw, 19 of 20
 in the control draw, whose survivor, mutant 94 (``!clear`` stuck at 1 in
 the correlator), is proved to change no output (``make mutant-proofs`` on

@@ -23,6 +23,7 @@ carnlough_trk_eco1,excepted_endpoints,23351
 carnlough_trk_eco1,exceptions,26
 carnlough_trk_eco1,hold_slack_ns,0.107186
 carnlough_trk_eco1,max_delays_ns,56.6665
+carnlough_trk_eco1,moved_beyond_resized,-7
 carnlough_trk_eco1,period_ns,13.3333
 carnlough_trk_eco1,power_mw,132.578
 carnlough_trk_eco1,setup_slack_ns,0.618385
