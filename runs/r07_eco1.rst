@@ -229,6 +229,22 @@ layout, abstract, netlist, three SPEFs, six timing models, two SDC files
 (six checks passed against the ECO's sign-off), the pin table, equal to
 the committed one, and the scan chain view.
 
+The clean clone of release 1.1 (commit fcf1f5b, Carnlough-TRK README,
+Release 1.1) rebuilt the same ECO DEF (MD5 712d60aa...) and gave::
+
+    SIGNOFF OPEN carnlough_trk_eco1 (not signed off): 30 passed; open: equiv; not applicable: lock, levels, faults
+    7 passed, 0 failed
+
+Its release run, ``signoff run signoff/carnlough_trk_eco1.toml --release``,
+took 25 minutes and gave::
+
+    SIGNOFF FAIL carnlough_trk_eco1 (not signed off): 31 passed; failed: equiv; not applicable: lock, levels
+
+The one failed check is the equivalence proof's registers item, which a
+release run may not leave open even with its ``tool:`` row. Both faults of
+the ECO were caught there (``faults``, 2 of 2): ``live_q`` fails the bench,
+and ``moved_select`` fails ``make scan-enable`` on the ECO layout.
+
 7. Layout
 =========
 

@@ -115,14 +115,14 @@ It runs the unit, core-level and top-level benches, the top-level bench on
 the patched copy of ECO 1 (with the check that its new cases fail on the
 release RTL), the sign-off command's function checks, the flow to
 placement with its checks, the equivalence check, the early sign-off run
-and the floorplan check: twelve steps, in about 7 minutes (430 s on a clean
-clone of commit 228f6d9).
+and the floorplan check: twelve steps, in about 8 minutes (500 s on a clean
+clone of commit fcf1f5b).
 
 `make signoff` rebuilds the design from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
 the project's own scripts on it; then it builds ECO 1 on that layout and
 runs the ECO's configuration and the same scripts on it (about
-80 minutes in all, by the working copy's runs of release 1.1). Only one sign-off run may
+70 minutes in all, release 1.1). Only one sign-off run may
 go at a time on a machine of 48 GB, since two side by side ran out of
 memory. `make views` then writes and checks the hand-off views of the
 release and of ECO 1 (about 3 minutes with `make -j4
@@ -136,7 +136,7 @@ not part of the repository.
 
 ### Release 1.1
 
-Release 1.1 adds ECO 1, the registers `ERROR_I`
+Release 1.1 is commit fcf1f5b. It adds ECO 1, the registers `ERROR_I`
 and `ERROR_Q` and `INFO.REVISION` (register map revision 1), as a functional
 ECO on the routed layout of release 1.0.1, whose RTL, scripts and database
 stay as they are: `make` still builds the released layout, and the final
@@ -144,9 +144,26 @@ DEF of the release built from this commit equals release 1.0's. The change
 is a patch to a copy of the sources ([eco/README.rst](eco/README.rst)) and
 a script on the released routed database
 (`flow/scripts/eco1/eco1.tcl`, run 07). `make signoff` builds and signs off
-the release, then the ECO, and `make views` writes both view sets. The
-results of a clean clone of the release commit, built into an empty build
-folder one run at a time, are added here once the runs are made.
+the release, then the ECO, and `make views` writes both view sets. A clean
+clone of it was built into an empty build folder, one run at a time
+(2026-12-25):
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff`, release | final DEF equal to release 1.0's; `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels`; project scripts `7 passed, 0 failed` | 38 min |
+| `make signoff`, ECO 1 | final DEF equal to run 07's; `SIGNOFF OPEN carnlough_trk_eco1 (not signed off): 30 passed; open: equiv; not applicable: lock, levels, faults`; project scripts `7 passed, 0 failed` | 30 min |
+| `make -j4 views` | both view sets built and checked, twelve SDC checks passed | 3 min |
+| `signoff run signoff/carnlough_trk_eco1.toml --release` | `SIGNOFF FAIL carnlough_trk_eco1 (not signed off): 31 passed; failed: equiv; not applicable: lock, levels`: the equivalence `tool:` item, which a release run may not leave open; both ECO faults caught | 25 min |
+| `signoff run signoff/carnlough_trk.toml --release` | `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels`, ten faults caught | 30 min |
+| `.ci/run` (`make ci`), separate clone, empty HOME | 12 passed, 0 failed | 8 min |
+
+`make signoff` took 68 minutes in all and exited 0, since a run whose only
+misses stand on the pending list ends SIGNOFF OPEN with exit 0. Lock is
+not applicable in a clone that has no locked limits beside it; `signoff
+lock` in the working copy gives `LOCK PASS`. The ECO's open item is the
+`tool:` row of its equivalence proof (Status, above), which also keeps its
+release run from passing. The longest check was again DRC, 25 minutes for
+the release and 22 for the ECO, of the 90 that the command allows it.
 
 ### Release 1.0.1
 
