@@ -207,11 +207,3 @@ clean:
 
 include signoff.mk
 include ci.mk
-
-# ECO 1 on the released layout
-include eco/eco.mk
-include eco/bench.mk
-include eco/layout.mk
-include eco/signoff.mk
-include eco/views.mk
-include eco/picture.mk

@@ -58,11 +58,11 @@
       "+test=qpsk_level",
       "+test=reset_cfg",
       "+test=reset_core +scan_clock",
-      "+test=reset_min",
+      "+test=reset_min +then=error_resets",
       "+test=reset_rx",
       "+test=skew1000",
       "+test=skew_write",
-      "+test=stream"
+      "+test=stream +then=error_stream"
     ]
   },
   "spec": "doc/specification.rst",

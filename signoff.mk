@@ -18,16 +18,13 @@ LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # ----------------------------------------------------------------------------
 # The pin table is built first, since the command compares it with the
 # committed one. The project's scripts read the parasitics that the command
-# extracted, so they run after it. ECO 1 follows the release with its own
-# layout, command and scripts (eco/signoff.mk). Each part runs whatever the
-# others give, one sign-off command at a time, and the target fails if any
-# of them failed.
+# extracted, so they run after it. Each part runs whatever the other gives,
+# and the target fails if either failed.
 signoff: gds def
 	$(MAKE) --no-print-directory pin-table
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-project || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 signoff-command:

@@ -35,18 +35,12 @@ Pin order              ``views/handoff/pin_order.rst``                   both   
 Scan chains            ``views/handoff/scan_chains.rst``                 shift        none              traced through the routed netlist
 =====================  ================================================  ===========  ================  ============================================
 
-``make views`` writes two view sets with the same file names and the same
-checks. ``views/handoff`` is the released layout, register map revision 0
-(``INFO[23:16]`` reads 0). ``views/handoff_eco1`` is the layout of ECO 1,
-register map revision 1 (``INFO[23:16]`` reads 1), which release 1.1 hands
-off. ECO 1 adds the read-only registers ``ERROR_I`` (0x38, cleared by
-``rst_core_n``) and ``ERROR_Q`` (0x3C, cleared by ``rst_cfg_n``) and the
-revision field (Carnlough-TRK interface, section 3). It changes no port,
-pin, other register, stream behaviour, latency or throughput: its pin
-table is built from its layout and must equal the committed one, and its
-timing models and constraints have the same pins and arcs. Its notes below
-differ from the release's only where section 6 says so, and its timing
-figures are in the Carnlough-TRK run 07 record, section 5.
+``make views`` writes one view set, ``views/handoff``, from the layout that
+``make`` builds. The sources hold register map revision 1 (``INFO[23:16]``
+reads 1, with the read-only registers ``ERROR_I`` at 0x38 and ``ERROR_Q`` at
+0x3C; Carnlough-TRK interface, section 3). Release 1.1 handed off the same
+revision as ECO 1 on the layout of release 1.0.1; its views are built from
+its own commit.
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
 timing model is written in a session of its own, with that corner's cells
@@ -221,12 +215,6 @@ Chain      Length        Clock trees (registers)                     Lock-up lat
 7          1,148         clk_core (428), rx_fclk (449), clk_cfg      2 (at positions
                          (271)                                       428 and 878)
 =========  ============  ==========================================  ===============
-
-ECO 1 appends its 21 registers at the ends of two chains, each in the tree
-that the chain already ends in, so it adds no lock-up latch: chain 3 gains
-the clk_core result flag (1,150 registers) and chain 7 the 20 clk_cfg
-registers of the stored Q (1,168 registers, 291 of them on clk_cfg). The
-ECO's chains hold 9,212 registers, and its scan chain view lists them.
 
 The 42 capture registers of the lanes are off the chains, so their stuck-at
 faults and the fan-in of the assembly register are tested only

@@ -13,9 +13,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from stimulus import make_samples, mf_coefficients, mf_gain, pack_word
 from trk_core_model import MF_TAPS, signed
-from trk_cases import CoreCase, TopCase, mid, CORE, CFG, RX
+from trk_cases import (CoreCase, TopCase, mid, error_events, CORE, CFG, RX, NORM_MAX, AT_COMPLETION,
+                       AFTER_COMPLETION, PAIR_ACROSS, READ_BETWEEN, Q_BEFORE_I, Q_KEPT, I_KEPT)
 from trk_top_model import (CTRL, STATUS, SKEW, INT_LEN, TIMING_STEP, TIMING_GAIN, CARRIER_GAIN, AMP_CTRL,
-                           FRAMING_ERRORS, OVERFLOWS, OVERRUNS, SAMPLES, ALIGN_DROPS, INFO, COEF0)
+                           FRAMING_ERRORS, OVERFLOWS, OVERRUNS, SAMPLES, ALIGN_DROPS, INFO, ERROR_I, ERROR_Q, COEF0)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TARGET = 8000
@@ -548,8 +549,200 @@ def top_reset_min():
     return case.run()
 
 
+# ----------------------------------------------------------------------------
+# Error registers
+# ----------------------------------------------------------------------------
+
+# Back-to-back reads across a result's window, one every two cfg cycles
+WINDOW_PATTERN = (ERROR_I, ERROR_Q, ERROR_I, ERROR_I, ERROR_Q)
+WINDOW_EVENTS = AT_COMPLETION | AFTER_COMPLETION | PAIR_ACROSS | READ_BETWEEN
+
+
+def rerun(case):
+    case.end_cycle = None
+    case.reads.sort(key=lambda transfer: transfer["start_edge"])
+    return case.run()
+
+
+def accumulations(case):
+    core = case.model.core
+    return [core.results[index][0] for index in case.model.taken_results]
+
+
+def error_pair(case, cycle, first=ERROR_I):
+    """A read pair from core cycle cycle on, and the cycle after it."""
+    edge = cycle // 2
+    case.read(edge, first, stream=True)
+    case.read(edge, ERROR_Q if first == ERROR_I else ERROR_I, stream=True)
+    return 2 * edge + 12
+
+
+def window_events(handshakes, acc):
+    """(latency, event) pairs of one window over every latency."""
+    found = set()
+    for latency in range(1, NORM_MAX + 3):
+        events = error_events(handshakes, [acc + latency])
+        found.update((latency, bit) for bit in (AT_COMPLETION, AFTER_COMPLETION, PAIR_ACROSS, READ_BETWEEN)
+                     if events & bit)
+    return found
+
+
+def error_windows(case, first_result=1):
+    """Reads across the window of each result from first_result on. Each
+    window starts at the offset that adds the most events over every
+    normalizer latency that the specification allows, so that whatever the
+    design's latency is, each event happens in one window at least."""
+    covered = set()
+    count = (NORM_MAX + 24) // 4 + len(WINDOW_PATTERN)
+    for acc in accumulations(case)[first_result:]:
+        best = None
+        for shift in range(10):
+            start = (acc - 12) // 2 - shift
+            handshakes = [(2 * (start + 1 + 2 * m), WINDOW_PATTERN[m % len(WINDOW_PATTERN)]) for m in range(count)]
+            gain = len(window_events(handshakes, acc) - covered)
+            if best is None or gain > best[0]:
+                best = (gain, start, handshakes)
+        gain, start, handshakes = best
+        covered |= window_events(handshakes, acc)
+        for _, address in handshakes:
+            case.read(start, address, stream=True)
+
+
+def top_error_stream():
+    """ERROR_I and ERROR_Q read across every result of a sustained stream."""
+    case = TopCase(taps=TAPS, name="error_stream", rx_start_ps=5555)
+    coef, level = settings(2)
+    standard_start(case, 0, 2, coef, skew=24)
+    case.read_at(case.now - 20, ERROR_Q, stream=True)
+    case.read_at(case.now - 20, INFO)
+
+    # A few idle cycles between results move each accumulation to another
+    # phase of the cfg clock
+    data = signal(2, 0, 2048 * 16, 171, level, skew=24, snr_db=32, timing=0.55, phase=-0.7, eps=-0.1 + 0.05j)
+    position = 0
+    for gap in (0, 1, 3, 2, 1, 3, 1, 2, 3, 1, 2, 1, 3, 2):
+        case.samples(data[position:position + 2048])
+        position += 2048
+        case.idle(gap)
+    case.samples(data[position:position + 1200])
+    final_reads(case)
+    rerun(case)
+    results = accumulations(case)
+
+    # ERROR_Q before any ERROR_I, then writes to the read-only registers
+    cycle = results[0] + 400
+    cycle = error_pair(case, cycle, first=ERROR_Q)
+    for address in (ERROR_I, ERROR_Q, INFO):
+        case.write(cycle // 2, address, 0xFFFFFFFF)
+    for address in (ERROR_Q, INFO, ERROR_I, ERROR_Q):
+        case.read(cycle // 2 + 8, address, stream=address != INFO)
+    for acc in results[1:]:
+        error_pair(case, acc + 1200)
+    error_windows(case)
+    case.error_events = WINDOW_EVENTS | Q_BEFORE_I
+    rerun(case)
+
+    missing = [latency for latency in range(1, NORM_MAX + 3)
+               if case.error_events_for(latency) & WINDOW_EVENTS != WINDOW_EVENTS]
+    if missing:
+        raise ValueError("error_stream: latencies %s miss an event" % missing)
+    return case
+
+
+def lanes_until(case, data, position, cycle):
+    """Samples from position on until the lane clock passes core cycle cycle."""
+    while case.rx_time(case.now) < case.core_time(cycle):
+        case.samples(data[position:position + 100])
+        position += 100
+    return position
+
+
+def top_error_resets():
+    """Each reset alone and both together in mid-traffic, around ERROR_I and
+    ERROR_Q reads, with a read in the first cycle after each reset."""
+    case = TopCase(taps=TAPS, name="error_resets", rx_start_ps=2222)
+    coef, level = settings(2)
+    standard_start(case, 1, 2, coef, skew=40)
+    case.read_at(case.now - 20, ERROR_I, stream=True)
+    case.read_at(case.now - 20, ERROR_Q, stream=True)
+    case.read_at(case.now - 20, INFO)
+    data = signal(2, 1, 24000, 181, level, skew=40, snr_db=32, timing=0.35, phase=0.9, eps=0.07 - 0.09j)
+    position = 0
+    case.samples(data[:5000])
+    position = 5000
+    rerun(case)
+
+    # core reset alone, 600 cycles after a result
+    last = accumulations(case)[-1]
+    error_pair(case, last + 300)
+    k = last + 600
+    position = lanes_until(case, data, position, k + 200)
+    case.pulse_core_reset(k, 16)
+    case.read((k + 8) // 2, ERROR_Q, stream=True)
+    first = case.cfg_edge_after(mid(case.core_time(k + 16), case.core_time(k + 17)))
+    for address in (ERROR_Q, ERROR_I, ERROR_Q):
+        case.read(first - 1, address, stream=True)
+    case.zeros(16)
+    disable(case, 1)
+    case.idle(40)
+    clean_enable(case, 1)
+    before = len(accumulations(case))
+    case.samples(data[position:position + 4500])
+    position += 4500
+    rerun(case)
+    results = accumulations(case)
+    case.read((results[before] - 300) // 2, ERROR_I, stream=True)
+    error_pair(case, results[-1] + 300)
+
+    # cfg reset alone, with ERROR_Q presented during it
+    last = results[-1]
+    edge = (last + 600) // 2
+    position = lanes_until(case, data, position, 2 * edge + 200)
+    case.pulse_cfg_reset(edge, 4)
+    for address in (ERROR_Q, ERROR_I, ERROR_Q):
+        case.read(edge + 2, address, stream=True)
+    case.samples(data[position:position + 300])
+    position += 300
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 1, 2, coef, skew=40)
+    case.samples(data[position:position + 100])
+    position += 100
+    case.idle(60)
+    clean_enable(case, 1)
+    case.samples(data[position:position + 4500])
+    position += 4500
+    rerun(case)
+    results = accumulations(case)
+    error_pair(case, results[-1] + 300)
+
+    # both resets together
+    last = results[-1]
+    edge = (last + 600) // 2
+    position = lanes_until(case, data, position, 2 * edge + 200)
+    case.pulse_cfg_reset(edge, 8)
+    case.pulse_core_reset(2 * edge + 2, 16)
+    for address in (ERROR_Q, ERROR_I, ERROR_Q):
+        case.read(edge + 2, address, stream=True)
+    case.zeros(16)
+    case.idle(40)
+    configure(case, case.cfg_edge_after(case.rx_time(case.now)), 1, 2, coef, skew=40)
+    case.idle(60)
+    clean_enable(case, 1)
+    before = len(accumulations(case))
+    case.samples(data[position:position + 4500])
+    position += 4500
+    rerun(case)
+    results = accumulations(case)
+    case.read((results[before] - 300) // 2, ERROR_I, stream=True)
+    error_pair(case, results[-1] + 300)
+    case.samples(data[position:position + 400])
+    final_reads(case)
+    case.error_events = Q_BEFORE_I | Q_KEPT | I_KEPT
+    return rerun(case)
+
+
 TOP_CASES = [top_workload, top_qpsk_level, top_8psk_4sps, top_32apsk_3sps, top_skew1000, top_skew_write,
-             top_stream, top_limits, top_reset_core, top_reset_rx, top_reset_cfg, top_reset_min]
+             top_stream, top_limits, top_reset_core, top_reset_rx, top_reset_cfg, top_reset_min, top_error_stream,
+             top_error_resets]
 
 
 # ============================================================================

@@ -23,6 +23,13 @@ CFG_FIELDS = ["enable", "modulation", "skew", "int_len", "timing_step", "timing_
 NORM_MAX = 64
 HASH_START = 0x811C9DC5
 
+# Error register reads, flagged for the testbench, and the events that it
+# counts among them
+ERROR_I, ERROR_Q = 0x38, 0x3C
+READ_STREAM = 0x02
+AT_COMPLETION, AFTER_COMPLETION, PAIR_ACROSS, READ_BETWEEN = 0x01, 0x02, 0x04, 0x08
+Q_BEFORE_I, Q_KEPT, I_KEPT = 0x10, 0x20, 0x40
+
 
 def record(kind, f0=0, f1=0, f2=0, f3=0, f4=0, f5=0):
     value = kind & 0xFF
@@ -43,6 +50,33 @@ def hash_update(h, chunks):
     for chunk in chunks:
         h = ((h ^ (chunk & 0xFFFF)) * 0x01000193) & 0xFFFFFFFF
     return h
+
+
+def error_events(reads, completions):
+    """Events among error reads (handshake core edge, address) as the
+    testbench counts them, for results completing at the given core edges,
+    with no reset."""
+    def result_at(edge):
+        return sum(1 for completion in completions if completion < edge)
+
+    events = 0
+    since_q = []
+    last_i = None
+    for edge, address in reads:
+        if address == ERROR_I:
+            if edge in completions:
+                events |= AT_COMPLETION
+            if edge - 1 in completions:
+                events |= AFTER_COMPLETION
+            last_i = result_at(edge)
+            since_q.append(last_i)
+        else:
+            if last_i is not None and last_i != result_at(edge):
+                events |= PAIR_ACROSS
+            if len(since_q) >= 2 and since_q[-1] != since_q[-2]:
+                events |= READ_BETWEEN
+            since_q = []
+    return events
 
 
 def beat_window(acc, taken, norm_latency):
@@ -286,6 +320,7 @@ class TopCase:
         self.tready = [(0, 1)]
         self.pairs = []
         self.flags = 0
+        self.error_events = 0
         self.end_cycle = None
 
     # time functions ------------------------------------------------------
@@ -364,9 +399,12 @@ class TopCase:
         self.writes.append(transfer)
         return transfer
 
-    def read(self, start_edge, address, delay=0, stable=4, mask=0xFFFFFFFF, exact=False):
+    def read(self, start_edge, address, delay=0, stable=4, mask=0xFFFFFFFF, exact=False, stream=False):
+        """With stream, the testbench also checks the read against the results on the stream."""
         transfer = {"start_edge": start_edge, "address": address, "delay": delay, "stable": stable, "mask": mask,
                     "exact": exact}
+        if stream:
+            transfer["flags"] = READ_STREAM
         self.reads.append(transfer)
         return transfer
 
@@ -391,6 +429,8 @@ class TopCase:
         for transfer in self.writes + self.reads:
             for key in ("edge", "start", "done", "value", "read_cycle"):
                 transfer.pop(key, None)
+            if transfer.get("flags", 0) & READ_STREAM:
+                transfer["mask"] = 0xFFFFFFFF
         if self.end_cycle is None:
             last = self.rx_time(len(self.lanes))
             self.end_cycle = self.core_edge_after(last) + tail_cycles
@@ -470,6 +510,8 @@ class TopCase:
                     if port == CFG and level == 1 and 0 <= time - when < 8 * 26667:
                         raise ValueError("%s: rx counter read at cycle %d just after a cfg reset" % (self.name, cycle))
 
+        self.check_error_reads(in_window)
+
         # clean start around every enable: no word in the pipeline, zeros before
         enable_cycles = []
         for transfer in self.writes:
@@ -484,6 +526,46 @@ class TopCase:
             if len(before) < 12 or not all(zero for _, zero in before[-12:]):
                 raise ValueError("%s: fewer than 12 zero words before the enable at cycle %d" % (self.name, start))
 
+    def check_error_reads(self, in_window):
+        """The newest result changes at a completion edge that the design places
+        anywhere in its result's window, so the model's value of a read there
+        is left unchecked, and the testbench checks it against the stream."""
+        cfg_period = 2 * self.core_period_x10 // 10
+        core_falls = [when for when, port, level in self.resets if port == CORE and level == 0]
+        cfg_falls = [when for when, port, level in self.resets if port == CFG and level == 0]
+        previous_time = -1
+        stored_known = True
+        for transfer in sorted(self.reads, key=lambda t: t["edge"]):
+            address = transfer["address"] & 0xFC
+            if address not in (ERROR_I, ERROR_Q):
+                continue
+            time = self.core_time(2 * transfer["edge"])
+            if any(previous_time < when < time for when in cfg_falls):
+                stored_known = True
+            if address == ERROR_I:
+                if any(abs(when - time) < cfg_period + 1000 for when in core_falls):
+                    raise ValueError("%s: ERROR_I read at cycle %d within one clk_cfg cycle of a core reset's fall"
+                                     % (self.name, transfer["read_cycle"]))
+                known = not in_window(transfer["read_cycle"])
+                stored_known = known
+            else:
+                known = stored_known
+            if not known:
+                if not transfer.get("flags", 0) & READ_STREAM:
+                    raise ValueError("%s: read of 0x%02x at cycle %d beside a result" % (self.name, address,
+                                                                                         transfer["read_cycle"]))
+                transfer["mask"] = 0
+            previous_time = time
+
+    def error_events_for(self, latency):
+        """Events among the error reads if every result completes latency
+        cycles after its accumulation."""
+        core = self.model.core
+        completions = [core.results[index][0] + latency for index in self.model.taken_results]
+        reads = sorted((2 * t["edge"], t["address"] & 0xFC) for t in self.reads
+                       if t["address"] & 0xFC in (ERROR_I, ERROR_Q))
+        return error_events(reads, completions)
+
     # ------------------------------------------------------------------
 
     def write_files(self, folder):
@@ -492,6 +574,8 @@ class TopCase:
                  record(PARAM, 3, self.end_cycle), record(PARAM, 4, len(self.lanes)), record(PARAM, 5, self.taps),
                  record(PARAM, 6, sum(1 for lane in self.lanes if lane[0] and lane[1])), record(PARAM, 7, self.flags),
                  record(PARAM, 8, 24)]
+        if self.error_events:
+            lines.append(record(PARAM, 9, self.error_events))
         for index, (start_j, start_ps, period_x10, high_ps) in enumerate(self.rx_segments):
             lines.append(record(RXSEG, index, start_j, start_ps, period_x10, high_ps))
         for time, port, level in sorted(self.resets):

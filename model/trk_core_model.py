@@ -220,6 +220,8 @@ class CoreModel:
         self.stream_result = None
         self.slot_result = None
         self.zero_power = 0
+        self.newest = 0
+        self.newest_result = None
         self.clear_all(REG_RESET["amp_init"])
         self.known = False
 
@@ -249,7 +251,7 @@ class CoreModel:
         self.count = 0
         pending = {}
         for cycle, items in self.events.items():
-            kept = [item for item in items if item[0] == "result"]
+            kept = [item for item in items if item[0] in ("result", "complete")]
             if kept:
                 pending[cycle] = kept
         self.events = pending
@@ -339,6 +341,12 @@ class CoreModel:
                 self.slot_valid = 1
                 self.slot_data = beat
                 self.slot_result = index
+
+        # Newest result, one edge before the stream offers or slots it
+        for item in items:
+            if item[0] == "complete":
+                self.newest = item[1]
+                self.newest_result = item[2]
 
         if in_valid:
             self.samples = min(self.samples + 1, 0xFFFFFFFF)
@@ -581,6 +589,7 @@ class CoreModel:
             beat = ((error_q & 0xFFFFF) << 20) | (error_i & 0xFFFFF)
             zero = 1 if self.power == 0 else 0
             self.results.append((c, beat, zero, known and self.known))
+            self.schedule(c + self.norm_latency - 1, ("complete", beat, len(self.results) - 1))
             self.schedule(c + self.norm_latency, ("result", beat, zero, len(self.results) - 1))
             self.corr_i = 0
             self.corr_q = 0

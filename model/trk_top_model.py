@@ -10,7 +10,10 @@ CORE, CFG, RX = 0, 1, 2
 CTRL, STATUS, SKEW, INT_LEN = 0x00, 0x04, 0x08, 0x0C
 TIMING_STEP, TIMING_GAIN, CARRIER_GAIN, AMP_CTRL = 0x10, 0x14, 0x18, 0x1C
 FRAMING_ERRORS, OVERFLOWS, OVERRUNS, SAMPLES = 0x20, 0x24, 0x28, 0x2C
-ALIGN_DROPS, INFO, COEF0 = 0x30, 0x34, 0x40
+ALIGN_DROPS, INFO, ERROR_I, ERROR_Q, COEF0 = 0x30, 0x34, 0x38, 0x3C, 0x40
+
+# INFO.REVISION of this register map
+REVISION = 1
 
 RESTART_REGISTERS = (CTRL, SKEW, INT_LEN)
 
@@ -35,6 +38,12 @@ def rx_edge_times(segments, j, core_offset_ps=None, core_period_x10=None):
             if core_offset_ps + (candidate * core_period_x10) // 10 == rise:
                 rise += 1
     return rise, rise + high_ps, period_x10
+
+
+def sign_extend(value):
+    """A 20-bit error as the 32-bit read data."""
+    value &= 0xFFFFF
+    return value | 0xFFF00000 if value & 0x80000 else value
 
 
 def core_edge_time(case, k):
@@ -71,7 +80,7 @@ class RegisterFile:
         if address == AMP_CTRL:
             return v["amp_init"] | (v["amp_shift"] << 16)
         if address == INFO:
-            return self.taps | (LAG << 8)
+            return self.taps | (LAG << 8) | (REVISION << 16)
         if COEF0 <= address < COEF0 + 4 * self.taps:
             return self.coef[(address - COEF0) >> 2] & 0xFFF
         return None
@@ -202,6 +211,7 @@ class TopModel:
         self.restart_cycles = set()
         self.framing_sync = [0, 0]
         self.overflow_sync = [0, 0]
+        self.error_q_read = 0
 
         self.tready = 0
         self.tready_schedule = sorted(case.get("tready", []))
@@ -373,6 +383,10 @@ class TopModel:
     def register_value(self, address, status):
         address &= 0xFC
         core = self.core
+        if address == ERROR_I:
+            return sign_extend(core.newest)
+        if address == ERROR_Q:
+            return sign_extend(self.error_q_read)
         if address == STATUS:
             return status
         if address == FRAMING_ERRORS:
@@ -411,6 +425,8 @@ class TopModel:
             transfer = self.reads.current
             self.rdata = self.register_value(transfer["address"], status)
             transfer["read_cycle"] = k - 1
+            if transfer["address"] & 0xFC == ERROR_I:
+                self.error_q_read = (self.core.newest >> 20) & 0xFFFFF
         if write_response:
             self.bvalid = 0
         if read_response:
@@ -430,6 +446,7 @@ class TopModel:
             if write_handshake or read_handshake:
                 raise ValueError("AXI handshake at the cfg reset edge %d" % e)
             self.regs.reset()
+            self.error_q_read = 0
             self.bvalid = 0
             self.rvalid = 0
             self.restart_cycles.discard(k)

@@ -78,6 +78,9 @@ module carnlough_trk (
   logic [31:0] samples;
   logic [15:0] overruns;
   logic [15:0] align_drops;
+  logic        result_held;
+  logic [19:0] result_i;
+  logic [19:0] result_q;
 
   // ==========================================================================
   // Clocks and resets
@@ -193,6 +196,9 @@ module carnlough_trk (
     .samples           (samples),
     .overruns          (overruns),
     .align_drops       (align_drops),
+    .result_held       (result_held),
+    .result_i          (result_i),
+    .result_q          (result_q),
     .probe_sym_valid   (),
     .probe_sym_base    (),
     .probe_dec_valid   (),
@@ -249,6 +255,9 @@ module carnlough_trk (
     .samples             (samples),
     .overruns            (overruns),
     .align_drops         (align_drops),
+    .result_held         (result_held),
+    .result_i            (result_i),
+    .result_q            (result_q),
     .framing_errors_gray (framing_errors_gray),
     .overflows_gray      (overflows_gray)
   );

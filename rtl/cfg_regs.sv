@@ -51,6 +51,11 @@ module cfg_regs (
   input  logic [15:0] overruns,
   input  logic [15:0] align_drops,
 
+  // Newest result, clk_core
+  input  logic        result_held,
+  input  logic [19:0] result_i,
+  input  logic [19:0] result_q,
+
   // Event counts in Gray code, rx_fclk
   input  logic [15:0] framing_errors_gray,
   input  logic [15:0] overflows_gray
@@ -73,6 +78,8 @@ module cfg_regs (
   localparam logic [5:0] INDEX_SAMPLES        = 6'h0B;
   localparam logic [5:0] INDEX_ALIGN_DROPS    = 6'h0C;
   localparam logic [5:0] INDEX_INFO           = 6'h0D;
+  localparam logic [5:0] INDEX_ERROR_I        = 6'h0E;
+  localparam logic [5:0] INDEX_ERROR_Q        = 6'h0F;
   localparam logic [5:0] INDEX_COEF0          = 6'h10;
 
   // Reset values
@@ -85,7 +92,8 @@ module cfg_regs (
   localparam logic [15:0] RESET_AMP_INIT    = 16'h2000;
   localparam logic [3:0]  RESET_AMP_SHIFT   = 4'h6;
 
-  localparam logic [31:0] INFO_VALUE = {16'h0000, 8'(trk_pkg::LAG), 8'(trk_pkg::MF_TAPS)};
+  localparam logic [7:0]  REVISION   = 8'd1;
+  localparam logic [31:0] INFO_VALUE = {8'h00, REVISION, 8'(trk_pkg::LAG), 8'(trk_pkg::MF_TAPS)};
 
   logic        active;
   logic        port_ready;
@@ -117,6 +125,9 @@ module cfg_regs (
   logic [15:0] framing_errors;
   logic [15:0] overflows;
   logic [31:0] read_value;
+  logic [19:0] newest_i;
+  logic [19:0] newest_q;
+  logic [19:0] error_q_read;
 
   // ==========================================================================
   // Handshakes
@@ -308,6 +319,19 @@ module cfg_regs (
 
   assign read_index = s_axil_araddr[7:2];
 
+  // Newest result, 0 until the first one after a core reset
+  assign newest_i = result_held ? result_i : 20'd0;
+  assign newest_q = result_held ? result_q : 20'd0;
+
+  // Q of the result that the last ERROR_I read returned
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_q_read <= 20'd0;
+    end else if (read_accept && read_index == INDEX_ERROR_I) begin
+      error_q_read <= newest_q;
+    end
+  end
+
   always_comb begin
     read_value = 32'd0;
     case (read_index)
@@ -325,6 +349,8 @@ module cfg_regs (
       INDEX_SAMPLES:        read_value = samples;
       INDEX_ALIGN_DROPS:    read_value = {16'd0, align_drops};
       INDEX_INFO:           read_value = INFO_VALUE;
+      INDEX_ERROR_I:        read_value = {{12{newest_i[19]}}, newest_i};
+      INDEX_ERROR_Q:        read_value = {{12{error_q_read[19]}}, error_q_read};
       default: begin
         for (int k = 0; k < TAPS; k++) begin
           if (read_index == INDEX_COEF0 + 6'(k)) begin

@@ -12,6 +12,7 @@ module normalizer (
   output logic               result_valid,
   output logic signed [19:0] result_i,
   output logic signed [19:0] result_q,
+  output logic               result_held,
   output logic               zero_power
 );
 
@@ -60,6 +61,7 @@ module normalizer (
       phase        <= IDLE;
       step         <= '0;
       result_valid <= 1'b0;
+      result_held  <= 1'b0;
       zero_power   <= 1'b0;
     end else begin
       result_valid <= 1'b0;
@@ -85,6 +87,7 @@ module normalizer (
         default: begin
           phase        <= IDLE;
           result_valid <= 1'b1;
+          result_held  <= 1'b1;
           zero_power   <= zero;
         end
       endcase

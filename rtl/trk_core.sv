@@ -31,6 +31,9 @@ module trk_core (
   output logic        [31:0]                   samples,
   output logic        [15:0]                   overruns,
   output logic        [15:0]                   align_drops,
+  output logic                                 result_held,
+  output logic signed [19:0]                   result_i,
+  output logic signed [19:0]                   result_q,
   output logic                                 probe_sym_valid,
   output logic        [15:0]                   probe_sym_base,
   output logic                                 probe_dec_valid,
@@ -314,6 +317,7 @@ module trk_core (
     .result_valid (error_valid),
     .result_i     (error_i),
     .result_q     (error_q),
+    .result_held  (result_held),
     .zero_power   (status_zero_power)
   );
 
@@ -328,6 +332,10 @@ module trk_core (
     .waiting    (status_waiting),
     .overruns   (overruns)
   );
+
+  // Newest result, read through the register file
+  assign result_i = error_i;
+  assign result_q = error_q;
 
   // Status and probes
   assign status_filled     = filled;

@@ -286,3 +286,11 @@ command = "make scan-enable"
 says    = "scan_enable_check: FAIL, 1 of"
 needs   = ["build/carnlough_trk.def"]
 release = true
+
+# ERROR_Q returns the newest Q instead of the Q of the last ERROR_I read, so
+# that a read pair no longer gives one result
+[[fault]]
+name    = "live_q"
+build   = "tests/faults/plant.sh live_q"
+fails   = "bench"
+release = true

@@ -4,6 +4,8 @@
 # ============================================================================
 #
 # Usage: tests/run_top.sh [run ...]
+#   run        a case, or two cases joined by a comma (stream,error_stream),
+#              which one run takes in turn
 #   BUILD_DIR  build folder (default /var/cache/carnlough/verif/top)
 #   SEEDS      random start states to try per run (default "1")
 #   JOBS       runs in parallel (default 4)
@@ -19,7 +21,8 @@ sram_model=$pdk/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 cells="-v $pdk/sky130_fd_sc_hd/verilog/primitives.v -v $pdk/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 export TMPDIR=/tmp
 
-all_runs="workload qpsk_level 8psk_4sps 32apsk_3sps skew1000 skew_write stream limits reset_core reset_rx reset_cfg reset_min"
+all_runs="workload qpsk_level 8psk_4sps 32apsk_3sps skew1000 skew_write stream,error_stream limits reset_core reset_rx
+reset_cfg reset_min,error_resets"
 runs=${*:-$all_runs}
 
 # Build
@@ -38,9 +41,10 @@ run_one() {
   local name=$1 seed=$2 log="$build/logs/$1.seed$2.log" extra="" start end status
   # the core reset run also streams samples on scan_clk, as in the design's run list
   [ "$name" = reset_core ] && extra=+scan_clock
+  [[ $name == *,* ]] && extra="+then=${name#*,}"
   start=$(date +%s.%N)
   # the SRAM model reports every access; keep those lines out of the log
-  timeout 600 "$build/obj/carnlough_trk_tb" +test="$name" $extra +verilator+rand+reset+2 +verilator+seed+"$seed" \
+  timeout 600 "$build/obj/carnlough_trk_tb" +test="${name%%,*}" $extra +verilator+rand+reset+2 +verilator+seed+"$seed" \
     +period_ns=13.3333 2>&1 | grep -v -E '^ +[0-9]+ (Reading|Writing) ' > "$log"
   end=$(date +%s.%N)
   if [ "$(grep -v '^- ' "$log" | grep -v '^$' | tail -1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
@@ -48,7 +52,7 @@ run_one() {
   else
     status=FAIL
   fi
-  printf "%-6s %-14s seed %-3s %6.2f s  %s\n" "$status" "$name" "$seed" "$(echo "$end - $start" | bc)" \
+  printf "%-6s %-24s seed %-3s %6.2f s  %s\n" "$status" "$name" "$seed" "$(echo "$end - $start" | bc)" \
     "$(grep -E 'BENCH FAIL|FIGURE' "$log" | head -2 | tr '\n' ' ')"
 }
 export -f run_one

@@ -102,9 +102,19 @@ case $fault in
     grep '^move_select:' "$work/move_select.log"
     replace "$work/moved_select.def" build/carnlough_trk.def
     ;;
+  live_q)
+    # ERROR_Q returns the newest Q instead of the Q of the last ERROR_I read
+    sed 's/INDEX_ERROR_Q: *read_value = {{12{error_q_read\[19\]}}, error_q_read};/INDEX_ERROR_Q:        read_value = {{12{newest_q[19]}}, newest_q};/' \
+      rtl/cfg_regs.sv > "$work/cfg_regs.sv"
+    if cmp -s rtl/cfg_regs.sv "$work/cfg_regs.sv"; then
+      echo "plant: no ERROR_Q read in rtl/cfg_regs.sv" >&2
+      exit 1
+    fi
+    replace "$work/cfg_regs.sv" rtl/cfg_regs.sv
+    ;;
   *)
     echo "plant: unknown fault $fault, expected late_branch, bare_lane, tight_slew, tight_hold," \
-         "swapped_lanes, outline, swapped_links, lost_reset, changed_gate or moved_select" >&2
+         "swapped_lanes, outline, swapped_links, lost_reset, changed_gate, moved_select or live_q" >&2
     exit 2
     ;;
 esac

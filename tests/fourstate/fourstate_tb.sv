@@ -314,10 +314,11 @@ module fourstate_tb;
     end
     read_register(8'h34, value);
     checks = checks + 1;
-    if (value[31:16] !== 16'd0 || value[15:8] !== 8'd16 || value[7:0] < 8'd7 || value[7:0] > 8'd13) begin
+    if (value[31:24] !== 8'd0 || value[23:16] !== 8'd1 || value[15:8] !== 8'd16 || value[7:0] < 8'd7 || value[7:0] > 8'd13) begin
       report($sformatf("INFO reads 0x%08h", value));
     end
     expect_register(8'h38, 32'h0);
+    expect_register(8'h3C, 32'h0);
     for (int offset = 8'h40; offset <= 8'h70; offset += 4) begin
       expect_register(8'(offset), 32'h0);
     end

@@ -25,6 +25,9 @@ module cfg_int_len_check (
   input  logic [31:0] samples,
   input  logic [15:0] overruns,
   input  logic [15:0] align_drops,
+  input  logic        result_held,
+  input  logic [19:0] result_i,
+  input  logic [19:0] result_q,
   input  logic [15:0] framing_errors_gray,
   input  logic [15:0] overflows_gray
 );

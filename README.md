@@ -63,15 +63,13 @@ pending list holds no item of the release. The RTL is frozen at commit
 77ca3e9; later RTL changes need a reason from a report, a review or a
 failing test, and come as ECOs.
 
-ECO 1 (release 1.1) passes sign-off but for one open item of the tool. In
-run 07 every check of its configuration passed except the equivalence
-proof's registers item, which leaves one register undecided and stands in
-`signoff/pending` as a `tool:` row, and the record check, which had no row
-of the ECO until a run of that configuration wrote it. The project's own
-equivalence run (`make eco1-equivalence`) proves the routed ECO netlist
-equal to the patched synthesis in its place. For the same reason the
-release run of the ECO's configuration (`--release`, where nothing may be
-open) cannot pass. All seven project scripts pass on the ECO layout.
+The main branch now works towards release 2.0, a respin for power with
+clock gating on the revision 1 sources: ECO 1's RTL, model and bench
+changes are in `rtl/`, `model/`, `tb/` and `tests/`, and ECO 1's patches,
+layout script and sign-off configuration have left the main branch with
+their `tool:` row. Release 1.1 (ECO 1) is built from its own commit,
+fcf1f5b, and release 1.0.1 from its own, b392d73 (Release, below). Until
+release 2.0 is laid out, the figures above are release 1.0.1's.
 
 Open points, written down but not blocking sign-off:
 
@@ -86,15 +84,6 @@ Open points, written down but not blocking sign-off:
 - Crosstalk and electromigration were not checked (Carnlough-TRK
   integration notes, section 7). Metal density is checked over the whole
   die only.
-- ECO 1: the sign-off command's equivalence proof leaves one register
-  undecided (`u_core.u_carrier_recovery.product_qs[14]`, untouched by the
-  ECO); it is a `tool:` item in `signoff/pending`, tried again with signoff
-  1.6d with the same result, and `make eco1-equivalence` stands in.
-- ECO 1 repairs the nets that it touched with twice the release's slew and
-  load margin, where the request asked for the release's margins: with
-  the release's margin a long new net ended over its slew limit at
-  sign-off, after fill (run 07 record, section 3). Setup and hold margins
-  are the release's, and no release net is repaired.
 - The clock and capture faults registered with sign-off run the project's
   scripts on the flow's extraction, because the command's copy of the
   project does not carry its own parasitics.
@@ -111,22 +100,17 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the unit, core-level and top-level benches, the top-level bench on
-the patched copy of ECO 1 (with the check that its new cases fail on the
-release RTL), the sign-off command's function checks, the flow to
+It runs the unit, core-level and top-level benches, the sign-off
+command's function checks (which run the top-level bench), the flow to
 placement with its checks, the equivalence check, the early sign-off run
-and the floorplan check: twelve steps, in about 8 minutes (500 s on a clean
-clone of commit fcf1f5b).
+and the floorplan check: eleven steps.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
-the project's own scripts on it; then it builds ECO 1 on that layout and
-runs the ECO's configuration and the same scripts on it (about
-70 minutes in all, release 1.1). Only one sign-off run may
+the project's own scripts on it (about 40 minutes, release 1.0.1). Only one sign-off run may
 go at a time on a machine of 48 GB, since two side by side ran out of
-memory. `make views` then writes and checks the hand-off views of the
-release and of ECO 1 (about 3 minutes with `make -j4
-views`). The release's
+memory. `make views` then writes and checks the hand-off views (about
+2 minutes with `make -j4 views`). The release's
 stages are also targets: `make synth floorplan global_place place cts
 global_route eco route gds def picture`. Every stage runs on 4 threads,
 which the make file fixes. `build/` may be a link to a cache folder; it is
@@ -136,7 +120,9 @@ not part of the repository.
 
 ### Release 1.1
 
-Release 1.1 is commit fcf1f5b. It adds ECO 1, the registers `ERROR_I`
+Release 1.1 is commit fcf1f5b and is built from that commit; the main
+branch no longer carries its patches, layout script or sign-off
+configuration. It adds ECO 1, the registers `ERROR_I`
 and `ERROR_Q` and `INFO.REVISION` (register map revision 1), as a functional
 ECO on the routed layout of release 1.0.1, whose RTL, scripts and database
 stay as they are: `make` still builds the released layout, and the final
