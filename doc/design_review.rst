@@ -180,3 +180,51 @@ the change was made. They are listed below with what covers each.
      - medium
      - The reset column names ``rst_core_n`` for ``ERROR_I`` and ``rst_cfg_n`` for ``ERROR_Q``, and the field rules give the outcome of each reset alone and of both.
      - top bench ``test=reset_min,then=error_resets`` (each reset alone and both, in traffic)
+
+5. Review of release 2.0
+========================
+
+The plan of release 2.0 (clock gating for power on the revision 1 sources)
+was reviewed once before work started. Five serious faults and one minor
+group were found in it and fixed in the plan before the RTL was changed.
+They are listed below with what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A bank gated on its data strobe alone misses loads: the correlator's clear, so that old sums survive a SKEW or CTRL write or a receiver disable in about 60% of cases, and every configuration bank during reset in a simulation that starts with the reset low.
+     - high
+     - A bank's enable is its whole load condition, clears and restarts included, ORed with its domain's in-reset register (Carnlough-TRK specification, section 8.1).
+     - the locked top bench with random start states in every run; gate-level runs from random starts (``tests/run_top.sh``); fault ``sums_clear`` (the correlator's sums gate without its clear term) fails the bench
+   * - G2
+     - A gate added below a leaf buffer pushes clk_core insertion past 3.5 ns (3.187 ns plus at least 0.36 ns) or skew past 0.7 ns.
+     - high
+     - Each bank is split into groups of about eight registers, each with a gate of its own that is a sink of the tree, balanced through by the tree builder; clusters of the clk_core lines are sized by the registers behind them. A placed trial with the tree came before the full RTL.
+     - clock report at ss, tt and ff on the placed trials and on the release layout (run 08 record, section 2); project script ``clocks``
+   * - G3
+     - An outline derived afresh from the routed area at 46% is about 4.48 mm2, over the locked ceiling.
+     - high
+     - The outline of release 1.0.1 stays while the floorplan utilization stays within the project's bounds.
+     - project script ``utilization`` (floorplan and outline checks); sign-off goal ``die_area_um2``
+   * - G4
+     - A 112 mW goal needs more than gating can give, since 41 mW of the total is the SRAMs, and operand isolation saves nothing here.
+     - high
+     - The goal is the lower of 120 mW and the census estimate plus 3%; each decision-queue entry is gated on its own write; no operand isolation.
+     - sign-off goal ``power_mw``; the census against the result (run 08 record, sections 1 and 4)
+   * - G5
+     - clk_cfg enables cannot come from registers alone without moving each write one clk_cfg cycle later.
+     - high
+     - clk_cfg enables may come from the AXI4-Lite handshake and address; clk_core enables come from registers or shallow logic of registers.
+     - clock-gating setup and hold checks in both modes at ss and ff (sign-off ``slack``); locked top bench run ``skew_write``
+   * - G6
+     - A sample-rate bank needs at least 16 registers; gating removes enable flops and hold multiplexers but no register; a surviving mutant must be caught by the locked bench or proved to change no output.
+     - low
+     - Minimum bank sizes in the specification, section 8.1; register counts compared before and after; survivors proved by ``make mutant-proofs`` or listed.
+     - run 08 record, section 4; sign-off ``mutants`` and project script ``mutant-proofs``

@@ -641,8 +641,8 @@ straps land. Signals and clocks route on met1 to met4.
 
 ``clk_core`` and ``clk_cfg`` enter on the south edge, pass their scan
 multiplexers and feed trees built by the tree builder and balanced against
-each other, with the SRAM clock pins on the clk_core tree. The coefficient
-bank of the register file sits behind one clock gate on clk_cfg. The targets
+each other, with the SRAM clock pins on the clk_core tree. Registers that
+hold their value in most cycles sit behind clock gates (section 8.1). The targets
 are a skew of at most 0.7 ns and an insertion of at most 3.5 ns, measured over
 both clocks together.
 
@@ -658,3 +658,84 @@ The lane window leaves little setup margin at ss: 1.3 ns, less 0.333 ns of
 uncertainty and about 0.36 ns of falling-edge register setup, leaves about
 0.6 ns for skew and the 5% derates of both paths, so the spine's insertion is
 kept short and the data paths are matched to it.
+
+8.1 Clock gating
+----------------
+
+Registers that share a load condition form a bank behind one clock gate, the
+``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp``. A bank's enable
+is its whole load condition: every branch that assigns one of its registers,
+clears and restarts included, ORed with the domain's in-reset register
+(``core_active`` low in clk_core, ``active`` low in clk_cfg). A bank is
+therefore clocked during reset and whenever any of its registers loads, and a
+simulation that starts with the resets already low still clears it. Where the
+exact condition is deeper than a few gates, the enable is a shallow superset
+of it and the register keeps its own condition as a hold multiplexer. A
+register that loads on the superset without a hold multiplexer is one whose
+value is read only in the cycles where the exact condition held.
+
+The table lists the banks by unit. Duty is the share of clock cycles in which
+the enable holds at the workload (8PSK, 2 samples per symbol, 60 MSps), as
+measured in the top-level testbench's workload run.
+
+=====================  ================================================  =========  ========  ==========
+Unit                   Banks and enables                                 Registers  Banks     Duty
+=====================  ================================================  =========  ========  ==========
+matched_filter         taps on the input valid, products and outputs      1,008     13        77%
+                       on their stage valids, sample index
+timing_recovery        sample window and controller on the input valid,   1,101     23        77%, 39%
+                       interpolator stages, context, Gardner detector
+                       and loop filter on the symbol and mid-point
+                       strobes and their pipeline valids
+carrier_recovery       derotator, slicer stages, amplitude tracker,       1,409     24        39%
+                       decisions, queue entry, loop and context stages
+                       on the symbol strobe and their stage valids; sine
+                       table and thresholds one to three cycles after
+                       the phase or amplitude moves
+decision_queue         each of the 16 entries on its own write            1,904     16        2.4% each
+diff_align             stages 2 to 6, interpolator stages 2 and 3 and     1,011     15        39%
+                       products on the decision valids
+correlator             products, power sums, the sums and count on a      816       10        39%
+                       clear or a summed product, the result on the end
+                       of an integration
+normalizer             operands on start, remainder and quotient on the   267       4         below 1%
+                       division steps, result on finish
+err_stream             offered word, waiting slot and overrun counter     96        2         below 1%
+delay_line             pending tags, read base and window on their        187       4         77%
+                       valids, fill counter until it saturates
+cfg_regs (clk_cfg)     settings on a write to 0x00 to 0x1C, coefficients  189       3         writes and
+                       on a coefficient write, stored Q on an ERROR_I                         reads only
+                       read
+=====================  ================================================  =========  ========  ==========
+
+These registers stay ungated: the 42 capture registers and the rest of the
+rx_fclk domain, because the lane window has no room for a gate's delay on the
+spine; every synchroniser and reset synchroniser; the FIFO pointers; the
+SRAM clock pins; the pipeline valid bits and other registers that load in
+nearly every cycle; the first stage of the difference-channel aligner, whose
+load condition comes through the queue's 16-bit compare; and the core's
+registered copies of the settings. A symbol-rate or event bank has at least 8
+registers and a sample-rate bank at least 16, because a gate's own clock pin
+costs about 0.7 of a register's.
+
+In clk_core every enable comes from registers or from a few gates of logic
+behind them. In clk_cfg the settings, coefficient and stored-Q enables come
+from the AXI4-Lite handshake and address, because registering the write
+strobe would move each write's effect one clk_cfg cycle later than the
+interface specifies. The 12 ns input budget leaves about 10 ns for that logic
+at the gate.
+
+The gate's latch is open while the clock is low and holds the enable while it
+is high, so an enable that settles late in the cycle cannot cut a clock
+pulse. Its setup and hold checks against the rising clock edge apply in both
+modes at ss and ff. In shift mode ``scan_en`` drives every gate's SCE, so each
+bank sees every ``scan_clk`` edge and the chains shift through gated
+registers as through free ones.
+
+The layout splits each bank into groups of about eight nearby registers and
+gives each group a gate of its own at the group's centre, with the bank's
+enable and scan enable. The gate drives its group without a buffer and is a
+sink of the tree, which the tree builder balances through the gate's own
+delay, so that the gate stands where a leaf buffer would. Skew and insertion
+are measured at the register clock pins below the gates, against the bounds
+of section 8.

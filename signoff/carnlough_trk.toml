@@ -51,6 +51,14 @@ reason = "the SRAM's Liberty limits these pins to a 0.04 ns slew, which no cell 
 workload = "test=workload"
 mode     = "func"
 
+# Power at the workload, from the clock gating of release 2.0: the census of
+# release 1.0.1 (132.47 mW) estimates 116.00 mW with the banks as built
+# (run 08 record, section 1), and the goal is that estimate plus 3%, which
+# is below 120 mW
+[[goal]]
+figure = "power_mw"
+max    = 119.48
+
 # ============================================================================
 # Ports
 # ============================================================================
@@ -292,5 +300,14 @@ release = true
 [[fault]]
 name    = "live_q"
 build   = "tests/faults/plant.sh live_q"
+fails   = "bench"
+release = true
+
+# The correlator's sums bank gated on a summed product alone, without its
+# clear term, so that old sums survive a SKEW or CTRL write or a receiver
+# disable
+[[fault]]
+name    = "sums_clear"
+build   = "tests/faults/plant.sh sums_clear"
 fails   = "bench"
 release = true
