@@ -6,6 +6,8 @@ module amp_tracker
   import trk_tables_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               clear,
   input  logic        [15:0] amp_init,
@@ -50,13 +52,53 @@ module amp_tracker
   logic signed [33:0] square_apsk16;
   logic signed [33:0] square_apsk32_inner;
   logic signed [33:0] square_apsk32_outer;
+  logic               amp_load;
+  logic        [2:0]  amp_moved;
+  logic               projection_clock_enable;
+  logic               projection_clk;
+  logic               radial_clock_enable;
+  logic               radial_clk;
+  logic               target_clock_enable;
+  logic               target_clk;
+  logic               amp_clock_enable;
+  logic               amp_clk;
+  logic               bound_clock_enable;
+  logic               bound_clk;
 
   // ==========================================================================
   // Amplitude update
   // ==========================================================================
 
+  // Stage clocks
+  // Each stage loads in the cycle in which its input holds a decision, and
+  // is read only behind the valid bits.
+  assign projection_clock_enable = in_valid | in_reset;
+  assign radial_clock_enable     = valid_pipe[0] | in_reset;
+  assign target_clock_enable     = valid_pipe[1] | in_reset;
+
+  clock_gate u_projection_gate (
+    .clk         (clk),
+    .enable      (projection_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (projection_clk)
+  );
+
+  clock_gate u_radial_gate (
+    .clk         (clk),
+    .enable      (radial_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (radial_clk)
+  );
+
+  clock_gate u_target_gate (
+    .clk         (clk),
+    .enable      (target_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (target_clk)
+  );
+
   // Projection on the decided direction
-  always_ff @(posedge clk) begin
+  always_ff @(posedge projection_clk) begin
     product_i <= z_i * direction_i;
     product_q <= z_q * direction_q;
     ring_1    <= in_ring;
@@ -67,7 +109,7 @@ module amp_tracker
   assign projection_limited = projection_scaled[17] ? 16'd0 :
                               (projection_scaled[16] ? 16'hFFFF : projection_scaled[15:0]);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge radial_clk) begin
     radial <= projection_limited;
     ring_2 <= ring_1;
   end
@@ -89,7 +131,7 @@ module amp_tracker
 
   assign gained_scaled = 19'(gained >> 12);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge target_clk) begin
     target <= (gained_scaled > 19'd65535) ? 16'hFFFF : 16'(gained_scaled);
   end
 
@@ -117,7 +159,19 @@ module amp_tracker
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The update keeps its own condition, because the gate also opens in the
+  // first cycle after reset.
+  assign amp_load         = clear | load_pending | valid_pipe[2];
+  assign amp_clock_enable = amp_load | in_reset;
+
+  clock_gate u_amp_gate (
+    .clk         (clk),
+    .enable      (amp_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (amp_clk)
+  );
+
+  always_ff @(posedge amp_clk or negedge rst_n) begin
     if (!rst_n) begin
       amp <= '0;
     end else if (clear || load_pending) begin
@@ -131,35 +185,68 @@ module amp_tracker
   // Ring thresholds, three cycles behind amp
   // ==========================================================================
 
+  // The slicer reads the thresholds in every cycle, so each stage loads in
+  // the cycle after its input may have changed, and holds exactly what a
+  // free-running stage would. The bits start set so that every stage also
+  // loads in the first cycles after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      amp_moved <= '1;
+    end else begin
+      amp_moved <= {amp_moved[1:0], amp_load};
+    end
+  end
+
+  assign bound_clock_enable = amp_moved[0] | in_reset;
+
+  clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (bound_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (bound_clk)
+  );
+
   assign bound_product_apsk16       = 28'(amp) * 28'(BOUNDARY_APSK16);
   assign bound_product_apsk32_inner = 28'(amp) * 28'(BOUNDARY_APSK32_INNER);
   assign bound_product_apsk32_outer = 28'(amp) * 28'(BOUNDARY_APSK32_OUTER);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bound_clk) begin
     bound_apsk16       <= 16'(bound_product_apsk16 >> 12);
     bound_apsk32_inner <= 15'(bound_product_apsk32_inner >> 12);
     bound_apsk32_outer <= 16'(bound_product_apsk32_outer >> 12);
   end
 
   mult_2stage #(.A_WIDTH(17), .B_WIDTH(17)) u_square_apsk16 (
-    .clk (clk),
-    .a   ({1'b0, bound_apsk16}),
-    .b   ({1'b0, bound_apsk16}),
-    .p   (square_apsk16)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
+    .part_load (amp_moved[1]),
+    .sum_load  (amp_moved[2]),
+    .a         ({1'b0, bound_apsk16}),
+    .b         ({1'b0, bound_apsk16}),
+    .p         (square_apsk16)
   );
 
   mult_2stage #(.A_WIDTH(17), .B_WIDTH(17)) u_square_apsk32_inner (
-    .clk (clk),
-    .a   ({2'b0, bound_apsk32_inner}),
-    .b   ({2'b0, bound_apsk32_inner}),
-    .p   (square_apsk32_inner)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
+    .part_load (amp_moved[1]),
+    .sum_load  (amp_moved[2]),
+    .a         ({2'b0, bound_apsk32_inner}),
+    .b         ({2'b0, bound_apsk32_inner}),
+    .p         (square_apsk32_inner)
   );
 
   mult_2stage #(.A_WIDTH(17), .B_WIDTH(17)) u_square_apsk32_outer (
-    .clk (clk),
-    .a   ({1'b0, bound_apsk32_outer}),
-    .b   ({1'b0, bound_apsk32_outer}),
-    .p   (square_apsk32_outer)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
+    .part_load (amp_moved[1]),
+    .sum_load  (amp_moved[2]),
+    .a         ({1'b0, bound_apsk32_outer}),
+    .b         ({1'b0, bound_apsk32_outer}),
+    .p         (square_apsk32_outer)
   );
 
   assign threshold_apsk16       = unsigned'(square_apsk16);

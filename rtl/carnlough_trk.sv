@@ -171,6 +171,7 @@ module carnlough_trk (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .scan_mode         (scan_mode),
+    .scan_en           (scan_en),
     .in_valid          (fifo_valid),
     .in_word           (fifo_word),
     .cfg_enable        (cfg_enable),

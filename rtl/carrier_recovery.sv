@@ -4,6 +4,8 @@
 
 module carrier_recovery (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               sym_valid,
@@ -70,17 +72,51 @@ module carrier_recovery (
   logic signed        [16:0] scaled_i;
   logic signed        [16:0] scaled_q;
   logic               [30:0] scaled_m2;
-  logic               [15:0] context_base [CONTEXT_STAGES];
-  logic               [9:0]  context_mu   [CONTEXT_STAGES];
-  logic signed        [13:0] context_cos  [CONTEXT_STAGES];
-  logic signed        [13:0] context_sin  [CONTEXT_STAGES];
+  logic               [CONTEXT_STAGES-1:0][15:0] context_base;
+  logic               [CONTEXT_STAGES-1:0][9:0]  context_mu;
+  logic               [CONTEXT_STAGES-1:0][13:0] context_cos;
+  logic               [CONTEXT_STAGES-1:0][13:0] context_sin;
+  logic                      entry_valid;
+  logic                      fold_valid;
+  logic               [CONTEXT_STAGES-1:0] context_load;
+  logic                      theta_moved;
+  logic                      table_clock_enable;
+  logic                      table_clk;
+  logic                      derotator_clock_enable;
+  logic                      derotator_clk;
+  logic                      decision_clock_enable;
+  logic                      decision_clk;
+  logic                      entry_clock_enable;
+  logic                      entry_clk;
+  logic                      loop_clock_enable;
+  logic                      loop_clk;
 
   // ==========================================================================
-  // Sine and cosine table, loaded every cycle
+  // Sine and cosine table
   // ==========================================================================
+
+  // The table loads in the cycle after theta loads, and so holds exactly
+  // what a free-running table would. The bit starts set so that the table
+  // also loads in the first cycle after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      theta_moved <= 1'b1;
+    end else begin
+      theta_moved <= phase_error_valid | clear;
+    end
+  end
+
+  assign table_clock_enable = theta_moved | in_reset;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (table_clk)
+  );
 
   sincos_table u_table (
-    .clk       (clk),
+    .clk       (table_clk),
     .angle     (theta[23:14]),
     .cos_value (table_cos),
     .sin_value (table_sin)
@@ -90,7 +126,16 @@ module carrier_recovery (
   // Derotator
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  assign derotator_clock_enable = sym_valid | in_reset;
+
+  clock_gate u_derotator_gate (
+    .clk         (clk),
+    .enable      (derotator_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (derotator_clk)
+  );
+
+  always_ff @(posedge derotator_clk) begin
     product_ic <= sym_i * table_cos;
     product_qs <= sym_q * table_sin;
     product_qc <= sym_q * table_cos;
@@ -118,6 +163,8 @@ module carrier_recovery (
 
   slicer u_slicer (
     .clk                    (clk),
+    .scan_en                (scan_en),
+    .in_reset               (in_reset),
     .rst_n                  (rst_n),
     .clear                  (clear),
     .in_valid               (rotated_valid),
@@ -127,6 +174,8 @@ module carrier_recovery (
     .threshold_apsk16       (threshold_apsk16),
     .threshold_apsk32_inner (threshold_apsk32_inner),
     .threshold_apsk32_outer (threshold_apsk32_outer),
+    .entry_valid            (entry_valid),
+    .fold_valid             (fold_valid),
     .out_valid              (decision_valid),
     .out_ring               (decision_ring),
     .point_i                (point_i),
@@ -140,6 +189,8 @@ module carrier_recovery (
 
   amp_tracker u_amp (
     .clk                    (clk),
+    .scan_en                (scan_en),
+    .in_reset               (in_reset),
     .rst_n                  (rst_n),
     .clear                  (clear),
     .amp_init               (amp_init),
@@ -160,12 +211,31 @@ module carrier_recovery (
   // Phase detector
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  // The detector and the remodulated point load behind a decision, and the
+  // phase error and queue entry one cycle later.
+  assign decision_clock_enable = decision_valid | in_reset;
+  assign entry_clock_enable    = detector_valid | in_reset;
+
+  clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (decision_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (decision_clk)
+  );
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (entry_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     product_qp <= decision_z_q * point_i;
     product_ip <= decision_z_i * point_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     phase_error <= 31'(product_qp) - 31'(product_ip);
   end
 
@@ -193,7 +263,18 @@ module carrier_recovery (
   assign phase_step_ki = phase_error >>> gain_ki;
   assign frequency_sum = 32'(frequency) + 32'(phase_step_ki);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The loop keeps its own condition, because the gate also opens in the
+  // first cycle after reset.
+  assign loop_clock_enable = phase_error_valid | clear | in_reset;
+
+  clock_gate u_loop_gate (
+    .clk         (clk),
+    .enable      (loop_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (loop_clk)
+  );
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
     if (!rst_n) begin
       theta     <= '0;
       frequency <= '0;
@@ -213,27 +294,47 @@ module carrier_recovery (
   assign amp_product_i = signed'({1'b0, amp}) * point_i;
   assign amp_product_q = signed'({1'b0, amp}) * point_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     scaled_i  <= 17'(amp_product_i >>> 13);
     scaled_q  <= 17'(amp_product_q >>> 13);
     scaled_m2 <= decision_m2;
   end
 
   // Context of cycles t to d, then the queue entry at the end of d + 1
-  always_ff @(posedge clk) begin
-    context_base[0] <= sym_base;
-    context_mu[0]   <= sym_mu;
-    context_cos[0]  <= table_cos;
-    context_sin[0]  <= table_sin;
-    for (int i = 1; i < CONTEXT_STAGES; i++) begin
-      context_base[i] <= context_base[i-1];
-      context_mu[i]   <= context_mu[i-1];
-      context_cos[i]  <= context_cos[i-1];
-      context_sin[i]  <= context_sin[i-1];
+  // Each context stage loads with the valid bit of the loop stage beside it.
+  assign context_load = {decision_valid, fold_valid, entry_valid, rotated_valid, sym_valid};
+
+  for (genvar i = 0; i < CONTEXT_STAGES; i++) begin : g_context
+    logic context_clock_enable;
+    logic context_clk;
+
+    assign context_clock_enable = context_load[i] | in_reset;
+
+    clock_gate u_context_gate (
+      .clk         (clk),
+      .enable      (context_clock_enable),
+      .scan_enable (scan_en),
+      .clk_gated   (context_clk)
+    );
+
+    if (i == 0) begin : g_first
+      always_ff @(posedge context_clk) begin
+        context_base[0] <= sym_base;
+        context_mu[0]   <= sym_mu;
+        context_cos[0]  <= table_cos;
+        context_sin[0]  <= table_sin;
+      end
+    end else begin : g_next
+      always_ff @(posedge context_clk) begin
+        context_base[i] <= context_base[i-1];
+        context_mu[i]   <= context_mu[i-1];
+        context_cos[i]  <= context_cos[i-1];
+        context_sin[i]  <= context_sin[i-1];
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     dec_base <= context_base[CONTEXT_STAGES-1];
     dec_mu   <= context_mu[CONTEXT_STAGES-1];
     dec_cos  <= context_cos[CONTEXT_STAGES-1];

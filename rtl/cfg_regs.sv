@@ -108,6 +108,12 @@ module cfg_regs (
   logic        coef_write;
   logic        coef_clock_enable;
   logic        coef_clk;
+  logic        settings_write;
+  logic        settings_clock_enable;
+  logic        settings_clk;
+  logic        error_i_read;
+  logic        error_q_clock_enable;
+  logic        error_q_clk;
   logic        restart_hit;
 
   logic [2:0]  merged_ctrl;
@@ -202,7 +208,20 @@ module cfg_regs (
   assign merged_carrier_ki   = (s_axil_wdata[12:8] & write_mask[12:8]) | (cfg_carrier_ki & ~write_mask[12:8]);
   assign merged_amp_ctrl     = (s_axil_wdata[19:0] & write_mask[19:0]) | ({cfg_amp_shift, cfg_amp_init} & ~write_mask[19:0]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Settings clock
+  // The settings are words 0x00 to 0x1C, so the top three index bits select
+  // them. Like the coefficient gate, this gate also opens during reset.
+  assign settings_write        = write_accept & (write_index[5:3] == 3'd0);
+  assign settings_clock_enable = settings_write | ~active;
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (settings_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_enable      <= 1'b0;
       cfg_modulation  <= 2'd0;
@@ -324,10 +343,20 @@ module cfg_regs (
   assign newest_q = result_held ? result_q : 20'd0;
 
   // Q of the result that the last ERROR_I read returned
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign error_i_read         = read_accept & (read_index == INDEX_ERROR_I);
+  assign error_q_clock_enable = error_i_read | ~active;
+
+  clock_gate u_error_q_gate (
+    .clk         (clk),
+    .enable      (error_q_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (error_q_clk)
+  );
+
+  always_ff @(posedge error_q_clk or negedge rst_n) begin
     if (!rst_n) begin
       error_q_read <= 20'd0;
-    end else if (read_accept && read_index == INDEX_ERROR_I) begin
+    end else if (error_i_read) begin
       error_q_read <= newest_q;
     end
   end

@@ -4,6 +4,8 @@
 
 module decision_queue (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               dec_valid,
@@ -110,10 +112,31 @@ module decision_queue (
   assign push_stored = accepted && !(pop && !head_stored);
 
   // Storage
-  always_ff @(posedge clk) begin
-    if (push_stored) begin
-      entries[write_pointer] <= incoming_entry;
+  // Entry clocks
+  // Each entry has a gate of its own, open for an accepted decision while the
+  // write pointer is on it. An entry also loads when the decision is accepted
+  // and fired in the same cycle with the queue empty, and the pointer does
+  // not move: that slot is free and is not read until it is written again.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic entry_clock_enable;
+    logic entry_clk;
+
+    assign entry_clock_enable = (accepted && write_pointer == POINTER'(k)) || in_reset;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_clock_enable),
+      .scan_enable (scan_en),
+      .clk_gated   (entry_clk)
+    );
+
+    entry_t stored;
+
+    always_ff @(posedge entry_clk) begin
+      stored <= incoming_entry;
     end
+
+    assign entries[k] = stored;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

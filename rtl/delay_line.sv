@@ -4,6 +4,8 @@
 
 module delay_line (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               scan_mode,
@@ -38,6 +40,14 @@ module delay_line (
   logic [47:0] window_3;
   logic [10:0] fill;
   logic [10:0] fill_needed;
+  logic        pending_clock_enable;
+  logic        pending_clk;
+  logic        base_clock_enable;
+  logic        base_clk;
+  logic        window_clock_enable;
+  logic        window_clk;
+  logic        fill_clock_enable;
+  logic        fill_clk;
 
   assign write_word   = {write_q, write_i};
   assign read_address = write_index[9:0] - skew - 10'(trk_pkg::LAG);
@@ -67,24 +77,58 @@ module delay_line (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Tag clocks
+  // Each tag loads with the read that its valid bit follows, and is read only
+  // beside that bit.
+  assign pending_clock_enable = write_valid || in_reset;
+  assign base_clock_enable    = read_pending || in_reset;
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (pending_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (pending_clk)
+  );
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (base_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_base <= write_index - 16'(trk_pkg::LAG) - 16'd2;
-    window_base  <= pending_base;
+  end
+
+  always_ff @(posedge base_clk) begin
+    window_base <= pending_base;
   end
 
   // The read register is loaded from the macro pins every cycle, with no logic
   // in front of it, because read data arrives only after the falling edge.
+  // It stays on the free clock: its bytes sit beside six macros, too far apart
+  // for one gate.
   always_ff @(posedge clk) begin
     read_word <= read_data;
   end
 
   // Window of the three previous reads
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      window_1 <= read_word;
-      window_2 <= window_1;
-      window_3 <= window_2;
-    end
+  // Nothing reads the window before the fill count passes the skew again, so
+  // the shifts that the gate lets through in reset are harmless.
+  assign window_clock_enable = window_valid || in_reset;
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window_1 <= read_word;
+    window_2 <= window_1;
+    window_3 <= window_2;
   end
 
   assign x_prev_i  = window_3[23:0];
@@ -96,8 +140,17 @@ module delay_line (
   assign x_next_q  = window_1[47:24];
   assign x_next2_q = read_word[47:24];
 
-  // Fill counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Fill counter, clocked until it saturates
+  assign fill_clock_enable = clear || (write_valid && fill != 11'(FILL_MAX)) || in_reset;
+
+  clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill <= '0;
     end else if (clear) begin

@@ -4,6 +4,8 @@
 
 module diff_align (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               fire,
@@ -32,13 +34,29 @@ module diff_align (
 
   localparam int STAGES = 6;
 
+  typedef struct packed {
+    logic signed [13:0] cos_value;
+    logic signed [13:0] sin_value;
+  } phase_t;
+
+  typedef struct packed {
+    logic signed [16:0] q_i;
+    logic signed [16:0] q_q;
+    logic        [30:0] m2;
+  } fields_t;
+
   // Stage k holds the decision in cycle y + k, where y is its firing cycle.
-  logic               valid    [1:STAGES];
-  logic signed [13:0] cos_pipe [1:3];
-  logic signed [13:0] sin_pipe [1:3];
-  logic signed [16:0] qi_pipe  [1:STAGES];
-  logic signed [16:0] qq_pipe  [1:STAGES];
-  logic        [30:0] m2_pipe  [1:STAGES];
+  logic               valid     [1:STAGES];
+  logic               stage_clk [2:STAGES];
+  phase_t             phase_1;
+  phase_t             phase_2;
+  phase_t             phase_3;
+  fields_t            fields_1;
+  fields_t            fields_2;
+  fields_t            fields_3;
+  fields_t            fields_4;
+  fields_t            fields_5;
+  fields_t            fields_6;
   logic signed [23:0] d_i;
   logic signed [23:0] d_q;
   logic signed [37:0] di_cos;
@@ -51,24 +69,37 @@ module diff_align (
   logic signed [25:0] scaled_q;
 
   // Interpolation on the window, d valid in y + 3
+  // The first stage loads in every cycle, because fire comes through the
+  // queue's 16-bit compare and is too deep for a gate enable. The later
+  // stages load behind a valid decision.
   farrow_interp #(.WIDTH(24)) u_interp_i (
-    .clk     (clk),
-    .x_prev  (x_prev_i),
-    .x_base  (x_base_i),
-    .x_next  (x_next_i),
-    .x_next2 (x_next2_i),
-    .mu      (mu),
-    .y       (d_i)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .in_reset    (in_reset),
+    .stage1_load (1'b1),
+    .stage2_load (valid[1]),
+    .stage3_load (valid[2]),
+    .x_prev      (x_prev_i),
+    .x_base      (x_base_i),
+    .x_next      (x_next_i),
+    .x_next2     (x_next2_i),
+    .mu          (mu),
+    .y           (d_i)
   );
 
   farrow_interp #(.WIDTH(24)) u_interp_q (
-    .clk     (clk),
-    .x_prev  (x_prev_q),
-    .x_base  (x_base_q),
-    .x_next  (x_next_q),
-    .x_next2 (x_next2_q),
-    .mu      (mu),
-    .y       (d_q)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .in_reset    (in_reset),
+    .stage1_load (1'b1),
+    .stage2_load (valid[1]),
+    .stage3_load (valid[2]),
+    .x_prev      (x_prev_q),
+    .x_base      (x_base_q),
+    .x_next      (x_next_q),
+    .x_next2     (x_next2_q),
+    .mu          (mu),
+    .y           (d_q)
   );
 
   // Valid pipeline, only marked decisions travel on and a clear discards them
@@ -85,51 +116,91 @@ module diff_align (
     end
   end
 
+  // Stage clocks
+  // Stage k loads only behind a decision in stage k - 1. A stage loaded
+  // without one is never read, because only valid stages travel on.
+  for (genvar k = 2; k <= STAGES; k++) begin : g_stage
+    logic stage_clock_enable;
+
+    assign stage_clock_enable = valid[k-1] || in_reset;
+
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_clock_enable),
+      .scan_enable (scan_en),
+      .clk_gated   (stage_clk[k])
+    );
+  end
+
   // Decision fields travelling beside the samples
+  // Stage 1 takes the head in every cycle, as the interpolators' first stage
+  // does.
   always_ff @(posedge clk) begin
-    cos_pipe[1] <= cos_value;
-    sin_pipe[1] <= sin_value;
-    qi_pipe[1]  <= q_i;
-    qq_pipe[1]  <= q_q;
-    m2_pipe[1]  <= m2;
-    for (int k = 2; k <= 3; k++) begin
-      cos_pipe[k] <= cos_pipe[k-1];
-      sin_pipe[k] <= sin_pipe[k-1];
-    end
-    for (int k = 2; k <= STAGES; k++) begin
-      qi_pipe[k] <= qi_pipe[k-1];
-      qq_pipe[k] <= qq_pipe[k-1];
-      m2_pipe[k] <= m2_pipe[k-1];
-    end
+    phase_1  <= '{cos_value: cos_value, sin_value: sin_value};
+    fields_1 <= '{q_i: q_i, q_q: q_q, m2: m2};
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    phase_2  <= phase_1;
+    fields_2 <= fields_1;
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    phase_3  <= phase_2;
+    fields_3 <= fields_2;
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    fields_4 <= fields_3;
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    fields_5 <= fields_4;
   end
 
   // Derotation products, valid in y + 5
   mult_2stage #(.A_WIDTH(24), .B_WIDTH(14)) u_di_cos (
-    .clk (clk),
-    .a   (d_i),
-    .b   (cos_pipe[3]),
-    .p   (di_cos)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
+    .part_load (valid[3]),
+    .sum_load  (valid[4]),
+    .a         (d_i),
+    .b         (phase_3.cos_value),
+    .p         (di_cos)
   );
 
   mult_2stage #(.A_WIDTH(24), .B_WIDTH(14)) u_dq_sin (
-    .clk (clk),
-    .a   (d_q),
-    .b   (sin_pipe[3]),
-    .p   (dq_sin)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
+    .part_load (valid[3]),
+    .sum_load  (valid[4]),
+    .a         (d_q),
+    .b         (phase_3.sin_value),
+    .p         (dq_sin)
   );
 
   mult_2stage #(.A_WIDTH(24), .B_WIDTH(14)) u_dq_cos (
-    .clk (clk),
-    .a   (d_q),
-    .b   (cos_pipe[3]),
-    .p   (dq_cos)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
+    .part_load (valid[3]),
+    .sum_load  (valid[4]),
+    .a         (d_q),
+    .b         (phase_3.cos_value),
+    .p         (dq_cos)
   );
 
   mult_2stage #(.A_WIDTH(24), .B_WIDTH(14)) u_di_sin (
-    .clk (clk),
-    .a   (d_i),
-    .b   (sin_pipe[3]),
-    .p   (di_sin)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
+    .part_load (valid[3]),
+    .sum_load  (valid[4]),
+    .a         (d_i),
+    .b         (phase_3.sin_value),
+    .p         (di_sin)
   );
 
   // Rotated error sample, valid in y + 6
@@ -138,7 +209,9 @@ module diff_align (
   assign scaled_i = 26'(sum_i >>> 13);
   assign scaled_q = 26'(sum_q >>> 13);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
+    fields_6 <= fields_5;
+
     if (scaled_i[25:23] != {3{scaled_i[25]}}) begin
       out_e_i <= {scaled_i[25], {23{!scaled_i[25]}}};
     end else begin
@@ -153,8 +226,8 @@ module diff_align (
   end
 
   assign out_valid = valid[STAGES];
-  assign out_q_i   = qi_pipe[STAGES];
-  assign out_q_q   = qq_pipe[STAGES];
-  assign out_m2    = m2_pipe[STAGES];
+  assign out_q_i   = fields_6.q_i;
+  assign out_q_q   = fields_6.q_q;
+  assign out_m2    = fields_6.m2;
 
 endmodule

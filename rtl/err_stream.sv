@@ -4,6 +4,8 @@
 
 module err_stream (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        in_reset,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [39:0] in_data,
@@ -17,6 +19,10 @@ module err_stream (
   logic [39:0] waiting_data;
   logic        taken;
   logic        replace;
+  logic        offered_clock_enable;
+  logic        offered_clk;
+  logic        waiting_clock_enable;
+  logic        waiting_clk;
 
   assign taken   = err_tvalid && err_tready;
   assign replace = in_valid && waiting && !taken;
@@ -36,7 +42,27 @@ module err_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Data clocks
+  // The offered beat changes only while it is offered or a result arrives,
+  // and the waiting slot and the overrun count only when a result arrives.
+  assign offered_clock_enable = err_tvalid || in_valid || in_reset;
+  assign waiting_clock_enable = in_valid || in_reset;
+
+  clock_gate u_offered_gate (
+    .clk         (clk),
+    .enable      (offered_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (offered_clk)
+  );
+
+  clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (waiting_clk)
+  );
+
+  always_ff @(posedge offered_clk) begin
     if (taken) begin
       if (waiting) begin
         err_tdata <= waiting_data;
@@ -46,14 +72,16 @@ module err_stream (
     end else if (!err_tvalid && in_valid) begin
       err_tdata <= in_data;
     end
+  end
 
-    if (in_valid && err_tvalid && (waiting || !taken)) begin
-      waiting_data <= in_data;
-    end
+  // The slot takes every result. It is read only while waiting is set, and
+  // waiting rises only in a cycle in which the slot loads.
+  always_ff @(posedge waiting_clk) begin
+    waiting_data <= in_data;
   end
 
   // Overrun counter
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge waiting_clk or negedge rst_n) begin
     if (!rst_n) begin
       overruns <= '0;
     end else if (replace && overruns != '1) begin

@@ -6,6 +6,11 @@ module farrow_interp #(
   parameter int WIDTH = 16
 ) (
   input  logic                    clk,
+  input  logic                    scan_en,
+  input  logic                    in_reset,
+  input  logic                    stage1_load,
+  input  logic                    stage2_load,
+  input  logic                    stage3_load,
   input  logic signed [WIDTH-1:0] x_prev,
   input  logic signed [WIDTH-1:0] x_base,
   input  logic signed [WIDTH-1:0] x_next,
@@ -38,6 +43,38 @@ module farrow_interp #(
   logic signed [SUM_WIDTH-1:0]  sum;
   logic                         sum_fits;
   logic signed [WIDTH-1:0]      y_next;
+  logic                         stage1_clock_enable;
+  logic                         stage1_clk;
+  logic                         stage2_clock_enable;
+  logic                         stage2_clk;
+  logic                         stage3_clock_enable;
+  logic                         stage3_clk;
+
+  // Stage clocks
+  assign stage1_clock_enable = stage1_load | in_reset;
+  assign stage2_clock_enable = stage2_load | in_reset;
+  assign stage3_clock_enable = stage3_load | in_reset;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (stage2_clk)
+  );
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage3_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (stage3_clk)
+  );
 
   // Stage 1: polynomial coefficients
   assign prev_wide  = V1_WIDTH'(x_prev);
@@ -48,7 +85,7 @@ module farrow_interp #(
   assign v2_next = V2_WIDTH'(x_next2) - V2_WIDTH'(x_next) - V2_WIDTH'(x_base) + V2_WIDTH'(x_prev);
   assign v1_next = (next_wide <<< 1) + next_wide - next2_wide - base_wide - prev_wide;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     v2     <= v2_next;
     v1     <= v1_next;
     base_1 <= x_base;
@@ -59,7 +96,7 @@ module farrow_interp #(
   assign v2_product = v2 * signed'({1'b0, mu_1});
   assign a_next     = A_WIDTH'(v2_product >>> 10) + A_WIDTH'(v1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage2_clk) begin
     a      <= a_next;
     base_2 <= base_1;
     mu_2   <= mu_1;
@@ -71,7 +108,7 @@ module farrow_interp #(
   assign sum_fits  = (sum[SUM_WIDTH-1:WIDTH-1] == {(SUM_WIDTH - WIDTH + 1){sum[SUM_WIDTH-1]}});
   assign y_next    = sum_fits ? sum[WIDTH-1:0] : {sum[SUM_WIDTH-1], {(WIDTH - 1){~sum[SUM_WIDTH-1]}}};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage3_clk) begin
     y <= y_next;
   end
 

@@ -4,6 +4,8 @@
 
 module matched_filter (
   input  logic                                 clk,
+  input  logic                                 scan_en,
+  input  logic                                 in_reset,
   input  logic                                 rst_n,
   input  logic                                 clear,
   input  logic                                 in_valid,
@@ -19,42 +21,60 @@ module matched_filter (
 
   logic product_valid;
   logic total_valid;
+  logic index_clock_enable;
+  logic index_clk;
 
   // Channels
   fir_channel u_sum_i (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .shift  (in_valid),
-    .sample (in_sample[9:0]),
-    .coef   (coef),
-    .y      (sum_i)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_reset      (in_reset),
+    .rst_n         (rst_n),
+    .shift         (in_valid),
+    .product_valid (product_valid),
+    .total_valid   (total_valid),
+    .sample        (in_sample[9:0]),
+    .coef          (coef),
+    .y             (sum_i)
   );
 
   fir_channel u_sum_q (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .shift  (in_valid),
-    .sample (in_sample[19:10]),
-    .coef   (coef),
-    .y      (sum_q)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_reset      (in_reset),
+    .rst_n         (rst_n),
+    .shift         (in_valid),
+    .product_valid (product_valid),
+    .total_valid   (total_valid),
+    .sample        (in_sample[19:10]),
+    .coef          (coef),
+    .y             (sum_q)
   );
 
   fir_channel u_diff_i (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .shift  (in_valid),
-    .sample (in_sample[29:20]),
-    .coef   (coef),
-    .y      (diff_i)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_reset      (in_reset),
+    .rst_n         (rst_n),
+    .shift         (in_valid),
+    .product_valid (product_valid),
+    .total_valid   (total_valid),
+    .sample        (in_sample[29:20]),
+    .coef          (coef),
+    .y             (diff_i)
   );
 
   fir_channel u_diff_q (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .shift  (in_valid),
-    .sample (in_sample[39:30]),
-    .coef   (coef),
-    .y      (diff_q)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .in_reset      (in_reset),
+    .rst_n         (rst_n),
+    .shift         (in_valid),
+    .product_valid (product_valid),
+    .total_valid   (total_valid),
+    .sample        (in_sample[39:30]),
+    .coef          (coef),
+    .y             (diff_q)
   );
 
   // Valid pipeline
@@ -71,7 +91,16 @@ module matched_filter (
   end
 
   // Sample index of the next output, held at zero through a clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign index_clock_enable = out_valid | clear | in_reset;
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_index <= '0;
     end else if (clear) begin

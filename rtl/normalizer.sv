@@ -4,6 +4,8 @@
 
 module normalizer (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               start,
   input  logic signed [60:0] corr_i,
@@ -54,6 +56,14 @@ module normalizer (
   logic [53:0] trial_q;
   logic [18:0] bounded_i;
   logic [18:0] bounded_q;
+  logic        operand_clock_enable;
+  logic        operand_clk;
+  logic        remainder_clock_enable;
+  logic        remainder_clk;
+  logic        quotient_clock_enable;
+  logic        quotient_clk;
+  logic        result_clock_enable;
+  logic        result_clk;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,55 +119,95 @@ module normalizer (
   assign trial_i   = {1'b0, shifted_i} - {3'b0, power};
   assign trial_q   = {1'b0, shifted_q} - {3'b0, power};
 
-  always_ff @(posedge clk) begin
-    case (phase)
-      IDLE: begin
-        if (start) begin
-          low_i      <= low_sum_i[29:0];
-          low_q      <= low_sum_q[29:0];
-          carry_i    <= low_sum_i[30];
-          carry_q    <= low_sum_q[30];
-          negative_i <= corr_i[60];
-          negative_q <= corr_q[60];
-          zero       <= power == '0;
-        end
+  // Division clocks
+  // Each bank opens only in the phases that load it. The operands load at the
+  // start, and the remainder and quotient are loaded or shifted through in
+  // full before they are read, so a bank loaded in reset needs no hold.
+  assign operand_clock_enable   = (phase == IDLE && start) || in_reset;
+  assign remainder_clock_enable = phase == HIGH || phase == DIVIDE || in_reset;
+  assign quotient_clock_enable  = phase == CHECK || phase == DIVIDE || in_reset;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (operand_clk)
+  );
+
+  clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (remainder_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (remainder_clk)
+  );
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (quotient_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (quotient_clk)
+  );
+
+  // Operands
+  always_ff @(posedge operand_clk) begin
+    low_i      <= low_sum_i[29:0];
+    low_q      <= low_sum_q[29:0];
+    carry_i    <= low_sum_i[30];
+    carry_q    <= low_sum_q[30];
+    negative_i <= corr_i[60];
+    negative_q <= corr_q[60];
+    zero       <= power == '0;
+  end
+
+  // Remainder and dividend bits
+  always_ff @(posedge remainder_clk) begin
+    if (phase == HIGH) begin
+      remainder_i <= {high_i, low_i[29:6]};
+      remainder_q <= {high_q, low_q[29:6]};
+      dividend_i  <= low_i[5:0];
+      dividend_q  <= low_q[5:0];
+    end else begin
+      dividend_i <= dividend_i << 1;
+      dividend_q <= dividend_q << 1;
+      if (!trial_i[53]) begin
+        remainder_i <= 55'(trial_i[52:0]);
+      end else begin
+        remainder_i <= 55'(shifted_i);
       end
-      HIGH: begin
-        remainder_i <= {high_i, low_i[29:6]};
-        remainder_q <= {high_q, low_q[29:6]};
-        dividend_i  <= low_i[5:0];
-        dividend_q  <= low_q[5:0];
+      if (!trial_q[53]) begin
+        remainder_q <= 55'(trial_q[52:0]);
+      end else begin
+        remainder_q <= 55'(shifted_q);
       end
-      CHECK: begin
-        over_i <= remainder_i >= 55'(power);
-        over_q <= remainder_q >= 55'(power);
-      end
-      DIVIDE: begin
-        dividend_i <= dividend_i << 1;
-        dividend_q <= dividend_q << 1;
-        quotient_i <= {quotient_i[17:0], !trial_i[53]};
-        quotient_q <= {quotient_q[17:0], !trial_q[53]};
-        if (!trial_i[53]) begin
-          remainder_i <= 55'(trial_i[52:0]);
-        end else begin
-          remainder_i <= 55'(shifted_i);
-        end
-        if (!trial_q[53]) begin
-          remainder_q <= 55'(trial_q[52:0]);
-        end else begin
-          remainder_q <= 55'(shifted_q);
-        end
-      end
-      default: begin
-      end
-    endcase
+    end
+  end
+
+  // Quotient bits and overflow. The quotient shifts in CHECK as well, which
+  // the 19 steps of DIVIDE push out again.
+  always_ff @(posedge quotient_clk) begin
+    if (phase == CHECK) begin
+      over_i <= remainder_i >= 55'(power);
+      over_q <= remainder_q >= 55'(power);
+    end
+    quotient_i <= {quotient_i[17:0], !trial_i[53]};
+    quotient_q <= {quotient_q[17:0], !trial_q[53]};
   end
 
   // Saturation and sign
   assign bounded_i = over_i ? QUOTIENT_MAX : quotient_i;
   assign bounded_q = over_q ? QUOTIENT_MAX : quotient_q;
 
-  always_ff @(posedge clk) begin
+  // Result clock
+  assign result_clock_enable = phase == FINISH || in_reset;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (phase == FINISH) begin
       if (zero) begin
         result_i <= 20'(QUOTIENT_MAX);

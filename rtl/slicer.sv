@@ -6,6 +6,8 @@ module slicer
   import trk_tables_pkg::*;
 (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               in_valid,
@@ -15,6 +17,8 @@ module slicer
   input  logic        [33:0] threshold_apsk16,
   input  logic        [33:0] threshold_apsk32_inner,
   input  logic        [33:0] threshold_apsk32_outer,
+  output logic               entry_valid,
+  output logic               fold_valid,
   output logic               out_valid,
   output logic        [1:0]  out_ring,
   output logic signed [13:0] point_i,
@@ -30,8 +34,15 @@ module slicer
   localparam logic [1:0] MOD_8PSK   = 2'd1;
   localparam logic [1:0] MOD_APSK16 = 2'd2;
 
+  // Stage clocks
+  logic               entry_clock_enable;
+  logic               entry_clk;
+  logic               fold_clock_enable;
+  logic               fold_clk;
+  logic               point_clock_enable;
+  logic               point_clk;
+
   // Entry register
-  logic               entry_valid;
   logic signed [15:0] entry_i;
   logic signed [15:0] entry_q;
   logic        [14:0] entry_abs_i;
@@ -43,7 +54,6 @@ module slicer
   logic        [29:0] square_q;
   logic        [3:0]  above_i;
   logic        [3:0]  above_q;
-  logic               fold_valid;
   logic signed [15:0] fold_i;
   logic signed [15:0] fold_q;
   logic               fold_swap;
@@ -70,6 +80,37 @@ module slicer
   logic        [12:0] direction_abs_q;
 
   // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+
+  // Each stage loads in the cycle in which its input holds a symbol. The
+  // stage registers are read only behind their valid bits.
+  assign entry_clock_enable = in_valid | in_reset;
+  assign fold_clock_enable  = entry_valid | in_reset;
+  assign point_clock_enable = fold_valid | in_reset;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (entry_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (entry_clk)
+  );
+
+  clock_gate u_fold_gate (
+    .clk         (clk),
+    .enable      (fold_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (fold_clk)
+  );
+
+  clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (point_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (point_clk)
+  );
+
+  // ==========================================================================
   // Entry: magnitudes limited to 15 bits
   // ==========================================================================
 
@@ -83,7 +124,7 @@ module slicer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge entry_clk) begin
     entry_i      <= in_i;
     entry_q      <= in_q;
     entry_abs_i  <= magnitude15(in_i);
@@ -114,7 +155,7 @@ module slicer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fold_clk) begin
     fold_i      <= entry_i;
     fold_q      <= entry_q;
     fold_swap   <= swap_next;
@@ -208,7 +249,7 @@ module slicer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge point_clk) begin
     out_ring    <= ring;
     point_i     <= apply_sign(point_abs_i, fold_i[15]);
     point_q     <= apply_sign(point_abs_q, fold_q[15]);

@@ -4,6 +4,8 @@
 
 module timing_recovery (
   input  logic               clk,
+  input  logic               scan_en,
+  input  logic               in_reset,
   input  logic               rst_n,
   input  logic               clear,
   input  logic               in_valid,
@@ -39,15 +41,37 @@ module timing_recovery (
   logic        [2:0]  symbol_pipe;
   logic        [2:0]  mid_pipe;
   logic        [2:0]  order_pipe;
-  logic        [15:0] base_pipe [3];
-  logic        [9:0]  mu_pipe [3];
+  logic        [2:0][15:0] base_pipe;
+  logic        [2:0][9:0]  mu_pipe;
+  logic               sample_clock_enable;
+  logic               sample_clk;
+  logic               context1_clock_enable;
+  logic               context1_clk;
+  logic               context2_clock_enable;
+  logic               context2_clk;
 
   // Sum channel scaled to 16 bits
   assign newest_i = saturate16(in_i >>> 6);
   assign newest_q = saturate16(in_q >>> 6);
 
+  // Sample clock
+  // The window, the timing controller and the first context stage load with
+  // a sample or a clear. The window and the controller keep their own
+  // conditions, because the gate also opens in the first cycle after reset.
+  // The context stage needs only the strobe, but that comes through the
+  // controller's adder, so it loads with every sample and the next stage
+  // takes it only behind a strobe.
+  assign sample_clock_enable = in_valid | clear | in_reset;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (sample_clk)
+  );
+
   // Window x[m-1], x[m], x[m+1] behind the newest sample x[m+2]
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_i <= '{default: '0};
       window_q <= '{default: '0};
@@ -62,7 +86,7 @@ module timing_recovery (
 
   // Timing controller
   timing_control u_control (
-    .clk          (clk),
+    .clk          (sample_clk),
     .rst_n        (rst_n),
     .clear        (clear),
     .in_valid     (in_valid),
@@ -84,44 +108,66 @@ module timing_recovery (
   assign mid_mu        = lane0_type ? lane0_mu : lane1_mu;
 
   // Interpolators
+  // The first stage loads with every sample, because the strobes come
+  // through the controller's adder. The later stages load behind a strobe.
   farrow_interp #(.WIDTH(16)) u_symbol_i (
-    .clk     (clk),
-    .x_prev  (window_i[0]),
-    .x_base  (window_i[1]),
-    .x_next  (window_i[2]),
-    .x_next2 (newest_i),
-    .mu      (symbol_mu),
-    .y       (sym_i)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .in_reset    (in_reset),
+    .stage1_load (in_valid),
+    .stage2_load (symbol_pipe[0]),
+    .stage3_load (symbol_pipe[1]),
+    .x_prev      (window_i[0]),
+    .x_base      (window_i[1]),
+    .x_next      (window_i[2]),
+    .x_next2     (newest_i),
+    .mu          (symbol_mu),
+    .y           (sym_i)
   );
 
   farrow_interp #(.WIDTH(16)) u_symbol_q (
-    .clk     (clk),
-    .x_prev  (window_q[0]),
-    .x_base  (window_q[1]),
-    .x_next  (window_q[2]),
-    .x_next2 (newest_q),
-    .mu      (symbol_mu),
-    .y       (sym_q)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .in_reset    (in_reset),
+    .stage1_load (in_valid),
+    .stage2_load (symbol_pipe[0]),
+    .stage3_load (symbol_pipe[1]),
+    .x_prev      (window_q[0]),
+    .x_base      (window_q[1]),
+    .x_next      (window_q[2]),
+    .x_next2     (newest_q),
+    .mu          (symbol_mu),
+    .y           (sym_q)
   );
 
   farrow_interp #(.WIDTH(16)) u_mid_i (
-    .clk     (clk),
-    .x_prev  (window_i[0]),
-    .x_base  (window_i[1]),
-    .x_next  (window_i[2]),
-    .x_next2 (newest_i),
-    .mu      (mid_mu),
-    .y       (mid_i)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .in_reset    (in_reset),
+    .stage1_load (in_valid),
+    .stage2_load (mid_pipe[0]),
+    .stage3_load (mid_pipe[1]),
+    .x_prev      (window_i[0]),
+    .x_base      (window_i[1]),
+    .x_next      (window_i[2]),
+    .x_next2     (newest_i),
+    .mu          (mid_mu),
+    .y           (mid_i)
   );
 
   farrow_interp #(.WIDTH(16)) u_mid_q (
-    .clk     (clk),
-    .x_prev  (window_q[0]),
-    .x_base  (window_q[1]),
-    .x_next  (window_q[2]),
-    .x_next2 (newest_q),
-    .mu      (mid_mu),
-    .y       (mid_q)
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .in_reset    (in_reset),
+    .stage1_load (in_valid),
+    .stage2_load (mid_pipe[0]),
+    .stage3_load (mid_pipe[1]),
+    .x_prev      (window_q[0]),
+    .x_base      (window_q[1]),
+    .x_next      (window_q[2]),
+    .x_next2     (newest_q),
+    .mu          (mid_mu),
+    .y           (mid_q)
   );
 
   // Strobes, order, base and mu beside the interpolators
@@ -138,10 +184,43 @@ module timing_recovery (
     end
   end
 
-  always_ff @(posedge clk) begin
-    order_pipe <= {order_pipe[1:0], lane0_type};
-    base_pipe  <= '{in_index - 16'd2, base_pipe[0], base_pipe[1]};
-    mu_pipe    <= '{symbol_mu, mu_pipe[0], mu_pipe[1]};
+  // Context clocks
+  // The later context stages load behind a symbol strobe. The order bit
+  // matters only when a symbol and a mid-point leave together, so it follows
+  // the symbol strobes too.
+  assign context1_clock_enable = symbol_pipe[0] | in_reset;
+  assign context2_clock_enable = symbol_pipe[1] | in_reset;
+
+  clock_gate u_context1_gate (
+    .clk         (clk),
+    .enable      (context1_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (context1_clk)
+  );
+
+  clock_gate u_context2_gate (
+    .clk         (clk),
+    .enable      (context2_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (context2_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    order_pipe[0] <= lane0_type;
+    base_pipe[0]  <= in_index - 16'd2;
+    mu_pipe[0]    <= symbol_mu;
+  end
+
+  always_ff @(posedge context1_clk) begin
+    order_pipe[1] <= order_pipe[0];
+    base_pipe[1]  <= base_pipe[0];
+    mu_pipe[1]    <= mu_pipe[0];
+  end
+
+  always_ff @(posedge context2_clk) begin
+    order_pipe[2] <= order_pipe[1];
+    base_pipe[2]  <= base_pipe[1];
+    mu_pipe[2]    <= mu_pipe[1];
   end
 
   assign sym_valid = symbol_pipe[2];
@@ -151,6 +230,8 @@ module timing_recovery (
   // Timing error detector and loop filter
   gardner_detector u_detector (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .in_reset     (in_reset),
     .rst_n        (rst_n),
     .clear        (clear),
     .symbol_valid (symbol_pipe[2]),

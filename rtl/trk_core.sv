@@ -6,6 +6,7 @@ module trk_core (
   input  logic                                 clk,
   input  logic                                 rst_n,
   input  logic                                 scan_mode,
+  input  logic                                 scan_en,
   input  logic                                 in_valid,
   input  logic        [40:0]                   in_word,
   input  logic                                 cfg_enable,
@@ -44,6 +45,8 @@ module trk_core (
   output logic signed [13:0]                   probe_queue_sin
 );
 
+  logic                                 core_active;
+  logic                                 in_reset;
   logic                                 core_enable;
   logic                                 core_restart;
   logic        [1:0]                    core_modulation;
@@ -113,6 +116,19 @@ module trk_core (
   // Configuration registered in the core clock. The register file sits far
   // from the data path, so every setting is taken over one core cycle before
   // it is used, and acts from the second core cycle after its write.
+  // Domain state for the clock gates
+  // Every bank's gate is also open while this register is low, so that a
+  // bank sees clock edges during reset like an ungated register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_active <= 1'b0;
+    end else begin
+      core_active <= 1'b1;
+    end
+  end
+
+  assign in_reset = !core_active;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_enable  <= 1'b0;
@@ -155,6 +171,8 @@ module trk_core (
   // Matched filter, output in cycle 3
   matched_filter u_matched_filter (
     .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
     .rst_n     (rst_n),
     .clear     (unit_clear),
     .in_valid  (in_valid),
@@ -171,6 +189,8 @@ module trk_core (
   // Sum channel loops
   timing_recovery u_timing_recovery (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .in_reset     (in_reset),
     .rst_n        (rst_n),
     .clear        (unit_clear),
     .in_valid     (mf_valid),
@@ -189,6 +209,8 @@ module trk_core (
 
   carrier_recovery u_carrier_recovery (
     .clk             (clk),
+    .scan_en         (scan_en),
+    .in_reset        (in_reset),
     .rst_n           (rst_n),
     .clear           (unit_clear),
     .sym_valid       (sym_valid),
@@ -216,6 +238,8 @@ module trk_core (
   // Difference channel
   delay_line u_delay_line (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .in_reset     (in_reset),
     .rst_n        (rst_n),
     .clear        (fill_clear),
     .scan_mode    (scan_mode),
@@ -239,6 +263,8 @@ module trk_core (
 
   decision_queue u_decision_queue (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .in_reset     (in_reset),
     .rst_n        (rst_n),
     .clear        (unit_clear),
     .dec_valid    (dec_valid),
@@ -263,6 +289,8 @@ module trk_core (
 
   diff_align u_diff_align (
     .clk       (clk),
+    .scan_en   (scan_en),
+    .in_reset  (in_reset),
     .rst_n     (rst_n),
     .clear     (fill_clear),
     .fire      (fire),
@@ -292,6 +320,8 @@ module trk_core (
   // Integration and result
   correlator u_correlator (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .in_reset     (in_reset),
     .rst_n        (rst_n),
     .clear        (fill_clear),
     .int_len      (core_int_len),
@@ -309,6 +339,8 @@ module trk_core (
 
   normalizer u_normalizer (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .in_reset     (in_reset),
     .rst_n        (rst_n),
     .start        (sums_valid),
     .corr_i       (sums_i),
@@ -323,6 +355,8 @@ module trk_core (
 
   err_stream u_err_stream (
     .clk        (clk),
+    .scan_en    (scan_en),
+    .in_reset   (in_reset),
     .rst_n      (rst_n),
     .in_valid   (error_valid),
     .in_data    ({error_q, error_i}),

@@ -72,6 +72,7 @@ module core_tb;
     .clk               (clk),
     .rst_n             (rst_n),
     .scan_mode         (1'b0),
+    .scan_en           (1'b0),
     .in_valid          (in_valid),
     .in_word           (in_word),
     .cfg_enable        (cfg_enable),

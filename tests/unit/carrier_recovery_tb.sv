@@ -74,6 +74,8 @@ module carrier_recovery_tb;
 
   carrier_recovery dut (
     .clk             (clk),
+    .scan_en         (1'b0),
+    .in_reset        (!rst_n),
     .rst_n           (rst_n),
     .clear           (clear),
     .sym_valid       (sym_valid),

@@ -6,7 +6,11 @@
 
 module cfg_regs_tb;
 
-  localparam int TAPS = trk_pkg::MF_TAPS;
+  localparam int TAPS     = trk_pkg::MF_TAPS;
+  localparam int REVISION = 1;
+
+  localparam int INDEX_ERROR_I = 14;
+  localparam int INDEX_ERROR_Q = 15;
 
   // ==========================================================================
   // Design
@@ -58,6 +62,11 @@ module cfg_regs_tb;
   logic [15:0] framing_gray = '0;
   logic [15:0] overflow_gray = '0;
 
+  // Newest result of the normalizer, clk_core
+  logic        result_held = 1'b0;
+  logic [19:0] result_i    = 20'h5A5A5;
+  logic [19:0] result_q    = 20'hA5A5A;
+
   reset_sync u_reset_sync (
     .clk        (clk),
     .rst_port_n (rst_cfg_n),
@@ -107,6 +116,9 @@ module cfg_regs_tb;
     .samples             (samples),
     .overruns            (overruns),
     .align_drops         (align_drops),
+    .result_held         (result_held),
+    .result_i            (result_i),
+    .result_q            (result_q),
     .framing_errors_gray (framing_gray),
     .overflows_gray      (overflow_gray)
   );
@@ -128,6 +140,7 @@ module cfg_regs_tb;
   logic [31:0] model [64];
   logic [15:0] framing_value  = '0;
   logic [15:0] overflow_value = '0;
+  logic [19:0] stored_q       = '0;
 
   function automatic bit writable(int index);
     return index == 0 || (index >= 2 && index <= 7) || (index >= 16 && index < 16 + TAPS);
@@ -158,6 +171,7 @@ module cfg_regs_tb;
     model[5] = 32'h0000_120A;
     model[6] = 32'h0000_0E08;
     model[7] = 32'h0006_2000;
+    stored_q = '0;
   endtask
 
   task automatic model_write(int index, logic [31:0] data, logic [3:0] strobe);
@@ -177,16 +191,31 @@ module cfg_regs_tb;
     model[index] = merged & field_mask(index);
   endtask
 
+  function automatic logic [31:0] sign_extend(logic [19:0] value);
+    return {{12{value[19]}}, value};
+  endfunction
+
+  // With no result since the core reset, both halves count as 0
+  function automatic logic [31:0] newest_i();
+    return result_held ? sign_extend(result_i) : 32'd0;
+  endfunction
+
+  function automatic logic [19:0] newest_q();
+    return result_held ? result_q : 20'd0;
+  endfunction
+
   function automatic logic [31:0] model_read(int index);
     case (index)
-      1:       return {28'd0, status};
-      8:       return {16'd0, framing_value};
-      9:       return {16'd0, overflow_value};
-      10:      return {16'd0, overruns};
-      11:      return samples;
-      12:      return {16'd0, align_drops};
-      13:      return {16'd0, 8'(trk_pkg::LAG), 8'(TAPS)};
-      default: return model[index];
+      1:             return {28'd0, status};
+      8:             return {16'd0, framing_value};
+      9:             return {16'd0, overflow_value};
+      10:            return {16'd0, overruns};
+      11:            return samples;
+      12:            return {16'd0, align_drops};
+      13:            return {8'd0, 8'(REVISION), 8'(trk_pkg::LAG), 8'(TAPS)};
+      INDEX_ERROR_I: return newest_i();
+      INDEX_ERROR_Q: return sign_extend(stored_q);
+      default:       return model[index];
     endcase
   endfunction
 
@@ -252,6 +281,11 @@ module cfg_regs_tb;
 
     if (cfg_restart) begin
       restart_pulses++;
+    end
+
+    // An ERROR_I read stores the Q of the result that it returns
+    if (arvalid && arready && araddr[7:2] == 6'(INDEX_ERROR_I)) begin
+      stored_q = newest_q();
     end
 
     rvalid_last = rvalid;
@@ -381,6 +415,89 @@ module cfg_regs_tb;
   endtask
 
   // ==========================================================================
+  // Core results
+  // ==========================================================================
+
+  // clk_core rises at every clk_cfg edge, so the normalizer's result register
+  // loads at a rising edge of clk or at the falling edge between two. The
+  // loads use nonblocking assignments in clocked blocks, so a register that
+  // samples the result at the same edge takes the value before it.
+  logic        next_held;
+  logic [19:0] next_i;
+  logic [19:0] next_q;
+  bit          load_pending = 1'b0;
+  bit          load_falling = 1'b0;
+
+  always @(clk) begin
+    if (load_pending && clk != load_falling) begin
+      result_held <= next_held;
+      result_i    <= next_i;
+      result_q    <= next_q;
+      load_pending = 1'b0;
+    end
+  end
+
+  // Called away from the clock edges
+  task automatic request_result(logic held, logic [19:0] error_i, logic [19:0] error_q, bit falling_edge);
+    next_held    = held;
+    next_i       = error_i;
+    next_q       = error_q;
+    load_falling = falling_edge;
+    load_pending = 1'b1;
+  endtask
+
+  task automatic complete_result(logic [19:0] error_i, logic [19:0] error_q, bit falling_edge = 1'b1);
+    #1;
+    request_result(1'b1, error_i, error_q, falling_edge);
+    wait (!load_pending);
+  endtask
+
+  // The core reset leaves no result held, and the normalizer's result
+  // registers keep stale values
+  task automatic core_reset();
+    #1;
+    request_result(1'b0, 20'($urandom), 20'($urandom), 1'b1);
+    wait (!load_pending);
+  endtask
+
+  task automatic check_value(int index, logic [31:0] expected, string label);
+    logic [31:0] data;
+    axi_read(8'(4 * index) | 8'($urandom_range(3)), data, int'($urandom_range(2)));
+    checks++;
+    if (data !== expected) begin
+      fail($sformatf("%s: read 0x%02h gave %h, expected %h", label, 4 * index, data, expected));
+    end
+  endtask
+
+  // ERROR_I read whose handshake edge is also a completion edge. With
+  // at_edge clear, the result completes half a cycle before the handshake.
+  task automatic read_error_i_around(logic [19:0] error_i, logic [19:0] error_q, bit at_edge,
+                                     output logic [31:0] data);
+    @(posedge clk);
+    #1;
+    araddr  = 8'(4 * INDEX_ERROR_I);
+    arvalid = 1'b1;
+    request_result(1'b1, error_i, error_q, !at_edge);
+    @(posedge clk);
+    if (!arready) begin
+      fail("ERROR_I read not accepted at the first edge");
+    end
+    #1;
+    if (result_i !== error_i || result_q !== error_q) begin
+      fail("result not loaded by the ERROR_I handshake edge");
+    end
+    arvalid = 1'b0;
+    araddr  = 8'($urandom);
+    rready  = 1'b1;
+    do begin
+      @(posedge clk);
+    end while (!rvalid);
+    data = rdata;
+    #1;
+    rready = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -397,7 +514,9 @@ module cfg_regs_tb;
 
     // Reset values, INFO and unmapped addresses
     $display("phase: reset values");
+    check_value(INDEX_ERROR_Q, 32'd0, "ERROR_Q first after reset");
     check_all();
+    complete_result(20'($urandom), 20'($urandom));
 
     // Full writes to every address, then everything read back
     $display("phase: full writes");
@@ -542,10 +661,126 @@ module cfg_regs_tb;
       overruns       = 16'($urandom);
       align_drops    = 16'($urandom);
       status         = 4'($urandom);
+      complete_result(20'($urandom), 20'($urandom), n % 2 == 0);
       repeat (2) @(posedge clk);
-      for (int i = 1; i < 14; i++) begin
+      for (int i = 1; i < 16; i++) begin
         check_read(i);
       end
+    end
+
+    // Error read-back
+    $display("phase: error registers");
+    for (int n = 0; n < 40; n++) begin
+      logic [19:0] first_i;
+      logic [19:0] first_q;
+      logic [19:0] second_i;
+      logic [19:0] second_q;
+      first_i  = n == 0 ? 20'h80000 : (n == 1 ? 20'h7FFFF : 20'($urandom));
+      first_q  = n == 0 ? 20'h7FFFF : (n == 1 ? 20'h80000 : 20'($urandom));
+      second_i = 20'($urandom);
+      second_q = 20'($urandom);
+
+      // One pair, one result
+      complete_result(first_i, first_q, n % 2 == 0);
+      check_value(INDEX_ERROR_I, sign_extend(first_i), "pair, ERROR_I");
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "pair, ERROR_Q");
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "second ERROR_Q read");
+
+      // A newer result between the reads of a pair, and other accesses
+      check_value(INDEX_ERROR_I, sign_extend(first_i), "pair spanning a result, ERROR_I");
+      complete_result(second_i, second_q, n % 2 == 1);
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "pair spanning a result, ERROR_Q");
+      for (int k = 0; k < 3; k++) begin
+        check_read(int'($urandom_range(13)));
+      end
+      check_read(16 + int'($urandom_range(TAPS - 1)));
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "ERROR_Q after other reads");
+      check_value(INDEX_ERROR_I, sign_extend(second_i), "next pair, ERROR_I");
+      check_value(INDEX_ERROR_Q, sign_extend(second_q), "next pair, ERROR_Q");
+
+      // Two ERROR_I reads around a result, then ERROR_Q
+      complete_result(first_i, first_q);
+      check_value(INDEX_ERROR_I, sign_extend(first_i), "first of two ERROR_I reads");
+      complete_result(second_i, second_q, 1'b0);
+      check_value(INDEX_ERROR_I, sign_extend(second_i), "second of two ERROR_I reads");
+      check_value(INDEX_ERROR_Q, sign_extend(second_q), "ERROR_Q after two ERROR_I reads");
+
+      // A result at the handshake edge is not yet the newest, half a cycle
+      // earlier it is
+      complete_result(first_i, first_q);
+      read_error_i_around(second_i, second_q, 1'b1, data);
+      checks++;
+      if (data !== sign_extend(first_i)) begin
+        fail($sformatf("ERROR_I read at a completion edge gave %h, expected %h", data, sign_extend(first_i)));
+      end
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "ERROR_Q after a read at a completion edge");
+      check_value(INDEX_ERROR_I, sign_extend(second_i), "ERROR_I after a read at a completion edge");
+      read_error_i_around(first_i, first_q, 1'b0, data);
+      checks++;
+      if (data !== sign_extend(first_i)) begin
+        fail($sformatf("ERROR_I read half a cycle after a completion gave %h, expected %h", data,
+                       sign_extend(first_i)));
+      end
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "ERROR_Q after a read half a cycle after a completion");
+
+      // Writes to the read-only pair change nothing, and a write to ERROR_I stores no Q
+      complete_result(second_i, second_q);
+      for (int k = 0; k < 4; k++) begin
+        write_checked(INDEX_ERROR_I + k % 2, $urandom, 4'($urandom));
+      end
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "ERROR_Q after writes to 0x38 and 0x3C");
+      check_value(INDEX_ERROR_I, sign_extend(second_i), "ERROR_I after writes to 0x38 and 0x3C");
+      check_value(INDEX_ERROR_Q, sign_extend(second_q), "ERROR_Q read after writes");
+    end
+    check_all();
+
+    // Core reset alone: ERROR_I is 0 until a result, ERROR_Q keeps its Q
+    $display("phase: error registers and resets");
+    for (int n = 0; n < 10; n++) begin
+      logic [19:0] first_i;
+      logic [19:0] first_q;
+      first_i = 20'($urandom);
+      first_q = 20'($urandom);
+      complete_result(first_i, first_q);
+      check_value(INDEX_ERROR_I, sign_extend(first_i), "ERROR_I before a core reset");
+      core_reset();
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "ERROR_Q after a core reset");
+      check_value(INDEX_ERROR_I, 32'd0, "ERROR_I after a core reset");
+      check_value(INDEX_ERROR_Q, 32'd0, "ERROR_Q after an ERROR_I read with no result");
+      complete_result(first_q, first_i, n % 2 == 0);
+      check_value(INDEX_ERROR_Q, 32'd0, "ERROR_Q after a result, before its ERROR_I read");
+      check_value(INDEX_ERROR_I, sign_extend(first_q), "ERROR_I of the first result after a core reset");
+      check_value(INDEX_ERROR_Q, sign_extend(first_i), "ERROR_Q of the first result after a core reset");
+    end
+
+    // Configuration reset alone: ERROR_Q is 0 until an ERROR_I read, ERROR_I keeps the result
+    for (int n = 0; n < 10; n++) begin
+      logic [19:0] first_i;
+      logic [19:0] first_q;
+      first_i = 20'($urandom);
+      first_q = 20'($urandom);
+      complete_result(first_i, first_q);
+      check_value(INDEX_ERROR_I, sign_extend(first_i), "ERROR_I before a configuration reset");
+      reset_pulse(4 + int'($urandom_range(2)));
+      check_value(INDEX_ERROR_Q, 32'd0, "ERROR_Q first after a configuration reset");
+      check_value(INDEX_ERROR_I, sign_extend(first_i), "ERROR_I after a configuration reset");
+      check_value(INDEX_ERROR_Q, sign_extend(first_q), "ERROR_Q after a configuration reset and ERROR_I");
+    end
+
+    // Both resets
+    for (int n = 0; n < 10; n++) begin
+      complete_result(20'($urandom), 20'($urandom));
+      check_read(INDEX_ERROR_I);
+      fork
+        core_reset();
+        reset_pulse(4 + int'($urandom_range(2)));
+      join
+      check_value(INDEX_ERROR_Q, 32'd0, "ERROR_Q first after both resets");
+      check_value(INDEX_ERROR_I, 32'd0, "ERROR_I after both resets");
+      check_value(INDEX_ERROR_Q, 32'd0, "ERROR_Q after both resets and ERROR_I");
+      complete_result(20'($urandom), 20'($urandom), n % 2 == 0);
+      check_read(INDEX_ERROR_I);
+      check_read(INDEX_ERROR_Q);
     end
 
     // Reset in mid-transfer, and an access in the first cycle after it
@@ -554,6 +789,8 @@ module cfg_regs_tb;
       for (int i = 0; i < 8; i++) begin
         write_checked(i, $urandom, 4'hF);
       end
+      complete_result(20'($urandom), 20'($urandom), n % 2 == 0);
+      check_read(INDEX_ERROR_I);
       fork
         axi_write(8'h00, 32'h7, 4'hF, 0, 20);
         begin
@@ -566,6 +803,7 @@ module cfg_regs_tb;
       wvalid  = 1'b0;
       bready  = 1'b0;
       pulses  = restart_pulses;
+      check_value(INDEX_ERROR_Q, 32'd0, "ERROR_Q first after a reset in mid-transfer");
       check_all();
       if (restart_pulses != pulses) begin
         fail("restart pulse without a write");
@@ -575,6 +813,11 @@ module cfg_regs_tb;
       reset_pulse(4);
       write_checked(0, 32'h3, 4'hF);
       check_read(0);
+    end
+    for (int n = 0; n < 4; n++) begin
+      check_read(INDEX_ERROR_I);
+      reset_pulse(4);
+      check_read(n % 2 == 0 ? INDEX_ERROR_Q : INDEX_ERROR_I);
     end
 
     // Reads in the reset window are answered only after it

@@ -47,6 +47,8 @@ module correlator_tb;
 
   correlator dut (
     .clk          (clk),
+    .scan_en      (1'b0),
+    .in_reset     (!rst_n),
     .rst_n        (rst_n),
     .clear        (clear),
     .int_len      (int_len),

@@ -52,6 +52,8 @@ module delay_line_tb;
 
   delay_line dut (
     .clk          (clk),
+    .scan_en      (1'b0),
+    .in_reset     (!rst_n),
     .rst_n        (rst_n),
     .clear        (clear),
     .scan_mode    (scan_mode),

@@ -51,6 +51,8 @@ module diff_align_tb;
 
   diff_align dut (
     .clk       (clk),
+    .scan_en   (1'b0),
+    .in_reset  (!rst_n),
     .rst_n     (rst_n),
     .clear     (clear),
     .fire      (fire),

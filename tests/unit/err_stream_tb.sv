@@ -34,6 +34,8 @@ module err_stream_tb;
 
   err_stream dut (
     .clk        (clk),
+    .scan_en    (1'b0),
+    .in_reset   (!rst_n),
     .rst_n      (rst_n),
     .in_valid   (in_valid),
     .in_data    (in_data),

@@ -30,23 +30,33 @@ module farrow_interp_tb;
   end
 
   farrow_interp #(.WIDTH(16)) dut16 (
-    .clk     (clk),
-    .x_prev  (x16[0]),
-    .x_base  (x16[1]),
-    .x_next  (x16[2]),
-    .x_next2 (x16[3]),
-    .mu      (mu),
-    .y       (y16)
+    .clk         (clk),
+    .scan_en     (1'b0),
+    .in_reset    (1'b0),
+    .stage1_load (1'b1),
+    .stage2_load (1'b1),
+    .stage3_load (1'b1),
+    .x_prev      (x16[0]),
+    .x_base      (x16[1]),
+    .x_next      (x16[2]),
+    .x_next2     (x16[3]),
+    .mu          (mu),
+    .y           (y16)
   );
 
   farrow_interp #(.WIDTH(24)) dut24 (
-    .clk     (clk),
-    .x_prev  (x24[0]),
-    .x_base  (x24[1]),
-    .x_next  (x24[2]),
-    .x_next2 (x24[3]),
-    .mu      (mu),
-    .y       (y24)
+    .clk         (clk),
+    .scan_en     (1'b0),
+    .in_reset    (1'b0),
+    .stage1_load (1'b1),
+    .stage2_load (1'b1),
+    .stage3_load (1'b1),
+    .x_prev      (x24[0]),
+    .x_base      (x24[1]),
+    .x_next      (x24[2]),
+    .x_next2     (x24[3]),
+    .mu          (mu),
+    .y           (y24)
   );
 
   // Reference formula

@@ -37,6 +37,8 @@ module matched_filter_tb;
 
   matched_filter dut (
     .clk       (clk),
+    .scan_en   (1'b0),
+    .in_reset  (!rst_n),
     .rst_n     (rst_n),
     .clear     (clear),
     .in_valid  (in_valid),

@@ -29,6 +29,8 @@ module normalizer_tb;
 
   normalizer dut (
     .clk          (clk),
+    .scan_en      (1'b0),
+    .in_reset     (!rst_n),
     .rst_n        (rst_n),
     .start        (start),
     .corr_i       (corr_i),

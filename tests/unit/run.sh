@@ -32,6 +32,10 @@ for file in "$root"/rtl/*_pkg.sv; do
 done
 sources+=(-y "$root/rtl" +libext+.sv)
 
+# Kit cell models behind the clock gate wrapper
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+cell_models=(-DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
+
 mkdir -p "$build"
 passed=0
 failed=0
@@ -49,7 +53,8 @@ fi
 lint() {
   local name=$1
   shift
-  if verilator --lint-only -Wall "$@" > "$build/lint_$name.log" 2>&1; then
+  if verilator --lint-only -Wall "$root/tests/unit/periphery.vlt" "${cell_models[@]}" "$root/rtl/clock_gate.sv" \
+       "$@" > "$build/lint_$name.log" 2>&1; then
     echo "PASS lint $name"
     passed=$((passed + 1))
   else
@@ -73,7 +78,7 @@ run_bench() {
   rm -rf "$folder"
   mkdir -p "$folder"
   if ! verilator --binary --timing --timescale 1ns/1ps -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
-       --top-module "$bench" --Mdir "$folder/obj" -o "$bench" \
+       --top-module "$bench" --Mdir "$folder/obj" -o "$bench" "${cell_models[@]}" \
        "${sources[@]}" "$root/tests/unit/$bench.sv" > "$folder/build.log" 2>&1; then
     echo "FAIL $bench (build, see $folder/build.log)"
     return 1

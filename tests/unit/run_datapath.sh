@@ -12,6 +12,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${DATAPATH_BUILD:-/tmp/datapath_build}
 jobs=${DATAPATH_JOBS:-2}
 sram_model=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
+cells=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 export TMPDIR=/tmp
 
 benches=("$@")
@@ -30,9 +31,15 @@ if [ ! -f "$sram_model" ]; then
   echo "run_datapath.sh: SRAM model $sram_model not found" >&2
   exit 1
 fi
+for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
+  if [ ! -f "$file" ]; then
+    echo "run_datapath.sh: cell model $file not found" >&2
+    exit 1
+  fi
+done
 
-# Packages first, modules by name from rtl/
-sources=()
+# Cell models for the clock gates, then packages, then modules by name from rtl/
+sources=(-DFUNCTIONAL -DUNIT_DELAY= "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v")
 for file in "$root"/rtl/*_pkg.sv; do
   sources+=("$file")
 done

@@ -60,6 +60,8 @@ module slicer_tb;
 
   slicer dut (
     .clk                    (clk),
+    .scan_en                (1'b0),
+    .in_reset               (!rst_n),
     .rst_n                  (rst_n),
     .clear                  (clear),
     .in_valid               (in_valid),

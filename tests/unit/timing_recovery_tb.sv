@@ -70,6 +70,8 @@ module timing_recovery_tb;
 
   timing_recovery dut (
     .clk          (clk),
+    .scan_en      (1'b0),
+    .in_reset     (!rst_n),
     .rst_n        (rst_n),
     .clear        (clear),
     .in_valid     (in_valid),
