@@ -112,9 +112,19 @@ case $fault in
     fi
     replace "$work/cfg_regs.sv" rtl/cfg_regs.sv
     ;;
+  sums_clear)
+    # The correlator's sums gate opens on a summed product alone, not on a clear
+    sed 's/assign sums_clock_enable = clear || sum_valid || in_reset;/assign sums_clock_enable = sum_valid || in_reset;/' \
+      rtl/correlator.sv > "$work/correlator.sv"
+    if cmp -s rtl/correlator.sv "$work/correlator.sv"; then
+      echo "plant: no sums clock enable in rtl/correlator.sv" >&2
+      exit 1
+    fi
+    replace "$work/correlator.sv" rtl/correlator.sv
+    ;;
   *)
     echo "plant: unknown fault $fault, expected late_branch, bare_lane, tight_slew, tight_hold," \
-         "swapped_lanes, outline, swapped_links, lost_reset, changed_gate, moved_select or live_q" >&2
+         "swapped_lanes, outline, swapped_links, lost_reset, changed_gate, moved_select, live_q or sums_clear" >&2
     exit 2
     ;;
 esac

@@ -96,6 +96,7 @@ module fourstate_tb;
 
   integer errors = 0;
   integer checks = 0;
+  integer gates  = 0;
   integer seed   = 7;
   logic   checking = 1'b0;
 
@@ -191,6 +192,10 @@ module fourstate_tb;
       check_known("scan_out", scan_out);
     end
   end
+
+  // Clock gate enables, at each rising edge of the gate's clock. The RTL
+  // wrapper holds the same cell as the netlist, so one bind covers both runs.
+  bind sky130_fd_sc_hd__sdlclkp_1 gate_enable_check u_enable_check (.clock(CLK), .enable(GATE));
 
   // Ready and valid outputs held at 0 from the fall of their reset port
   always @(clk_core) begin
@@ -404,6 +409,10 @@ module fourstate_tb;
     read_all;
     run_core_cycles(40);
 
+    $display("fourstate: %0d clock gate enables checked", gates);
+    if (gates == 0) begin
+      report("no clock gate enable checked");
+    end
     if (errors != 0) begin
       $fatal(1, "fourstate: FAIL, %0d errors in %0d checks", errors, checks);
     end
@@ -414,6 +423,38 @@ module fourstate_tb;
   initial begin
     #200000;
     $fatal(1, "fourstate: FAIL, no end by 200 us");
+  end
+
+endmodule
+
+// Enable of one clock gate, known at every rising edge of its clock
+module gate_enable_check (
+  input logic clock,
+  input logic enable
+);
+
+  string name;
+  logic  sampled = 1'b0;
+
+  // Gate path, without the checker's level
+  initial begin
+    name = $sformatf("%m");
+    for (int index = name.len() - 1; index > 0; index--) begin
+      if (name[index] == ".") begin
+        name = {name.substr(0, index - 1), " enable"};
+        break;
+      end
+    end
+  end
+
+  always @(posedge clock) begin
+    if (fourstate_tb.checking) begin
+      if (!sampled) begin
+        sampled = 1'b1;
+        fourstate_tb.gates = fourstate_tb.gates + 1;
+      end
+      fourstate_tb.check_known(name, enable);
+    end
   end
 
 endmodule
