@@ -732,7 +732,7 @@ modes at ss and ff. In shift mode ``scan_en`` drives every gate's SCE, so each
 bank sees every ``scan_clk`` edge and the chains shift through gated
 registers as through free ones.
 
-The layout splits each bank into groups of about eight nearby registers and
+The layout splits each bank into groups of about five nearby registers and
 gives each group a gate of its own at the group's centre, with the bank's
 enable and scan enable. The gate drives its group without a buffer and is a
 sink of the tree, which the tree builder balances through the gate's own

@@ -17,7 +17,7 @@ proc clock_cells_taken {block} {
 # Fix a cell on the free site nearest to (x, y), in microns
 # Only fixed cells and hard blockages are avoided. The detailed placement
 # that follows moves the movable cells out of the way.
-proc place_clock_cell {inst x y} {
+proc place_clock_cell {inst x y {reach_um 60}} {
   global clock_cells_taken
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -25,7 +25,7 @@ proc place_clock_cell {inst x y} {
     set clock_cells_taken [clock_cells_taken $block]
   }
   set width  [[$inst getMaster] getWidth]
-  set reach  [expr {60 * $dbu}]
+  set reach  [expr {$reach_um * $dbu}]
   set target_x [expr {round($x * $dbu)}]
   set target_y [expr {round($y * $dbu)}]
 
@@ -81,8 +81,13 @@ proc place_clock_cell {inst x y} {
       if {$found} break
     }
   }
+  # A point inside a macro, such as the centre of a cluster that spans
+  # one, takes the nearest free site further out
   if {![llength $best]} {
-    error "no free site within 60 um of ($x, $y) for [$inst getName]"
+    if {$reach_um < 480} {
+      return [place_clock_cell $inst $x $y [expr {$reach_um * 2}]]
+    }
+    error "no free site within $reach_um um of ($x, $y) for [$inst getName]"
   }
 
   lassign $best cost row left

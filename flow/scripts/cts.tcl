@@ -14,7 +14,12 @@ set core_middle [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set spine_root_cell sky130_fd_sc_hd__clkbuf_16
 set spine_tap_cell  sky130_fd_sc_hd__clkbuf_4
 set fall_cell       sky130_fd_sc_hd__clkinv_2
-set branch_cell     sky130_fd_sc_hd__clkbuf_8
+set branch_cell     sky130_fd_sc_hd__clkbuf_16
+
+# The muxes of clk_core and clk_cfg drive the roots of the lines. They are
+# sized up from the synthesized cell, since the bank gates leave the trees
+# less of the insertion limit.
+set mux_cell        sky130_fd_sc_hd__mux2_8
 foreach cell [list $spine_root_cell $spine_tap_cell $branch_cell] {
   if {$cell ni $::env(CTS_BUF_LIST)} {
     error "cts.tcl: $cell is not in CTS_BUF_LIST"
@@ -40,6 +45,9 @@ foreach port {clk_core clk_cfg rx_fclk} {
   set mux [[lindex $loads 0] getInst]
   lassign [pin_centre $bterm] x y
   set y [expr {$y > $core_middle ? $y - 6.0 : $y + 6.0}]
+  if {$port ne "rx_fclk"} {
+    $mux swapMaster [[ord::get_db] findMaster $mux_cell]
+  }
   place_clock_cell $mux $x $y
   dict set mux_outputs $port [[$mux findITerm X] getNet]
   puts [format "Clock mux %-24s at (%7.1f, %6.1f) for %s" [$mux getName] {*}[pin_centre $mux] $port]
@@ -310,6 +318,67 @@ proc build_trunk {name root_net clusters cell spacing {channel ""}} {
   return $taps
 }
 
+# ============================================================================
+# Clock gates at their banks
+# ============================================================================
+# A bank's gate takes the place of a leaf buffer of the tree. Its registers
+# are split into groups of about gate_group nearby sinks, and each group gets
+# a gate of its own at its centre, with the bank's enable and scan enable.
+# A gate drives its group directly and gets no tree of its own. Its clock
+# pin is a sink of the tree, which the tree builder balances through the
+# gate's own delay, so that the gate stands where a leaf buffer would.
+set gate_cell  sky130_fd_sc_hd__sdlclkp_4
+set gate_group 5
+set gate_master [[ord::get_db] findMaster $gate_cell]
+set bank_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}} continue
+  lappend bank_gates $inst
+}
+set gate_count 0
+foreach gate $bank_gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [list {*}[pin_centre $iterm] $iterm]
+    }
+  }
+  set clock_net  [[$gate findITerm CLK] getNet]
+  set enable_net [[$gate findITerm GATE] getNet]
+  set scan_net   [[$gate findITerm SCE] getNet]
+  $gate swapMaster $gate_master
+  set groups [sink_clusters $sinks $gate_group]
+  set index 0
+  foreach group $groups {
+    if {$index == 0} {
+      set clone $gate
+      set clone_net $gated
+    } else {
+      set clone [odb::dbInst_create $block $gate_master [$gate getName]_bank_$index]
+      set clone_net [odb::dbNet_create $block [$gated getName]_bank_$index]
+      [$clone findITerm CLK] connect $clock_net
+      [$clone findITerm GATE] connect $enable_net
+      [$clone findITerm SCE] connect $scan_net
+      [$clone findITerm GCLK] connect $clone_net
+      foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+    }
+    $clone_net setSigType CLOCK
+    place_clock_cell $clone {*}[centroid $group]
+    incr index
+    incr gate_count
+  }
+  puts [format "Gate %-40s %4d registers in %2d group(s)" [$gate getName] [llength $sinks] [llength $groups]]
+}
+puts "Bank gates: [llength $bank_gates] in RTL, $gate_count placed"
+
+# Enables and scan enables of the added gates
+repair_design
+
 # clk_core, from root buffers beside its mux that each drive a few lines
 set core_clock [dict get $mux_outputs clk_core]
 set sram_sinks {}
@@ -415,18 +484,10 @@ set_dont_touch [get_nets $trunk_nets]
 # Trees
 # ============================================================================
 
-# The trees behind the taps and the clock gates are built first. The second
-# pass then grows the clk_cfg tree from its mux, balanced with the delay that
-# already stands behind the gate. The lines are balanced against each other
-# after the tree step.
+# The trees behind the taps are built first, and the second pass grows the
+# clk_cfg tree from its mux. The bank gates drive their groups without a
+# tree. The lines are balanced against each other after the tree step.
 set branch_nets $taps
-foreach inst [$block getInsts] {
-  if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
-  set gated [[$inst findITerm GCLK] getNet]
-  if {$gated ne "NULL"} {
-    lappend branch_nets [$gated getName]
-  }
-}
 set root_nets [list [[dict get $mux_outputs clk_cfg] getName]]
 
 # The tree's own skew is bounded well inside the 0.5 ns of rx_fclk, so that
