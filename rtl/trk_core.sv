@@ -113,9 +113,6 @@ module trk_core (
   logic signed [19:0] error_i;
   logic signed [19:0] error_q;
 
-  // Configuration registered in the core clock. The register file sits far
-  // from the data path, so every setting is taken over one core cycle before
-  // it is used, and acts from the second core cycle after its write.
   // Domain state for the clock gates
   // Every bank's gate is also open while this register is low, so that a
   // bank sees clock edges during reset like an ungated register.
@@ -129,6 +126,9 @@ module trk_core (
 
   assign in_reset = !core_active;
 
+  // Configuration registered in the core clock. The register file sits far
+  // from the data path, so every setting is taken over one core cycle before
+  // it is used, and acts from the second core cycle after its write.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_enable  <= 1'b0;

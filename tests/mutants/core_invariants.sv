@@ -40,11 +40,12 @@ module core_invariants (
 );
 
   trk_core u_core (
-    .clk, .rst_n, .scan_mode, .in_valid, .in_word, .cfg_enable, .cfg_modulation, .cfg_skew, .cfg_int_len,
+    .clk, .rst_n, .scan_mode, .scan_en (1'b0), .in_valid, .in_word, .cfg_enable, .cfg_modulation, .cfg_skew, .cfg_int_len,
     .cfg_timing_step, .cfg_timing_kp, .cfg_timing_ki, .cfg_carrier_kp, .cfg_carrier_ki, .cfg_amp_init,
     .cfg_amp_shift, .cfg_coef, .cfg_restart, .err_tready,
     .err_tdata (), .err_tvalid (), .status_filled (), .status_zero_power (), .status_offered (),
-    .status_waiting (), .samples (), .overruns (), .align_drops (), .probe_sym_valid (), .probe_sym_base (),
+    .status_waiting (), .samples (), .overruns (), .align_drops (), .result_held (), .result_i (), .result_q (),
+    .probe_sym_valid (), .probe_sym_base (),
     .probe_dec_valid (), .probe_dec_base (), .probe_queue_valid (), .probe_queue_base (), .probe_queue_cos (),
     .probe_queue_sin ()
   );

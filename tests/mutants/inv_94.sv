@@ -29,13 +29,25 @@ module inv_94 (
   logic               error_valid;
   logic signed [19:0] error_i;
   logic signed [19:0] error_q;
+  logic               result_held;
   logic               zero_power;
+  logic               active;
+  logic               in_reset;
 
-  correlator u_corr (.clk, .rst_n, .clear, .int_len, .in_valid, .e_i, .e_q, .q_i, .q_q, .m2,
-    .result_valid (sums_valid), .result_i (sums_i), .result_q (sums_q), .result_power (sums_power));
+  // Domain state for the clock gates, as in trk_core
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) active <= 1'b0;
+    else active <= 1'b1;
+  end
 
-  normalizer u_norm (.clk, .rst_n, .start (sums_valid), .corr_i (sums_i), .corr_q (sums_q), .power (sums_power),
-    .result_valid (error_valid), .result_i (error_i), .result_q (error_q), .zero_power (zero_power));
+  assign in_reset = !active;
+
+  correlator u_corr (.clk, .scan_en (1'b0), .in_reset, .rst_n, .clear, .int_len, .in_valid, .e_i, .e_q, .q_i,
+    .q_q, .m2, .result_valid (sums_valid), .result_i (sums_i), .result_q (sums_q), .result_power (sums_power));
+
+  normalizer u_norm (.clk, .scan_en (1'b0), .in_reset, .rst_n, .start (sums_valid), .corr_i (sums_i),
+    .corr_q (sums_q), .power (sums_power), .result_valid (error_valid), .result_i (error_i), .result_q (error_q),
+    .result_held (result_held), .zero_power (zero_power));
 
   logic load_both;
   logic load_mutant_only;
@@ -52,6 +64,10 @@ module inv_94 (
     else if (load_mutant_only) stale <= 1'b1;
     else if (load_both) stale <= 1'b0;
   end
+
+`ifdef CLOCK_ALTERNATION
+  clock_alternation u_clock_alternation (.clk);
+`endif
 
   logic started = 1'b0;
   always_ff @(posedge clk) started <= 1'b1;

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : proofs that the surviving mutants 94 and 110 change no output
+# run.sh : proofs that the surviving mutants change no output
 # ============================================================================
 #
 # Usage: tests/mutants/run.sh [WORK_DIR]
@@ -16,12 +16,28 @@ export TMPDIR=${TMPDIR:-/tmp}
 command -v sby > /dev/null || { echo "mutant proofs: FAIL, sby is missing"; exit 1; }
 cp "$repo"/rtl/*.sv "$repo"/tests/mutants/*.sv "$repo"/tests/mutants/*.sby "$work/src/"
 
-# Copy of the carrier loop whose decision valid is not cleared with the queue
-awk '/end else if \(clear\) begin/ { in_clear = 1 }
-     in_clear && /dec_valid +<= 1.b0;/ { sub(/1.b0/, "detector_valid"); in_clear = 0 }
+# Copy of the carrier loop whose decision valid is not cleared with the queue.
+# Only the clear branch changes: the reset branch above it keeps its zero.
+awk '/end else if \(clear\) begin/ { in_clear = 1; print; next }
+     in_clear && /^ *end/ { in_clear = 0 }
+     in_clear && /dec_valid +<= 1.b0;/ { sub(/1.b0/, "detector_valid") }
      { print }' "$repo/rtl/carrier_recovery.sv" > "$work/src/carrier_recovery_unflushed.sv"
-if cmp -s "$repo/rtl/carrier_recovery.sv" "$work/src/carrier_recovery_unflushed.sv"; then
-  echo "mutant proofs: FAIL, the unflushed copy of the carrier loop is unchanged"
+edited=$(diff "$repo/rtl/carrier_recovery.sv" "$work/src/carrier_recovery_unflushed.sv" | grep -c '^>')
+if [ "$edited" -ne 1 ]; then
+  echo "mutant proofs: FAIL, the unflushed copy of the carrier loop changes $edited lines, not 1"
+  exit 1
+fi
+
+# Copy of the matched filter whose sample index has no reset
+awk '/^module matched_filter \(/ { sub(/matched_filter/, "matched_filter_unreset") }
+     /always_ff @\(posedge index_clk or negedge rst_n\)/ { sub(/ or negedge rst_n/, ""); unreset = 1 }
+     unreset && /if \(!rst_n\) begin/ { next }
+     unreset && /out_index <= .0;/ && !dropped { dropped = 1; next }
+     unreset && /end else if \(clear\) begin/ { sub(/end else if/, "if"); unreset = 0 }
+     { print }' "$repo/rtl/matched_filter.sv" > "$work/src/matched_filter_unreset.sv"
+edited=$(diff "$repo/rtl/matched_filter.sv" "$work/src/matched_filter_unreset.sv" | grep -c '^[<>]')
+if [ "$edited" -ne 8 ]; then
+  echo "mutant proofs: FAIL, the unreset copy of the matched filter changes $edited lines, not 8"
   exit 1
 fi
 
@@ -46,16 +62,28 @@ expect() {
   fi
 }
 
-expect cfg_int_len.sby     proof     PASS
-expect cfg_int_len.sby     tighter   FAIL
-expect core_invariants.sby proof     PASS
-expect core_invariants.sby unflushed FAIL
-expect inv_94.sby          pdr       PASS
-expect inv_94.sby          induction PASS
-expect inv_94.sby          wide      FAIL
+expect gate_check.sby      proof           PASS
+expect gate_check.sby      inverted        FAIL
+expect cfg_int_len.sby     proof           PASS
+expect cfg_int_len.sby     tighter         FAIL
+expect core_invariants.sby proof           PASS
+expect core_invariants.sby unflushed       FAIL
+expect inv_94.sby          pdr             PASS
+expect inv_94.sby          induction       PASS
+expect inv_94.sby          wide            FAIL
+expect carrier_gates.sby   derotator       PASS
+expect carrier_gates.sby   derotator_reset FAIL
+expect carrier_gates.sby   fold            PASS
+expect carrier_gates.sby   fold_reset      FAIL
+expect carrier_gates.sby   decision        PASS
+expect carrier_gates.sby   decision_reset  FAIL
+expect align_gate.sby      part            PASS
+expect align_gate.sby      part_reset      FAIL
+expect index_reset.sby     proof           PASS
+expect index_reset.sby     always          FAIL
 
 if [ "$failures" -gt 0 ]; then
   echo "mutant proofs: FAIL, $failures task(s) did not end as they must"
   exit 1
 fi
-echo "mutant proofs: PASS, mutants 94 and 110 change no output, and every broken variant fails"
+echo "mutant proofs: PASS, every proof holds and every broken variant fails"
