@@ -97,6 +97,30 @@ repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
+# Diodes at the SRAM inputs
+# The SRAM views carry only an assumed gate area, and the sign-off antenna
+# check has found a long met3 wire at an SRAM input that the router's own
+# check passed. Each SRAM input other than a clock therefore gets a diode of
+# its own beside the pin, which the legalization below places.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set dbu [$block getDbUnitsPerMicron]
+set diodes 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock]} continue
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[string match clk* [[$iterm getMTerm] getName]]} continue
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
+    [$diode findITerm DIODE] connect $net
+    set pin [$iterm getBBox]
+    $diode setLocation [expr {[$pin xCenter]}] [expr {[$pin yCenter]}]
+    $diode setPlacementStatus PLACED
+    incr diodes
+  }
+}
+puts "eco: SRAM input diodes: $diodes"
+
 # ----------------------------------------------------------------------------
 # Step 4: legalization of new and resized cells only
 # ----------------------------------------------------------------------------
