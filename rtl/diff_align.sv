@@ -72,7 +72,7 @@ module diff_align (
   // The first stage loads in every cycle, because fire comes through the
   // queue's 16-bit compare and is too deep for a gate enable. The later
   // stages load behind a valid decision.
-  farrow_interp #(.WIDTH(24)) u_interp_i (
+  farrow_interp #(.WIDTH(24), .STAGE1_GATED(1'b0)) u_interp_i (
     .clk         (clk),
     .scan_en     (scan_en),
     .in_reset    (in_reset),
@@ -87,7 +87,7 @@ module diff_align (
     .y           (d_i)
   );
 
-  farrow_interp #(.WIDTH(24)) u_interp_q (
+  farrow_interp #(.WIDTH(24), .STAGE1_GATED(1'b0)) u_interp_q (
     .clk         (clk),
     .scan_en     (scan_en),
     .in_reset    (in_reset),

@@ -3,7 +3,8 @@
 // ============================================================================
 
 module farrow_interp #(
-  parameter int WIDTH = 16
+  parameter int WIDTH        = 16,
+  parameter bit STAGE1_GATED = 1'b1
 ) (
   input  logic                    clk,
   input  logic                    scan_en,
@@ -55,12 +56,17 @@ module farrow_interp #(
   assign stage2_clock_enable = stage2_load | in_reset;
   assign stage3_clock_enable = stage3_load | in_reset;
 
-  clock_gate u_stage1_gate (
-    .clk         (clk),
-    .enable      (stage1_clock_enable),
-    .scan_enable (scan_en),
-    .clk_gated   (stage1_clk)
-  );
+  // A first stage that loads in every cycle takes the free clock
+  if (STAGE1_GATED) begin : g_stage1_gate
+    clock_gate u_stage1_gate (
+      .clk         (clk),
+      .enable      (stage1_clock_enable),
+      .scan_enable (scan_en),
+      .clk_gated   (stage1_clk)
+    );
+  end else begin : g_stage1_free
+    assign stage1_clk = clk;
+  end
 
   clock_gate u_stage2_gate (
     .clk         (clk),

@@ -369,9 +369,10 @@ foreach blockage [$block getBlockages] {
 }
 
 # A soft blockage over the SRAM channels still admits the registers fixed
-# beside the SRAM pins, taps, the ties of SRAM inputs, and buffers that repair
-# puts in. Filler and decap cells, which finishing puts in every gap of the
-# rows, carry no logic.
+# beside the SRAM pins, taps, the ties of SRAM inputs, and the buffers and
+# antenna diodes that repair puts in, the diodes beside the SRAM pins that
+# they protect. Filler and decap cells, which finishing puts in every gap of
+# the rows, carry no logic.
 set keep_out_failures 0
 foreach inst $cells {
   if {![$inst isPlaced]} continue
@@ -383,7 +384,7 @@ foreach inst $cells {
     if {$kind eq "soft"} {
       if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}
           || [[$inst getMaster] isEndCap] || [[$inst getMaster] isFiller]
-          || [regexp {__(tap|conb|buf|clkbuf|inv|clkinv|dlygate|dlymetal|fill|decap)} $master_name]} {
+          || [regexp {__(tap|conb|buf|clkbuf|inv|clkinv|dlygate|dlymetal|diode|fill|decap)} $master_name]} {
         continue
       }
     }
@@ -396,7 +397,7 @@ foreach inst $cells {
 if {$keep_out_failures > 20} {
   fail keep-out "$keep_out_failures cells in all"
 } elseif {$keep_out_failures == 0} {
-  pass keep-out "no cell inside a halo, and only fixed registers and buffers in blockages"
+  pass keep-out "no cell inside a halo, and only fixed registers, buffers and diodes in blockages"
 }
 
 # ----------------------------------------------------------------------------
