@@ -49,6 +49,10 @@ $(EQCHECK_INPUTS)/sram.lib: $(SRAM_LIB) | $(EQCHECK_INPUTS)
 	cp $< $@
 
 # Inner stages of synthesis, as hints
+# They are copied afresh for every run, since a copy of the build folder
+# that lacks the larger stages but keeps the ladder would leave the search
+# without them.
+.PHONY: $(EQCHECK_INPUTS)/stages/ladder.txt
 $(EQCHECK_INPUTS)/stages/ladder.txt: $(NETLIST) | $(EQCHECK_INPUTS)
 	rm -rf $(EQCHECK_INPUTS)/stages
 	cp -r $(SYNTH_DIR)/stages $(EQCHECK_INPUTS)/stages
