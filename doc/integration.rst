@@ -151,6 +151,12 @@ chip must deliver both with the same latency. ``rx_fclk`` is forwarded with
 the lanes and is asynchronous to both. ``scan_clk`` drives every register in
 shift mode through the clock multiplexers.
 
+Most registers of clk_core and clk_cfg sit behind clock gates
+(``sky130_fd_sc_hd__sdlclkp_4``, Carnlough-TRK specification, section 8.1),
+which the block's own trees balance. The chip sees only the two clock pins,
+and the figures below are taken at the register clock pins behind the
+gates.
+
 The insertion delays from each clock pin to the block's registers, without
 derates, are given below for the chip's clock balancing (``make insertion``
 on the routed layout of run 05).

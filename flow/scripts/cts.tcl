@@ -425,9 +425,11 @@ foreach box $macro_boxes {
 set channel [expr {($lower_top + $upper_bottom) / 2.0}]
 
 # Clusters in the order of their direction from the mux, so that each root
-# drives lines that leave the same way
+# drives lines that leave the same way. A cluster takes 120 direct sinks,
+# since the bank gates among them stand for about five registers each, and
+# trees over clusters of 200 grew a level deeper.
 set clusters {}
-foreach group [sink_clusters $sinks 200] {
+foreach group [sink_clusters $sinks 120] {
   lassign [centroid $group] cluster_x cluster_y
   lappend clusters [list [expr {atan2($cluster_y - $mux_y, $cluster_x - $mux_x)}] $group]
 }
