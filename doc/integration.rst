@@ -10,8 +10,8 @@ Carnlough-TRK integration notes
 Carnlough-TRK is one flat hard block of sky130hd with six SRAM macros inside.
 It has two modes, func (operation) and shift (scan shift), and is signed off
 at ss (100 C, 1.60 V) for setup and at ss and ff (-40 C, 1.95 V) for hold.
-The figures in these notes come from run 06, the rebuild of release 1.0.1,
-whose layout is that of run 05, unless another run is named.
+The figures in these notes come from run 08, the sign-off of release 2.0,
+unless another run is named.
 
 1. Views
 ========
@@ -117,16 +117,16 @@ fill on met1 to met4 on the kit's fill layers. It has no fill on met5.
 The kit's density rules pass on the filled block. They take each layer with
 its fill over the whole die and require at least 40% of it to be clear,
 that is at most 60% metal. The table gives the density that the rules
-measured in the sign-off run of release 1.0.1 (run 06).
+measured in the sign-off run of release 2.0 (run 08).
 
 =====  ==============  ===========
 Layer  Metal density   Clear area
 =====  ==============  ===========
-li1    15.8%           84.2%
-met1   22.6%           77.4%
-met2   17.7%           82.3%
-met3   15.3%           84.7%
-met4   22.2%           77.8%
+li1    16.1%           83.9%
+met1   23.0%           77.0%
+met2   18.2%           81.8%
+met3   15.7%           84.3%
+met4   22.1%           77.9%
 met5   11.5%           88.5%
 =====  ==============  ===========
 
@@ -135,11 +135,12 @@ run, so a chip that needs local density within windows must check it on
 its own layout.
 
 At the sustained workload (60 MSps, the bench run ``workload``) the block
-draws 132.5 mW, of which 41.0 mW is the six SRAMs at the 4 mW each that the
-specification assumes. The SRAMs have a typical view only, so this figure
-is an estimate. The static IR drop of the block alone, fed at its met5 pins,
-is 0.035% (0.63 mV). The chip's own drop down to those pins adds to it, and
-the sum must stay within 3% of each rail.
+draws 105.1 mW, of which 41.0 mW is the six SRAMs at the 4 mW each that the
+specification assumes (release 1.0.1 drew 132.5 mW). The SRAMs have a
+typical view only, so this figure is an estimate. The static IR drop of the
+block alone, fed at its met5 pins, is 0.034% (0.61 mV). The chip's own drop
+down to those pins adds to it, and the sum must stay within 3% of each
+rail.
 
 4. Clocks and resets
 ====================
@@ -159,15 +160,15 @@ gates.
 
 The insertion delays from each clock pin to the block's registers, without
 derates, are given below for the chip's clock balancing (``make insertion``
-on the routed layout of run 05).
+on the routed layout of run 08).
 
 ==========  ===========================  ===========================  ===========================
 Clock       ss 100 C 1.60 V (ns)         tt 25 C 1.80 V (ns)          ff -40 C 1.95 V (ns)
 ==========  ===========================  ===========================  ===========================
-clk_core    2.834 to 3.187               1.576 to 1.761               1.050 to 1.172
-clk_cfg     3.077 to 3.098               1.671 to 1.702               1.108 to 1.135
-rx_fclk     1.544 to 1.755               0.840 to 0.970               0.557 to 0.651
-scan_clk    2.961 to 3.962               1.635 to 2.198               1.087 to 1.465
+clk_core    2.988 to 3.316               1.642 to 1.844               1.094 to 1.227
+clk_cfg     3.074 to 3.181               1.668 to 1.727               1.103 to 1.144
+rx_fclk     1.562 to 1.818               0.850 to 0.993               0.562 to 0.664
+scan_clk    3.003 to 4.049               1.661 to 2.263               1.103 to 1.510
 ==========  ===========================  ===========================  ===========================
 
 After power-up ``rst_rx_n`` and ``rst_core_n`` must be low together at least
@@ -193,8 +194,8 @@ Ports                  Clock              Budget outside the block
 =====================  =================  ======================================
 
 The lane window is defined at the block's pins. The block meets it with
-slack of its own: the worst lane edge has +0.616 ns of setup and +0.999 ns of
-hold at ss, and +0.880 ns and +1.148 ns at ff (Carnlough-TRK lane capture
+slack of its own: the worst lane edge has +0.630 ns of setup and +0.983 ns of
+hold at ss, and +0.884 ns and +1.141 ns at ff (Carnlough-TRK lane capture
 report). That slack is the block's margin and is not given to the chip. The
 ADC's window at its pads must therefore arrive at the block's pins whole,
 so the chip's routes from the pads to ``rx_d``, ``rx_v`` and ``rx_fclk``
@@ -207,19 +208,22 @@ pads.
 
 The block has eight scan chains of muxed-D registers, each running from
 ``scan_in[i]`` to ``scan_out[i]`` on the south edge and shifted on
-``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. They hold 9,191
-registers. Chains 0 to 6 stay on the clk_core tree. Chain 7 passes from
-clk_core to rx_fclk and then to clk_cfg, each time through a lock-up latch
-(``sky130_fd_sc_hd__dlxtn_1``) clocked by the tree that it leaves. No link of
-any chain is inverted. The scan chain view lists each chain's ports, length,
-clock trees, lock-up latches and first and last register.
+``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. They hold 9,217
+registers. ``scan_en`` opens every clock gate, so shift reaches every
+register behind a gate. Chains 0 to 6 stay on the clk_core tree. Chain 7
+passes from clk_core to rx_fclk and then to clk_cfg, each time through a
+lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) clocked by the tree that it
+leaves. No link of any chain is inverted. The scan chain view lists each
+chain's ports, length, clock trees, lock-up latches and first and last
+register.
 
 =========  ============  ==========================================  ===============
 Chain      Length        Clock trees (registers)                     Lock-up latches
 =========  ============  ==========================================  ===============
-0 to 6     1,149 each    clk_core                                    0
-7          1,148         clk_core (428), rx_fclk (449), clk_cfg      2 (at positions
-                         (271)                                       428 and 878)
+0          1,153         clk_core                                    0
+1 to 6     1,152 each    clk_core                                    0
+7          1,152         clk_core (412), rx_fclk (449), clk_cfg      2 (at positions
+                         (291)                                       412 and 862)
 =========  ============  ==========================================  ===============
 
 The 42 capture registers of the lanes are off the chains, so their stuck-at

@@ -674,14 +674,15 @@ of it and the register keeps its own condition as a hold multiplexer. A
 register that loads on the superset without a hold multiplexer is one whose
 value is read only in the cycles where the exact condition held.
 
-The table lists the banks by unit. Duty is the share of clock cycles in which
-the enable holds at the workload (8PSK, 2 samples per symbol, 60 MSps), as
+The table lists the banks by unit, 118 banks of 8,011 registers in all, as
+synthesis builds them. Duty is the share of clock cycles in which the
+enable holds at the workload (8PSK, 2 samples per symbol, 60 MSps), as
 measured in the top-level testbench's workload run.
 
 =====================  ================================================  =========  ========  ==========
 Unit                   Banks and enables                                 Registers  Banks     Duty
 =====================  ================================================  =========  ========  ==========
-matched_filter         taps on the input valid, products and outputs      1,008     13        77%
+matched_filter         taps on the input valid, products and outputs      996       13        77%
                        on their stage valids, sample index
 timing_recovery        sample window and controller on the input valid,   1,101     23        77%, 39%
                        interpolator stages, context, Gardner detector
@@ -693,9 +694,9 @@ carrier_recovery       derotator, slicer stages, amplitude tracker,       1,409 
                        table and thresholds one to three cycles after
                        the phase or amplitude moves
 decision_queue         each of the 16 entries on its own write            1,904     16        2.4% each
-diff_align             stages 2 to 6, interpolator stages 2 and 3 and     1,011     15        39%
+diff_align             stages 2 to 6, interpolator stages 2 and 3 and     1,005     17        39%
                        products on the decision valids
-correlator             products, power sums, the sums and count on a      816       10        39%
+correlator             products, power sums, the sums and count on a      857       12        39%
                        clear or a summed product, the result on the end
                        of an integration
 normalizer             operands on start, remainder and quotient on the   267       4         below 1%

@@ -28,6 +28,9 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 06     sign-off, SIGNOFF PASS      +0.616    0       +0.106             0      70,474      748,554 um2, 48.05%
 07     ECO 1 script, before fill   +0.336    0       +0.087             0
 07     ECO 1 sign-off              +0.618    0       +0.107             0      70,871      752,279 um2, 48.14%
+08     tree stage, trial of gates  +0.399    0       +0.150
+08     sign-off, working copy      +0.630    0       +0.118             0      73,498      769,871 um2, 48.56%
+08     release, SIGNOFF PASS       +0.630    0       +0.118             0      73,498      769,871 um2, 48.56%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
@@ -38,9 +41,12 @@ The records are Run 01 (first synthesis and MF_TAPS), Run 02 (first
 placement), Run 03 (first routed design and sign-off), Run 04 (project
 clock trees and sign-off), Run 05 (closure and the release rebuild) and
 Run 06 (release 1.0.1: functional timing run time, metal density and the
-scan select fault, on the same layout as run 05) and Run 07 (ECO 1 on the
+scan select fault, on the same layout as run 05) Run 07 (ECO 1 on the
 layout of release 1.0.1; its sign-off row has the equivalence item open on
-the tool, as its record says). The
+the tool, as its record says) and Run 08 (release 2.0: clock gating, its
+census and estimate, the placed trials of the clock tree and the sign-off
+against release 1.0.1). The run 08 trial row is the tree stage's own
+timing with the decision-queue entries gated in groups of eight. The
 run 05 GDS row gives the repair stage's own timing on the extracted layout,
 which is pessimistic against sign-off's (its record, section 1). The lane
 capture report of the release layout is the Carnlough-TRK lane capture

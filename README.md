@@ -7,80 +7,76 @@ source-synchronous DDR lanes, demodulates the sum channel without a beacon
 decision, correlates it with the difference channel and sends the pointing
 error, normalized by the sum power, on a 40-bit valid/ready stream. It is one
 flat block in sky130hd at 75 MHz with six 1024x8 SRAMs and an AXI4-Lite
-register file.
+register file. Release 2.0 gates the clocks of the registers that hold their
+value in most cycles, at register map revision 1.
 
-![Routed layout](runs/layout_routed.png)
+![Routed layout of release 2.0](runs/r08_layout.png)
 
-The picture shows the routed block (2,928 x 1,464 um) with its fill: the SRAM
-block in the south-east, the clock lines of clk_core rising along the block's
-west edge from the south pins, and the lanes at the north centre.
+The picture shows the routed block of release 2.0 (2,928 x 1,464 um): the
+SRAM block in the south-east, the clock lines of clk_core rising along the
+block's west edge from the south pins, and the lanes at the north centre.
 
 ## Targets and results
 
-The figures come from run 06, the rebuild of release 1.0.1 from a clean
-clone (commit b392d73, see Release below), unless another run is named. Its
-layout and figures are those of run 05, the rebuild of release 1.0.
-
-ECO 1 (release 1.1, run 07) keeps every target on its layout: setup
-+0.618 ns (func, ss), hold +0.127 ns (func, ff) and +0.107 ns (shift, ff),
-the same clock skews and insertion within 0.01 ns, the 42 lane edges within
-budget, utilization 48.14%, the same outline and pins, and 0 DRC markers
-(run 07 record, sections 4 and 5).
+The figures come from run 08, release 2.0 built from a clean clone
+(commit ba819e1, see Release below), unless another run is named.
 
 | Target (customer's requirements) | Measured | Source |
 |---|---|---|
-| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.616 ns worst setup slack (func, ss) | sign-off, run 06 |
-| scan_clk 25 MHz, shift mode | +6.692 ns setup at ss, +0.106 ns hold at ff | sign-off, run 06 |
-| Hold at ss and ff, 50 ps uncertainty | +0.127 ns (func, ff), +0.106 ns (shift, ff) | sign-off, run 06 |
-| Lane window 1.3 ns around each edge, both corners | setup +0.616 to +0.932 ns, hold +0.999 to +1.190 ns over 42 lane edges | lane capture report, run 05 |
-| Per-lane data-to-clock skew within 0.4 ns | -0.190 to -0.008 ns at ss, -0.085 to -0.006 ns at ff | lane capture report, run 05 |
-| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.211 ns, 1.755 ns at ss (1.739 ns at the capture registers) | clock report, run 06 |
-| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.354 ns, 3.187 ns at ss | clock report, run 06 |
-| AXI4-Lite budgets 12 ns, stream 5.5 ns | met, port skew 0.130 ns | sign-off, run 06 |
-| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, fixed at the RTL freeze | sign-off goal, run 06 |
-| Utilization 46% | 46.1% at the floorplan, 48.05% on the routed layout | floorplan and utilization check, run 06 |
-| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 06 |
-| Static IR drop within 3% per rail, 4 mW per SRAM | 0.035% (0.63 mV), fed at the met5 pins (estimate) | sign-off, run 06 |
-| About 40,000 cells | 57,489 at MF_TAPS 7, the lowest accepted | run 01 |
-| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 06 |
-| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI on commit b392d73 |
-| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI on commit b392d73 |
+| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.630 ns worst setup slack (func, ss) | sign-off, run 08 |
+| scan_clk 25 MHz, shift mode | +5.194 ns setup at ss, +0.118 ns hold at ff | sign-off, run 08 |
+| Hold at ss and ff, 50 ps uncertainty | +0.132 ns (func, ff), +0.118 ns (shift, ff) | sign-off, run 08 |
+| Lane window 1.3 ns around each edge, both corners | setup +0.630 to +0.938 ns, hold +0.983 to +1.186 ns over 42 lane edges | lane capture report, run 08 |
+| Per-lane data-to-clock skew within 0.4 ns | -0.205 to -0.020 ns at ss, -0.092 to -0.011 ns at ff | lane capture report, run 08 |
+| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.256 ns, 1.818 ns at ss (1.753 ns at the capture registers) | clock report, run 08 |
+| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.329 ns, 3.316 ns at ss (release 1.0.1: 0.354 ns, 3.187 ns) | clock report, run 08 |
+| Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 08 |
+| AXI4-Lite budgets 12 ns, stream 5.5 ns | met, port skew 0.142 ns | sign-off, run 08 |
+| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 08 |
+| Utilization 46% | 45.5% at the floorplan, 48.56% on the routed layout | floorplan and utilization check, run 08 |
+| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 08 |
+| Static IR drop within 3% per rail, 4 mW per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | sign-off, run 08 |
+| Power at the workload at most 119.48 mW (release 2.0 goal: census estimate 116.00 mW plus 3%) | 105.1 mW (release 1.0.1: 132.47 mW) | sign-off goal, run 08 |
+| About 40,000 cells | 58,236 at MF_TAPS 7, the lowest accepted | synthesis, run 08 |
+| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 08 |
+| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI on commit ba819e1 |
+| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI on commit ba819e1 |
 
 Beyond the targets, sign-off found 0 DRC markers, a clean LVS, 0 router and
-antenna violations, power of 132.5 mW at the workload (an estimate on the
-SRAMs' typical view), and coverage of 98.8% of lines and 98.1% of
-branches. The scan shift simulation passed through all eight chains, and
-the four-state reset simulation found no control output unknown after
-reset. The per-lane capture report is in [runs/capture_report.rst](runs/capture_report.rst).
+antenna violations, and coverage of 99.2% of lines and 95.5% of
+branches. The power figure rests on the SRAMs' typical view and is an
+estimate. The scan shift simulation passed through all eight chains, and
+the four-state reset simulation found no control output and no clock gate
+enable unknown after reset. The per-lane capture report is in
+[runs/capture_report.rst](runs/capture_report.rst).
 
 ## Status
 
-Closed: release 1.0.1 is signed off. In run 06 a clean clone of it,
-built into an empty folder, gave SIGNOFF PASS with `make signoff`, whose
-project scripts all passed, and `signoff run signoff/carnlough_trk.toml
---release` passed. `make views` built and checked every hand-off view. The
-pending list holds no item of the release. The RTL is frozen at commit
-77ca3e9; later RTL changes need a reason from a report, a review or a
-failing test, and come as ECOs.
-
-The main branch now works towards release 2.0, a respin for power with
-clock gating on the revision 1 sources: ECO 1's RTL, model and bench
-changes are in `rtl/`, `model/`, `tb/` and `tests/`, and ECO 1's patches,
-layout script and sign-off configuration have left the main branch with
-their `tool:` row. Release 1.1 (ECO 1) is built from its own commit,
-fcf1f5b, and release 1.0.1 from its own, b392d73 (Release, below). Until
-release 2.0 is laid out, the figures above are release 1.0.1's.
+Closed: release 2.0 is signed off. In run 08 a clean clone of it, built
+into an empty folder, gave SIGNOFF PASS with `make signoff`, whose project
+scripts all passed, and `signoff run signoff/carnlough_trk.toml --release`
+passed. `make views` built and checked every hand-off view. The pending
+list holds no item. The clock gating is described in the Carnlough-TRK
+specification, section 8.1, and the census, estimate, trials and results
+in the [run 08 record](runs/r08_release_2_0.rst).
 
 Open points, written down but not blocking sign-off:
 
-- The cell count is 57,489 against the planned 40,000, with MF_TAPS at the
-  lowest accepted value; run 01 gives the count per unit and the cause.
+- The cell count is 58,236 against the planned 40,000, with MF_TAPS at
+  the lowest accepted value; run 01 gives the count per unit and the cause.
 - Power, IR drop and paths through the SRAMs rest on their typical-only
   view and are estimates. The IR drop is the block's own, from its met5
   pins; the chip's drop to those pins adds to it.
-- One mutant of each sign-off draw survives the benches (94 of the first,
-  110 of the second). Both are proved to change no output from reset
-  (`make mutant-proofs`, run 06), and sign-off still lists them.
+- Seven mutants of the sign-off draws survive the locked benches. Survivor
+  95 is proved to change no output (`make mutant-proofs`). For 7, 92, 105,
+  110 and 116 the proofs show only the first step (the changed register is
+  read only behind its valid, or equals the original out of reset); that
+  they change no output is argued from the RTL, not proved. Survivor 103
+  (`s_axil_awready` stuck at 1 in the settings write of `cfg_amp_init`)
+  changes an output: with the settings gate open during reset, it writes
+  AMP_CTRL from the idle AXI lines at the first clock after reset, which no
+  locked bench run drives. It is listed, not caught (run 08 record,
+  section 4).
 - Crosstalk and electromigration were not checked (Carnlough-TRK
   integration notes, section 7). Metal density is checked over the whole
   die only.
@@ -91,36 +87,57 @@ Open points, written down but not blocking sign-off:
 ## Building and testing
 
 The project needs the `signoff` command (the sign-off checks), Verilator,
-OpenROAD-flow-scripts, OpenROAD, OpenSTA, KLayout, Python 3 and the sky130A
-kit with its SRAM macros, plus the synthesis, layout, simulation and
-equivalence tools listed in [tools/README.rst](tools/README.rst), which also
-says which tool runs each step.
+OpenROAD-flow-scripts, OpenROAD, OpenSTA, KLayout, SymbiYosys, Python 3 and
+the sky130A kit with its SRAM macros, plus the synthesis, layout,
+simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step.
 
 The test command, which CI runs, is:
 
     make ci
 
 It runs the unit, core-level and top-level benches, the sign-off
-command's function checks (which run the top-level bench), the flow to
-placement with its checks, the equivalence check, the early sign-off run
-and the floorplan check: eleven steps.
+command's function checks (which run the top-level bench and the mutants),
+the flow to placement with its checks, the equivalence check, the early
+sign-off run and the floorplan check: eleven steps, in about 11
+minutes.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
-the project's own scripts on it (about 40 minutes, release 1.0.1). Only one sign-off run may
-go at a time on a machine of 48 GB, since two side by side ran out of
-memory. `make views` then writes and checks the hand-off views (about
-2 minutes with `make -j4 views`). The release's
-stages are also targets: `make synth floorplan global_place place cts
-global_route eco route gds def picture`. Every stage runs on 4 threads,
-which the make file fixes. `build/` may be a link to a cache folder; it is
-not part of the repository.
+the project's own scripts on it (about 55 minutes). Only one
+sign-off run may go at a time on a machine of 48 GB, since two side by side
+ran out of memory. `make views` then writes and checks the hand-off views
+(about 2 minutes with `make -j4 views`). The stages are also targets:
+`make synth floorplan global_place place cts global_route eco route gds def
+picture`. Every stage runs on 4 threads, which the make file fixes.
+`build/` may be a link to a cache folder; it is not part of the
+repository.
 
 ## Release
 
+### Release 2.0
+
+Release 2.0 is commit ba819e1. It starts from the revision 1 sources
+(ECO 1 applied to `rtl/`, `model/`, `tb/` and `tests/`), gates the clocks
+of 8,011 registers in 118 banks and lays the block out again from
+synthesis in the outline of release 1.0.1. A clean clone of it was built
+into an empty build folder, one sign-off run at a time (run 08,
+2026-12-26); its records are in the commit after it:
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff` | synthesis to GDS with the repair stage, then `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels` and project scripts `7 passed, 0 failed`; final DEF equal to the working copy's | 55 min |
+| `make -j4 views` | every view built and checked, six SDC checks passed | 2.3 min |
+| `signoff run signoff/carnlough_trk.toml --release` | `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels`, twelve faults caught | 46 min |
+| `.ci/run` (`make ci`), separate clean clone, empty HOME, beside `make signoff` | 11 passed, 0 failed | 10.6 min |
+
+Lock is not applicable in a clone that has no locked limits beside it;
+`signoff lock` in the working copy gives `LOCK PASS`. The longest check was
+DRC, 35 minutes of the 90 that the command allows it.
+
 ### Release 1.1
 
-Release 1.1 is commit fcf1f5b and is built from that commit; the main
+Release 1.1 is commit fcf1f5b and is built from its own commit; the main
 branch no longer carries its patches, layout script or sign-off
 configuration. It adds ECO 1, the registers `ERROR_I`
 and `ERROR_Q` and `INFO.REVISION` (register map revision 1), as a functional
@@ -153,7 +170,7 @@ the release and 22 for the ECO, of the 90 that the command allows it.
 
 ### Release 1.0.1
 
-Release 1.0.1 is commit b392d73. It changes no RTL and no layout against
+Release 1.0.1 is commit b392d73 and is built from its own commit. It changes no RTL and no layout against
 release 1.0 (commit f5d95a3): the functional constraints bound the scan data
 pins in a form that the timer handles 25 times faster, the kit's metal
 density rules run on the filled block, and the scan select check is a
