@@ -30,6 +30,7 @@
     "rtl/normalizer.sv",
     "rtl/err_stream.sv",
     "rtl/trk_core.sv",
+    "rtl/revision_ties.sv",
     "rtl/cfg_regs.sv",
     "rtl/carnlough_trk.sv"
   ],

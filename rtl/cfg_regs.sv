@@ -92,8 +92,7 @@ module cfg_regs (
   localparam logic [15:0] RESET_AMP_INIT    = 16'h2000;
   localparam logic [3:0]  RESET_AMP_SHIFT   = 4'h6;
 
-  localparam logic [7:0]  REVISION   = 8'd1;
-  localparam logic [31:0] INFO_VALUE = {8'h00, REVISION, 8'(trk_pkg::LAG), 8'(trk_pkg::MF_TAPS)};
+  localparam logic [7:0] REVISION = 8'd1;
 
   logic        active;
   logic        port_ready;
@@ -131,6 +130,7 @@ module cfg_regs (
   logic [15:0] framing_errors;
   logic [15:0] overflows;
   logic [31:0] read_value;
+  logic [7:0]  revision;
   logic [19:0] newest_i;
   logic [19:0] newest_q;
   logic [19:0] error_q_read;
@@ -361,6 +361,14 @@ module cfg_regs (
     end
   end
 
+  // Revision of the register map, changeable in metal
+  revision_ties #(
+    .VALUE (REVISION)
+  ) u_revision (
+    .revision (revision)
+  );
+
+  // Read multiplexer
   always_comb begin
     read_value = 32'd0;
     case (read_index)
@@ -377,7 +385,7 @@ module cfg_regs (
       INDEX_OVERRUNS:       read_value = {16'd0, overruns};
       INDEX_SAMPLES:        read_value = samples;
       INDEX_ALIGN_DROPS:    read_value = {16'd0, align_drops};
-      INDEX_INFO:           read_value = INFO_VALUE;
+      INDEX_INFO:           read_value = {8'h00, revision, 8'(trk_pkg::LAG), 8'(trk_pkg::MF_TAPS)};
       INDEX_ERROR_I:        read_value = {{12{newest_i[19]}}, newest_i};
       INDEX_ERROR_Q:        read_value = {{12{error_q_read[19]}}, error_q_read};
       default: begin

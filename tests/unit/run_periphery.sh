@@ -39,7 +39,7 @@ front_end=(
   "$rtl/sync_bit.sv" "$rtl/reset_sync.sv" "$rtl/rx_capture.sv" "$rtl/event_counter.sv"
   "$rtl/gray_sync.sv" "$rtl/rx_fifo.sv"
 )
-periphery=("$rtl/trk_pkg.sv" "$rtl/clock_mux.sv" "$rtl/clock_gate.sv" "${front_end[@]}" "$rtl/cfg_regs.sv")
+periphery=("$rtl/trk_pkg.sv" "$rtl/clock_mux.sv" "$rtl/clock_gate.sv" "${front_end[@]}" "$rtl/revision_ties.sv" "$rtl/cfg_regs.sv")
 
 # ============================================================================
 # Lint
