@@ -54,6 +54,15 @@ export PDN_TCL              = $(FLOW_DIR)/scripts/pdn.tcl
 export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL      = $(FLOW_DIR)/scripts/tapcell.tcl
 
+# Spare-cell groups, fixed after the taps on a grid of at most this pitch
+# (um), outside the lane capture zone (depth from the core's north edge, um),
+# and the revision tie cells of the register file
+export POST_TAPCELL_TCL = $(FLOW_DIR)/scripts/spares.tcl
+export SPARE_PREFIX     = spare_
+export SPARE_PITCH      = 150
+export SPARE_LANE_ZONE  = 40
+export REVISION_CELLS   = u_cfg.u_revision.g_bit*.u_tie
+
 # Signals and clocks on met1 to met4, the grid on met4 and met5
 export MIN_ROUTING_LAYER     = met1
 export MAX_ROUTING_LAYER     = met4
@@ -131,5 +140,11 @@ export ECO_SLEW_MARGIN  = 10
 # on met5. The stream map copy puts fill on the kit's fill layers. Both are
 # run-time copies made by the top make file, and override the platform's.
 export USE_FILL = 1
+
+# Free sites take decap cells wherever three sites or more are free, and
+# fill cells in the narrower gaps
+export FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+                    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 \
+                    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
 override export FILL_CONFIG       = $(BUILD_DIR)/views/fill.json
 override export KLAYOUT_TECH_FILE = $(BUILD_DIR)/views/sky130hd.lyt

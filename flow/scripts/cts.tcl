@@ -236,9 +236,14 @@ proc sink_clusters {sinks size} {
     }
     set centres [lmap group $members {centroid $group}]
   }
+  # K-means can leave a cluster well over the size, whose tree then grows a
+  # level deeper and sets the insertion of the whole clock, so a cluster
+  # over a fifth above the size is split again.
   set clusters {}
   foreach group $members {
-    if {[llength $group]} {
+    if {[llength $group] > 1.2 * $size && [llength $group] < [llength $sinks]} {
+      lappend clusters {*}[sink_clusters $group $size]
+    } elseif {[llength $group]} {
       lappend clusters $group
     }
   }

@@ -7,6 +7,25 @@ set block [ord::get_db_block]
 set tech  [$db getTech]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Revision tie cells
+# Their constant outputs would otherwise be handed to new tie cells beside
+# each reader, and the cells removed, leaving nothing to change in metal.
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {[string match $::env(REVISION_CELLS) [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_cells
+  }
+}
+if {$revision_cells != 8} {
+  error "floorplan.tcl: $revision_cells revision tie cells match $::env(REVISION_CELLS), expected 8"
+}
+
 # Cell and macro area
 # Scan flops replace the plain ones after this step, so each flop is counted
 # at the area of its scan twin.

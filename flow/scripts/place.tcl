@@ -5,84 +5,9 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Sites taken in each row, by placed cells such as the taps and by hard
-# placement blockages
-set taken [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
-  }
-}
-foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} continue
-  set area [$blockage getBBox]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      dict lappend taken [$box yMin] [list [$area xMin] [$area xMax]]
-    }
-  }
-}
-
-# Fix one cell on the free site nearest to a point
-# Distance is counted along x and y, as the wire runs. In each row the first
-# free site outwards from x is the nearest one, up to 20 um away.
-proc place_near {block inst x y} {
-  upvar taken taken
-  set dbu   [$block getDbUnitsPerMicron]
-  set width [[$inst getMaster] getWidth]
-  set x     [expr {$x * $dbu}]
-  set y     [expr {$y * $dbu}]
-  set rows  {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}] $row]
-  }
-  set best_cost Inf
-  foreach entry [lsort -real -index 0 $rows] {
-    lassign $entry row_distance row
-    if {$row_distance >= $best_cost} break
-    set box   [$row getBBox]
-    set step  [[$row getSite] getWidth]
-    set first [expr {round(($x - $width / 2.0 - [$box xMin]) / $step)}]
-    set spans {}
-    if {[dict exists $taken [$box yMin]]} {
-      set spans [dict get $taken [$box yMin]]
-    }
-    for {set offset 0} {$offset * $step < 20 * $dbu} {incr offset} {
-      set found 0
-      foreach site [list [expr {$first + $offset}] [expr {$first - $offset}]] {
-        set left  [expr {[$box xMin] + $site * $step}]
-        set right [expr {$left + $width}]
-        if {$left < [$box xMin] || $right > [$box xMax]} continue
-        set free 1
-        foreach span $spans {
-          if {$left < [lindex $span 1] && $right > [lindex $span 0]} {
-            set free 0
-            break
-          }
-        }
-        set cost [expr {$row_distance + abs(($left + $right) / 2.0 - $x)}]
-        if {$free && $cost < $best_cost} {
-          set best_cost $cost
-          set best      [list $row $left $right]
-          set found     1
-        }
-      }
-      if {$found} break
-    }
-  }
-  if {$best_cost == Inf} {
-    error "place.tcl: no free site near ([expr {$x / $dbu}], [expr {$y / $dbu}]) for [$inst getName]"
-  }
-  lassign $best row left right
-  set bottom [[$row getBBox] yMin]
-  $inst setOrient [$row getOrient]
-  $inst setLocation $left $bottom
-  $inst setPlacementStatus FIRM
-  dict lappend taken $bottom [list $left $right]
-}
+# Sites taken in each row, and placement of single cells on free sites
+source [file join [file dirname [info script]] sites.tcl]
+set taken [taken_sites $block]
 
 # Registers whose D pins a net drives directly
 proc registers_on {net} {

@@ -43,3 +43,6 @@ foreach inst [$block getInsts] {
   incr moved
 }
 puts "Cells moved off the SRAM block: $moved"
+
+# Revision tie cells beside the read logic
+source [file join [file dirname [info script]] revision_cells.tcl]
