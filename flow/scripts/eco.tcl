@@ -77,9 +77,13 @@ proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
 }
 
+# Fill and decap cells
+# The decap cells are core cells to the database, not fillers, so they are
+# taken out by name with the fill cells, or repair would find no free site.
+set fill_masters $::env(FILL_CELLS)
 set masters_before [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isFiller]} continue
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} continue
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 set pins_before [dict create]
@@ -89,6 +93,11 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+  }
+}
 global_route -start_incremental
 
 # Each repair changes only what misses its margin. Setup repair keeps the
@@ -101,7 +110,12 @@ repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 # The SRAM views carry only an assumed gate area, and the sign-off antenna
 # check has found a long met3 wire at an SRAM input that the router's own
 # check passed. Each SRAM input other than a clock therefore gets a diode of
-# its own beside the pin, which the legalization below places.
+# its own, fixed on the free site nearest the pin, which for a pin on the
+# side of a macro lies beyond the 20 um halo. Left to legalization, one
+# diode went 480 um from its pin to the far side of the SRAM, and the wire
+# round the macro missed the slew limit.
+source [file join [file dirname [info script]] sites.tcl]
+set taken [taken_sites $block]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set dbu [$block getDbUnitsPerMicron]
 set diodes 0
@@ -114,8 +128,7 @@ foreach sram [$block getInsts] {
     set diode [odb::dbInst_create $block $diode_master sram_diode_$diodes]
     [$diode findITerm DIODE] connect $net
     set pin [$iterm getBBox]
-    $diode setLocation [expr {[$pin xCenter]}] [expr {[$pin yCenter]}]
-    $diode setPlacementStatus PLACED
+    place_near $block $diode [expr {[$pin xCenter] / double($dbu)}] [expr {[$pin yCenter] / double($dbu)}] 0 40
     incr diodes
   }
 }

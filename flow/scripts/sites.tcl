@@ -29,9 +29,9 @@ proc taken_sites {block {fixed_only 0}} {
 
 # Fix one cell on the free site nearest to a point
 # Distance is counted along x and y, as the wire runs. In each row the first
-# free site outwards from x is the nearest one, up to 20 um away. Padding
+# free site outwards from x is the nearest one, up to reach um away. Padding
 # keeps that many free sites on either side of the cell.
-proc place_near {block inst x y {padding 0}} {
+proc place_near {block inst x y {padding 0} {reach 20}} {
   upvar taken taken
   set dbu   [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
@@ -53,7 +53,7 @@ proc place_near {block inst x y {padding 0}} {
     if {[dict exists $taken [$box yMin]]} {
       set spans [dict get $taken [$box yMin]]
     }
-    for {set offset 0} {$offset * $step < 20 * $dbu} {incr offset} {
+    for {set offset 0} {$offset * $step < $reach * $dbu} {incr offset} {
       set found 0
       foreach site [list [expr {$first + $offset}] [expr {$first - $offset}]] {
         set left  [expr {[$box xMin] + $site * $step}]
