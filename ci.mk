@@ -8,7 +8,8 @@ comma  := ,
 
 # Steps, in the order in which they run
 CI_STEPS := tables unit-loops unit-datapath unit-periphery core signoff-function \
-            flow flow-checks equivalence signoff-early floorplan
+            flow flow-checks flow-checks-bad equivalence signoff-early floorplan floorplan-bad \
+            revision revision-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -123,6 +124,13 @@ ci-floorplan:
 	DEF=$(CI_DEF) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
+# Revision tie cells on the INFO read path
+ci-revision:
+	@$(call ci_require,openroad $(firstword $(LAYOUT)))
+	@$(MAKE) --no-print-directory $(CI_DEF)
+	DEF=$(CI_DEF) LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	openroad -exit -no_init -no_splash scripts/revision_check.tcl
+
 # ----------------------------------------------------------------------------
 # Bad input for the layout checks
 # ----------------------------------------------------------------------------
@@ -132,7 +140,9 @@ ci-flow-checks-bad:
 	mkdir -p $(CI_DIR)/bad
 	DATABASE=$(RESULTS)/3_3_place_gp.odb BAD_DATABASE=$(CI_DIR)/bad/placed.odb \
 	SDC_FILE=$(FLOW_SDC) BAD_SDC_FILE=$(CI_DIR)/bad/constraints.sdc \
-	$(LAYOUT) -exit -no_init tests/ci/make_bad_inputs.tcl
+	$(LAYOUT) -exit -no_init tests/ci/make_bad_inputs.tcl > $(CI_DIR)/bad/make_bad_inputs.log 2>&1 \
+	|| { tail -20 $(CI_DIR)/bad/make_bad_inputs.log; exit 1; }
+	grep '^make_bad_inputs:' $(CI_DIR)/bad/make_bad_inputs.log
 	@status=0; \
 	DATABASE=$(CI_DIR)/bad/placed.odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(CI_DIR)/bad/constraints.sdc \
 	SDC_SCAN_FREE=1 $(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl > $(CI_DIR)/bad/checks.log 2>&1 \
@@ -141,5 +151,40 @@ ci-flow-checks-bad:
 	for rule in sdc constrained unconstrained_paths macros supplies; do \
 	  grep -q "FAIL $$rule:" $(CI_DIR)/bad/checks.log || { echo "rule $$rule did not fail"; exit 1; }; \
 	done; \
+	pins=$$(sed -n 's/^make_bad_inputs: unclocked \([^ ]*\) on .*/\1/p' $(CI_DIR)/bad/make_bad_inputs.log); \
+	test $$(echo "$$pins" | grep -c .) -eq 2 || { echo "two unclocked registers were not planted"; exit 1; }; \
+	for pin in $$pins; do \
+	  grep -qxF "    $$pin" $(CI_DIR)/bad/checks.log || { echo "unclocked $$pin was not listed as a fault"; exit 1; }; \
+	done; \
 	test $$status -ne 0 || { echo "the checks passed the bad input"; exit 1; }; \
 	echo "the checks failed the bad input on every planted fault (exit $$status)"
+
+# A copy of the placed DEF with one fault, which the check must fail with
+# the given message: $(1) the script that plants it, $(2) the fault, $(3) the
+# check, $(4) the message
+bad_def = mkdir -p $(CI_DIR)/bad; \
+          FAULT=$(2) DEF=$(CI_DEF) BAD_DEF=$(CI_DIR)/bad/$(2).def LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+          openroad -exit -no_init -no_splash $(1) > $(CI_DIR)/bad/$(2)_plant.log 2>&1 \
+          || { tail -20 $(CI_DIR)/bad/$(2)_plant.log; exit 1; }; \
+          grep -v '^\[' $(CI_DIR)/bad/$(2)_plant.log | tail -3; \
+          status=0; \
+          DEF=$(CI_DIR)/bad/$(2).def LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+          openroad -exit -no_init -no_splash $(3) > $(CI_DIR)/bad/$(2).log 2>&1 || status=$$?; \
+          grep 'FAIL' $(CI_DIR)/bad/$(2).log | head -5; \
+          test $$status -ne 0 || { echo "$(2): the check passed the bad input"; exit 1; }; \
+          grep -qF '$(4)' $(CI_DIR)/bad/$(2).log || { echo "$(2): the check failed, but not with '$(4)'"; exit 1; }; \
+          echo "$(2): the check failed the bad input (exit $$status)"
+
+# One spare group removed, and one spare input left open
+ci-floorplan-bad:
+	@$(call ci_require,openroad)
+	@$(MAKE) --no-print-directory $(CI_DEF)
+	@$(call bad_def,tests/ci/spare_faults.tcl,missing_group,scripts/check_floorplan.tcl,FAIL spares: group spare_g050 is missing)
+	@$(call bad_def,tests/ci/spare_faults.tcl,floating_input,scripts/check_floorplan.tcl,FAIL spares: spare_g000_nand0/B is on no net)
+
+# Revision tie cells folded into constants, and two bits crossed
+ci-revision-bad:
+	@$(call ci_require,openroad)
+	@$(MAKE) --no-print-directory $(CI_DEF)
+	@$(call bad_def,tests/ci/fold_revision.tcl,folded,scripts/revision_check.tcl,FAIL 0 tie cells match)
+	@$(call bad_def,tests/ci/fold_revision.tcl,crossed,scripts/revision_check.tcl,g_bit[0].u_tie/HI does not reach)

@@ -11,7 +11,7 @@ LIBS_ss      := $(SLOW_LIB) $(SRAM_LIB)
 LIBS_ff      := $(FAST_LIB) $(SRAM_LIB)
 LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 
-.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization insertion mutant-proofs scan-enable
+.PHONY: signoff signoff-command signoff-project clocks capture-hold utilization revision insertion mutant-proofs scan-enable
 
 # ----------------------------------------------------------------------------
 # Everything from a clean checkout: layout, the command, then the scripts
@@ -33,7 +33,7 @@ signoff-command:
 # ----------------------------------------------------------------------------
 # The project's own scripts
 # ----------------------------------------------------------------------------
-PROJECT_CHECKS := clocks capture-hold utilization scan_shift fourstate mutant-proofs scan-enable
+PROJECT_CHECKS := clocks capture-hold utilization revision scan_shift fourstate mutant-proofs scan-enable
 
 # A dry run (make -n) prints each script's commands, and leaves the logs and
 # the summary of the last run as they are.
@@ -120,3 +120,7 @@ scan-enable: $(SRAM_LEF)
 # Utilization, outline, pins, macros, chains and layers on the routed DEF
 utilization: $(SRAM_LEF)
 	DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+# Revision tie cells on the INFO read path of the routed DEF
+revision: $(SRAM_LEF)
+	DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" openroad -exit -no_init -no_splash scripts/revision_check.tcl

@@ -54,6 +54,50 @@ set signal_layers   {met1 met2 met3 met4}
 set grid_layers     {met1 met4 met5}
 set lane_pattern    {^rx_(d\[[0-9]+\]|v)$}
 
+# Spare groups
+# 133 grid groups over the standard-cell area and 6 channel groups beside
+# the SRAM read registers, each cell named after its group and role, and
+# every group with its own tie cell. Active-low inputs are tied high, every
+# other input low.
+set spare_grid_groups    133
+set spare_channel_groups 6
+set spare_grid_contents {
+  dff    sky130_fd_sc_hd__dfxtp_1
+  dfr    sky130_fd_sc_hd__dfrtp_1
+  xor    sky130_fd_sc_hd__xor2_2
+  mux    sky130_fd_sc_hd__mux2_2
+  aoi    sky130_fd_sc_hd__a21oi_2
+  buf    sky130_fd_sc_hd__buf_4
+  nand0  sky130_fd_sc_hd__nand2_2
+  nand1  sky130_fd_sc_hd__nand2_2
+  nor0   sky130_fd_sc_hd__nor2_2
+  nor1   sky130_fd_sc_hd__nor2_2
+  inv0   sky130_fd_sc_hd__inv_2
+  inv1   sky130_fd_sc_hd__inv_2
+  diode0 sky130_fd_sc_hd__diode_2
+  diode1 sky130_fd_sc_hd__diode_2
+  tie    sky130_fd_sc_hd__conb_1
+}
+set spare_channel_contents {
+  dff    sky130_fd_sc_hd__dfxtp_1
+  mux    sky130_fd_sc_hd__mux2_2
+  nand0  sky130_fd_sc_hd__nand2_2
+  nor0   sky130_fd_sc_hd__nor2_2
+  inv0   sky130_fd_sc_hd__inv_2
+  inv1   sky130_fd_sc_hd__inv_2
+  diode0 sky130_fd_sc_hd__diode_2
+  tie    sky130_fd_sc_hd__conb_1
+}
+set spare_tied_high {RESET_B SET_B}
+
+# Manhattan reach from a logic cell to the nearest group (um). Each SRAM's eight read registers stand at its dout1
+# pins, which span about 180 um, with the channel group at their middle, so
+# the farthest is about 90 um along the channel plus the rows across it
+# (101.2 um on the first placed trial).
+set spare_reach         150.0
+set read_register_reach 110.0
+set revision_count      8
+
 # Cells that placement repair adds, by the names the resizer gives them
 set growth_pattern {^(input|output|rebuffer|split|wire|max_length|max_cap|load_slew|fanout|clone|place)[0-9]+$}
 
@@ -123,6 +167,12 @@ set die_width  [expr {$die_right - $die_left}]
 set die_height [expr {$die_top - $die_bottom}]
 set centre     [expr {($die_left + $die_right) / 2}]
 
+set spare_prefix [config_value SPARE_PREFIX]
+if {$spare_prefix eq ""} {
+  fail inputs "SPARE_PREFIX of the layout settings is empty"
+  finish
+}
+
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
@@ -170,6 +220,7 @@ foreach inst $macros {
   set master [$inst getMaster]
   set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+set spare_area 0.0
 set routed 0
 foreach inst $cells {
   set master [$inst getMaster]
@@ -178,20 +229,27 @@ foreach inst $cells {
     set routed 1
     continue
   }
+  if {[string match "${spare_prefix}*" [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+  }
   if {[regexp $growth_pattern [$inst getName]]} {
     set growth [expr {$growth + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# Spare cells are part of the base layers, so they count as logic cells.
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 set placed_utilization [expr {100 * ($cell_area + $growth + $macro_area) / $core_area}]
-set text [format "%.2f%% without placement growth, %.2f%% with it" $utilization $placed_utilization]
+set spare_points [expr {100 * $spare_area / $core_area}]
+set text [format "%.2f%% without placement growth, %.2f%% with it, spare cells %.0f um2 (%.2f points) included" \
+  $utilization $placed_utilization $spare_area $spare_points]
 if {$routed} {
   # A finished layout also holds the clock trees, hold buffers and delay
   # cells, which the growth pattern does not name, so the figure with
   # everything is judged against the target plus the allowance for them.
-  set text [format "%.2f%% of logic cells, taps and macros on the finished layout" $placed_utilization]
+  set text [format "%.2f%% of logic cells, taps and macros on the finished layout, spare cells %.0f um2 (%.2f points) included" \
+    $placed_utilization $spare_area $spare_points]
   if {$placed_utilization < $target_utilization - $utilization_tolerance
       || $placed_utilization > $target_utilization + $routed_growth} {
     fail utilization "$text, target $target_utilization, at most $routed_growth points of growth"
@@ -291,6 +349,7 @@ proc free_space {box side} {
 }
 
 set orientation_failures 0
+set read_registers {}
 foreach inst $macros box $macro_boxes {
   lassign $box x0 y0 x1 y1
   set sides {}
@@ -310,6 +369,7 @@ foreach inst $macros box $macro_boxes {
       }
     }
   }
+  lappend read_registers {*}$registers
   set sides [lsort -unique $sides]
   if {[llength $sides] != 1} {
     fail orientation "[$inst getName] has read pins on sides $sides"
@@ -372,19 +432,28 @@ foreach blockage [$block getBlockages] {
 # beside the SRAM pins, taps, the ties of SRAM inputs, and the buffers and
 # antenna diodes that repair puts in, the diodes beside the SRAM pins that
 # they protect. Filler and decap cells, which finishing puts in every gap of
-# the rows, carry no logic.
+# the rows, carry no logic. Of the spare cells it admits the channel groups
+# alone, by name, whatever their masters.
+set channel_spares [dict create]
+for {set group 0} {$group < $spare_channel_groups} {incr group} {
+  foreach {role master_name} $spare_channel_contents {
+    dict set channel_spares "${spare_prefix}c${group}_$role" 1
+  }
+}
 set keep_out_failures 0
 foreach inst $cells {
   if {![$inst isPlaced]} continue
   set box [box_um [$inst getBBox]]
   set master_name [[$inst getMaster] getName]
+  set spare [string match "${spare_prefix}*" [$inst getName]]
   foreach keep_out $keep_outs {
     lassign $keep_out what kind area
     if {![overlap $box $area]} continue
     if {$kind eq "soft"} {
-      if {[$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}
+      if {$spare && [dict exists $channel_spares [$inst getName]]} continue
+      if {!$spare && ([$inst getPlacementStatus] in {FIRM FIXED LOCKED COVER}
           || [[$inst getMaster] isEndCap] || [[$inst getMaster] isFiller]
-          || [regexp {__(tap|conb|buf|clkbuf|inv|clkinv|dlygate|dlymetal|diode|fill|decap)} $master_name]} {
+          || [regexp {__(tap|conb|buf|clkbuf|inv|clkinv|dlygate|dlymetal|diode|fill|decap)} $master_name])} {
         continue
       }
     }
@@ -397,7 +466,7 @@ foreach inst $cells {
 if {$keep_out_failures > 20} {
   fail keep-out "$keep_out_failures cells in all"
 } elseif {$keep_out_failures == 0} {
-  pass keep-out "no cell inside a halo, and only fixed registers, buffers and diodes in blockages"
+  pass keep-out "no cell inside a halo, and only fixed registers, buffers, diodes, decap and the channel spare groups in blockages"
 }
 
 # ----------------------------------------------------------------------------
@@ -717,6 +786,333 @@ foreach inst $capture {
 if {$chain_failures == 0} {
   pass chains [format "%d chains of %d to %d registers, %d capture registers off them" \
     $chain_count $shortest $longest [llength $capture]]
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+proc spare_fail {rule text} {
+  global spare_failures
+  dict incr spare_failures $rule
+  if {[dict get $spare_failures $rule] <= 20} {
+    fail $rule $text
+  }
+}
+set spare_failures [dict create spares 0 spare-place 0 spare-reach 0]
+
+proc plain {name} {
+  string map {\\ {}} $name
+}
+
+# Pins other than the cell's own on a net
+proc other_pins {net iterm} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
+}
+
+# Expected groups and cells
+set groups {}
+for {set group 0} {$group < $spare_grid_groups} {incr group} {
+  lappend groups [format "%sg%03d" $spare_prefix $group] $spare_grid_contents
+}
+for {set group 0} {$group < $spare_channel_groups} {incr group} {
+  lappend groups "${spare_prefix}c$group" $spare_channel_contents
+}
+set expected [dict create]
+foreach {group contents} $groups {
+  foreach {role master_name} $contents {
+    dict set expected "${group}_$role" $master_name
+  }
+}
+foreach inst $cells {
+  set name [$inst getName]
+  if {[string match "${spare_prefix}*" $name] && ![dict exists $expected $name]} {
+    spare_fail spares "[plain $name] ([[$inst getMaster] getName]) belongs to no spare group"
+  }
+}
+
+# SRAM block, its middle channel and the lane capture zone
+set sram_box {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set sram_box [box_um [$blockage getBBox]]
+  }
+}
+if {$sram_box eq "" || [llength $macros] == 0} {
+  spare_fail spare-place "no soft blockage over the SRAM block"
+  set sram_box {0 0 0 0}
+}
+set lower_tops {}
+set upper_bottoms {}
+set middle [expr {([lindex $sram_box 1] + [lindex $sram_box 3]) / 2}]
+foreach box $macro_boxes {
+  if {([lindex $box 1] + [lindex $box 3]) / 2 < $middle} {
+    lappend lower_tops [lindex $box 3]
+  } else {
+    lappend upper_bottoms [lindex $box 1]
+  }
+}
+if {[llength $lower_tops] && [llength $upper_bottoms]} {
+  set channel [list [lindex $sram_box 0] [tcl::mathfunc::max {*}$lower_tops] \
+                    [lindex $sram_box 2] [tcl::mathfunc::min {*}$upper_bottoms]]
+} else {
+  spare_fail spare-place "no middle channel between two rows of SRAMs"
+  set channel {0 0 0 0}
+}
+set lane_depth [config_value SPARE_LANE_ZONE]
+if {![string is double -strict $lane_depth] || [llength $lane_xs] == 0} {
+  spare_fail spare-place "no lane capture zone (SPARE_LANE_ZONE \"$lane_depth\", [llength $lane_xs] lane pins)"
+  set lane_zone {0 0 0 0}
+} else {
+  set lane_zone [list [expr {$lanes_west - 20.0}] [expr {$core_top - $lane_depth}] \
+                      [expr {$lanes_east + 20.0}] $core_top]
+}
+set halos {}
+foreach keep_out $keep_outs {
+  if {[lindex $keep_out 1] eq "hard"} {
+    lappend halos [lindex $keep_out 2]
+  }
+}
+
+# Cells, connections and places, group by group
+set centres {}
+set spare_cells 0
+set tied_clocks 0
+foreach {group contents} $groups {
+  set low  [$block findNet "${group}_lo"]
+  set high [$block findNet "${group}_hi"]
+  set group_cells {}
+  set xs {}
+  set ys {}
+  set present 0
+  foreach {role master_name} $contents {
+    if {[$block findInst "${group}_$role"] ne "NULL"} { incr present }
+  }
+  if {$present == 0} {
+    spare_fail spares "group $group is missing, all [expr {[llength $contents] / 2}] cells"
+    continue
+  }
+  foreach {role master_name} $contents {
+    set inst [$block findInst "${group}_$role"]
+    if {$inst eq "NULL"} {
+      spare_fail spares "${group}_$role is missing"
+      continue
+    }
+    lappend group_cells $inst
+    set master [$inst getMaster]
+    if {[$master getName] ne $master_name} {
+      spare_fail spares "${group}_$role is a [$master getName], expected $master_name"
+    }
+    if {[$master findMTerm SCD] ne "NULL" || [$master findMTerm SCE] ne "NULL"
+        || [dict exists $on_chain [$inst getName]]} {
+      spare_fail spares "${group}_$role is a scan register or on a chain"
+    }
+
+    # Connections
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set pin   "${group}_$role/[$mterm getName]"
+      set net   [$iterm getNet]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {$role eq "tie"} {
+        set wanted [expr {[$mterm getName] eq "LO" ? $low : ($high ne "NULL" ? $high : "")}]
+        if {$wanted eq ""} {
+          if {[other_pins $net $iterm] > 0} {
+            spare_fail spares "$pin drives [[$iterm getNet] getName], but the group has no high input"
+          }
+        } elseif {$net ne $wanted || $wanted eq "NULL"} {
+          spare_fail spares "$pin does not drive ${group}_[string tolower [$mterm getName]]"
+        }
+      } elseif {[$iterm isInputSignal]} {
+        set level [expr {[$mterm getName] in $spare_tied_high ? "hi" : "lo"}]
+        set wanted [expr {$level eq "hi" ? $high : $low}]
+        if {$net eq "NULL" || $wanted eq "NULL" || $net ne $wanted} {
+          spare_fail spares "$pin is on [expr {$net eq "NULL" ? "no net" : [plain [$net getName]]}], expected ${group}_$level"
+        } elseif {[$mterm getSigType] eq "CLOCK"} {
+          incr tied_clocks
+        }
+      } elseif {[other_pins $net $iterm] > 0} {
+        spare_fail spares "$pin drives [plain [$net getName]], expected open"
+      }
+    }
+
+    # Place
+    set box [box_um [$inst getBBox]]
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+      spare_fail spare-place "${group}_$role is [$inst getPlacementStatus], expected FIXED"
+    }
+    foreach halo $halos {
+      if {[overlap $box $halo]} {
+        spare_fail spare-place "${group}_$role stands in an SRAM halo"
+      }
+    }
+    if {[overlap $box $lane_zone]} {
+      spare_fail spare-place [format "%s stands in the lane capture zone at (%.1f, %.1f)" "${group}_$role" \
+        [lindex $box 0] [lindex $box 1]]
+    }
+    if {[dict exists $channel_spares "${group}_$role"]} {
+      lassign $box x0 y0 x1 y1
+      lassign $channel cx0 cy0 cx1 cy1
+      if {$x0 < $cx0 || $x1 > $cx1 || $y0 < $cy0 || $y1 > $cy1} {
+        spare_fail spare-place [format "%s at (%.1f, %.1f) is outside the middle SRAM channel" "${group}_$role" $x0 $y0]
+      }
+    } elseif {[overlap $box $sram_box]} {
+      spare_fail spare-place "${group}_$role stands in the SRAM block"
+    }
+    lappend xs [expr {([lindex $box 0] + [lindex $box 2]) / 2}]
+    lappend ys [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
+    incr spare_cells
+  }
+
+  # Nothing outside the group on its tie nets
+  foreach net [list $low $high] {
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ni $group_cells} {
+        spare_fail spares "[plain [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] is on [$net getName]"
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      spare_fail spares "[$net getName] reaches a port"
+    }
+  }
+  if {[llength $xs]} {
+    lappend centres [list $group [expr {[::tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                 [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+}
+if {[dict get $spare_failures spares] == 0} {
+  pass spares [format "%d grid and %d channel groups, %d cells, inputs tied, %d clock pins on tie nets, outputs open, off the chains" \
+    $spare_grid_groups $spare_channel_groups $spare_cells $tied_clocks]
+}
+if {[dict get $spare_failures spare-place] == 0} {
+  pass spare-place "every spare cell fixed, out of the halos and the lane capture zone, channel groups in the middle channel"
+}
+
+# Reach
+# Each logic cell is measured from its centre to the nearest group centre.
+# The groups are binned on a grid wider than the bound, so a nearer group
+# than one within the bound can only lie in the 3 x 3 bins around a cell.
+set bin [expr {$spare_reach + 10.0}]
+set bins [dict create]
+foreach centre $centres {
+  lassign $centre group x y
+  dict lappend bins "[expr {int(floor($x / $bin))}] [expr {int(floor($y / $bin))}]" $centre
+}
+
+proc nearest {x y} {
+  global bins bin centres
+  set column [expr {int(floor($x / $bin))}]
+  set row    [expr {int(floor($y / $bin))}]
+  set best   Inf
+  set group  ""
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {![dict exists $bins $key]} continue
+      foreach centre [dict get $bins $key] {
+        set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+        if {$distance < $best} {
+          set best $distance
+          set group [lindex $centre 0]
+        }
+      }
+    }
+  }
+  if {$best > $bin} {
+    foreach centre $centres {
+      set distance [expr {abs($x - [lindex $centre 1]) + abs($y - [lindex $centre 2])}]
+      if {$distance < $best} {
+        set best $distance
+        set group [lindex $centre 0]
+      }
+    }
+  }
+  list $best $group
+}
+
+# Cells whose centre lies in the SRAM block (the read registers, ties,
+# repair buffers and diodes of the channels) are reported apart. They are
+# not held to the bound, since the grid leaves the channels out and only
+# the read registers, which the channel groups serve, have one of their own.
+set worst {0 "" ""}
+set worst_block {0 "" ""}
+set measured 0
+set in_block 0
+foreach inst $cells {
+  set master [$inst getMaster]
+  if {![$inst isPlaced] || [$master isEndCap] || [$master isFiller]
+      || [regexp {__(tap|fill|decap|diode)} [$master getName]]
+      || [string match "${spare_prefix}*" [$inst getName]]} continue
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
+  lassign [nearest $x $y] distance group
+  lassign $sram_box bx0 by0 bx1 by1
+  if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+    incr in_block
+    if {$distance > [lindex $worst_block 0]} {
+      set worst_block [list $distance [plain [$inst getName]] $group]
+    }
+  } else {
+    incr measured
+    if {$distance > [lindex $worst 0]} {
+      set worst [list $distance [plain [$inst getName]] $group]
+    }
+  }
+}
+set worst_read {0 "" ""}
+foreach inst $read_registers {
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  lassign [nearest [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] distance group
+  if {$distance > [lindex $worst_read 0]} {
+    set worst_read [list $distance [plain [$inst getName]] $group]
+  }
+}
+
+if {[llength $centres] == 0 || $measured == 0} {
+  spare_fail spare-reach "no group or no logic cell to measure"
+} else {
+  lassign $worst distance name group
+  set text [format "%d logic cells within %.1f um of a group (%s to %s), bound %.0f um" \
+    $measured $distance $name $group $spare_reach]
+  if {$distance > $spare_reach} {
+    spare_fail spare-reach $text
+  } else {
+    pass spare-reach $text
+  }
+  lassign $worst_read distance name group
+  set text [format "%d SRAM read registers within %.1f um of a group (%s to %s), bound %.0f um" \
+    [llength $read_registers] $distance $name $group $read_register_reach]
+  if {[llength $read_registers] == 0 || $distance > $read_register_reach} {
+    spare_fail spare-reach $text
+  } else {
+    pass spare-reach $text
+  }
+  lassign $worst_block distance name group
+  puts [format "check_floorplan:      spare-reach: %d logic cells in the SRAM block, reported alone, farthest %.1f um (%s to %s)" \
+    $in_block $distance $name $group]
+}
+
+# Revision tie cells
+set revision_pattern [config_value REVISION_CELLS]
+set revision_cells {}
+foreach inst $cells {
+  if {$revision_pattern ne "" && [string match $revision_pattern [$inst getName]]} {
+    lappend revision_cells $inst
+  }
+}
+set loose [lmap inst $revision_cells {
+  expr {[$inst getPlacementStatus] in {FIRM FIXED LOCKED} ? [continue] : [plain [$inst getName]]}
+}]
+if {[llength $revision_cells] != $revision_count || [llength $loose]} {
+  fail revision-cells "[llength $revision_cells] cells match '$revision_pattern', expected $revision_count\
+    [expr {[llength $loose] ? ", not fixed: [join $loose {, }]" : ""}]"
+} else {
+  pass revision-cells "$revision_count revision tie cells fixed"
 }
 
 finish

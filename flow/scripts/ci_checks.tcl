@@ -33,6 +33,19 @@ foreach file [concat $::env(LIB_FILES) [list $::env(DATABASE) $::env(SDC_FILE)]]
   }
 }
 
+# Spare prefix and revision cells of the layout settings
+set repo        [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$repo/flow/config.mk"}]
+set rule        "print-%:\n\t@echo \$(\$*)\n"
+foreach name {SPARE_PREFIX REVISION_CELLS} {
+  if {[catch {exec make --no-print-directory -s -f $config_file -f - print-$name << $rule} value]
+      || [string trim $value] eq ""} {
+    puts "ci_checks: FAIL inputs: no $name in $config_file"
+    exit 1
+  }
+  set setting($name) [string trim $value]
+}
+
 foreach liberty $::env(LIB_FILES) {
   read_liberty $liberty
 }
@@ -40,6 +53,68 @@ read_db $::env(DATABASE)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set tie_master sky130_fd_sc_hd__conb_1
+
+# Instance and pin of a name that the timer prints
+proc split_pin {name} {
+  set cut [string last / $name]
+  list [string range $name 0 [expr {$cut - 1}]] [string range $name [expr {$cut + 1}] end]
+}
+
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# A spare register is a register of the spare prefix whose every clock pin
+# is on a net that a tie cell drives. Its pins are the only unclocked
+# register pins that the rules below accept.
+proc tied_spare {name} {
+  global block setting tie_master
+  set inst [$block findInst [lindex [split_pin $name] 0]]
+  if {$inst eq "NULL" || ![string match "$setting(SPARE_PREFIX)*" [$inst getName]]
+      || ![[$inst getMaster] isSequential]} {
+    return 0
+  }
+  set clocks 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    incr clocks
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || [[$driver getMaster] getName] ne $tie_master} {
+      return 0
+    }
+  }
+  expr {$clocks > 0}
+}
+
+# An input whose arc the constant of a revision tie cell on another input
+# of the same cell blocks (u_cfg._1380_/A1 beside A2 on a LO output)
+proc revision_blocked {name} {
+  global block setting
+  lassign [split_pin $name] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $pin_name} continue
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "" || ![string match $setting(REVISION_CELLS) [$driver getName]]} continue
+    set side [get_pins -quiet [string map {[ \\[ ] \\]} "$inst_name/[[$iterm getMTerm] getName]"]]
+    if {[llength $side] && [sta::pin_sim_logic_value $side] in {0 1}} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # ============================================================================
 # Constraints
@@ -103,8 +178,14 @@ proc bounded_paths {direction object} {
 set setup_faults 0
 dict for {heading items} $sections {
   set open {}
+  set spares 0
   foreach item $items {
     set name [string map {[ \\[ ] \\]} $item]
+    if {([string match "*unclocked*" $heading] || [string match "*unconstrained endpoints*" $heading])
+        && [tied_spare $item]} {
+      incr spares
+      continue
+    }
     if {[string match "*input ports missing set_input_delay*" $heading]} {
       set bounded [bounded_paths -from [get_ports -quiet $name]]
     } elseif {[string match "*unconstrained endpoints*" $heading]} {
@@ -116,10 +197,18 @@ dict for {heading items} $sections {
       lappend open $item
     }
   }
+  set exempt ""
+  if {$spares > 0} {
+    set exempt " $spares are pins of spare registers ($setting(SPARE_PREFIX)*) whose clock pins a tie cell holds."
+  }
   if {[llength $items] == 0 || [llength $open] > 0} {
     incr setup_faults
-    fail constrained "check_setup: $heading"
+    fail constrained "check_setup: $heading$exempt"
     list_some $open
+  } elseif {$spares == [llength $items]} {
+    puts "ci_checks: note constrained: check_setup: $heading$exempt"
+  } elseif {$spares > 0} {
+    puts "ci_checks: note constrained: check_setup: $heading$exempt The others are bounded by path delays."
   } else {
     puts "ci_checks: note constrained: check_setup: $heading All are bounded by path delays."
   }
@@ -130,15 +219,35 @@ if {$setup_faults == 0} {
 
 # Paths that reach an endpoint with no required time
 # Outputs of cells that drive nothing (the SRAMs' unused dout0, spare carry
-# outputs) end unconstrained paths too, and are not endpoints.
+# outputs) end unconstrained paths too, and are not endpoints. Paths that
+# stop at a gate input blocked by a revision tie cell's constant on the same
+# gate, or at a pin of a tied spare register, are counted apart and accepted.
 set unconstrained_ends {}
+set blocked 0
+set spares 0
 foreach path_end [find_timing_paths -unconstrained -path_group unconstrained \
                     -group_path_count 1000000 -endpoint_path_count 1] {
   set pin [[$path_end path] pin]
   if {[$path_end is_unconstrained] &&
       ([$pin is_top_level_port] || [get_property $pin direction] ne "output")} {
-    lappend unconstrained_ends [get_full_name $pin]
+    set name [get_full_name $pin]
+    if {[$pin is_top_level_port]} {
+      lappend unconstrained_ends $name
+    } elseif {[tied_spare $name]} {
+      incr spares
+    } elseif {[revision_blocked $name]} {
+      incr blocked
+    } else {
+      lappend unconstrained_ends $name
+    }
   }
+}
+if {$blocked > 0} {
+  puts "ci_checks: note unconstrained_paths: $blocked paths end at gate inputs that a revision tie cell's\
+    constant blocks, a false path by construction."
+}
+if {$spares > 0} {
+  puts "ci_checks: note unconstrained_paths: $spares paths end at pins of spare registers with tied clocks."
 }
 if {[llength $unconstrained_ends] > 0} {
   fail unconstrained_paths "[llength $unconstrained_ends] endpoints of unconstrained paths"

@@ -56,6 +56,49 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Unclocked registers
+# A spare flip-flop takes its clock from a logic net instead of its tie
+# cell, and a register outside the spare groups takes a tie cell on its
+# clock pin. The exemption of tied spare registers must admit neither.
+set rule "print-%:\n\t@echo \$(\$*)\n"
+set repo   [file dirname [file dirname [file dirname [file normalize [info script]]]]]
+set prefix [string trim [exec make --no-print-directory -s -f $repo/flow/config.mk -f - print-SPARE_PREFIX << $rule]]
+set logic_net ""
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *__nand2_* [[[$iterm getInst] getMaster] getName]]} {
+      set logic_net $net
+      break
+    }
+  }
+  if {$logic_net ne ""} break
+}
+set spare ""
+set register ""
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL" || ![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+  if {$spare eq "" && [string match "${prefix}*" [$inst getName]]} {
+    set spare $inst
+  } elseif {$register eq "" && ![string match "${prefix}*" [$inst getName]]} {
+    set register $inst
+  }
+}
+if {$logic_net eq "" || $spare eq "" || $register eq ""} {
+  error "make_bad_inputs: no logic net, spare register or other register in the database"
+}
+[[$spare findITerm CLK] getNet] setDoNotTouch 0
+[$spare findITerm CLK] disconnect
+[$spare findITerm CLK] connect $logic_net
+puts "make_bad_inputs: unclocked [string map {\\ {}} [$spare getName]]/CLK on [$logic_net getName]"
+
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1] planted_clock_tie]
+set tied_net [odb::dbNet_create $block planted_clock_tie_lo]
+[$tie findITerm LO] connect $tied_net
+[$register findITerm CLK] disconnect
+[$register findITerm CLK] connect $tied_net
+puts "make_bad_inputs: unclocked [string map {\\ {}} [$register getName]]/CLK on [$tied_net getName]"
+
 write_db $::env(BAD_DATABASE)
 
 # Constraints

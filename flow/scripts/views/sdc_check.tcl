@@ -17,6 +17,17 @@ foreach file [concat $::env(LIB_FILES) [list $::env(NETLIST) $::env(SPEF_FILE) $
 set label "$::env(MODE) $::env(CORNER)"
 set failures 0
 
+# Spare prefix of the layout settings
+set repo        [file dirname [file dirname [file dirname [file dirname [file normalize [info script]]]]]]
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "$repo/flow/config.mk"}]
+set rule        "print-%:\n\t@echo \$(\$*)\n"
+if {[catch {exec make --no-print-directory -s -f $config_file -f - print-SPARE_PREFIX << $rule} spare_prefix]
+    || [string trim $spare_prefix] eq ""} {
+  puts "sdc check: FAIL no SPARE_PREFIX in $config_file"
+  exit 1
+}
+set spare_prefix [string trim $spare_prefix]
+
 proc fail {text} {
   global failures label
   incr failures
@@ -64,8 +75,9 @@ set sta_gated_clock_checks_enabled 1
 # cuts every path into it. Such an endpoint is accepted where each of its
 # startpoints is an input port that has a delay (the SDC then cuts it on
 # purpose) or whose every path into it is bounded by a path delay (the
-# asynchronous resets). An endpoint reached from a register, or from a port
-# without a delay and without a bound, is a fault.
+# asynchronous resets). An endpoint reached from a register, from a port
+# without a delay and without a bound, or from no startpoint at all, is a
+# fault.
 proc listed {options} {
   sta::redirect_string_begin
   check_setup -verbose {*}$options
@@ -86,20 +98,57 @@ proc bounded {port pin} {
   return 1
 }
 
+# A spare register's clock pin is tied low by its group's tie cell, so its
+# pins have no clock and no required time. They are accepted where the
+# register's name has the spare prefix and a tie cell drives every clock
+# pin of it, and nowhere else.
+proc tied_spare {name} {
+  global spare_prefix
+  set cell [get_cells -quiet [string map {[ \\[ ] \\]} [string range $name 0 [expr {[string last / $name] - 1}]]]]
+  if {![llength $cell] || ![string match "$spare_prefix*" [get_full_name $cell]]} {
+    return 0
+  }
+  set clocks [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]
+  foreach clock $clocks {
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $clock] -filter "direction == output"]
+    if {[llength $drivers] != 1
+        || [get_property [get_cells -of_objects $drivers] ref_name] ne "sky130_fd_sc_hd__conb_1"} {
+      return 0
+    }
+  }
+  expr {[llength $clocks] > 0}
+}
+
+# Unclocked register pins
+set spares 0
+set unclocked {}
+foreach name [listed -no_clock] {
+  if {[tied_spare $name]} { incr spares } else { lappend unclocked $name }
+}
+if {[llength $unclocked]} {
+  fail "[llength $unclocked] unclocked register pins"
+  foreach name [lrange $unclocked 0 9] { puts "    $name" }
+}
+
 set undelayed {}
 foreach name [listed -no_input_delay] { dict set undelayed $name 1 }
 set open {}
 set accepted 0
 foreach name [listed -unconstrained_endpoints] {
+  if {[tied_spare $name]} {
+    incr spares
+    continue
+  }
   # An output port without a required time is never cut on purpose, and the
   # timer's fan-in search stops with a crash at one.
   set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  set explained [llength $pin]
+  set starts [expr {[llength $pin] ? [get_fanin -to $pin -startpoints_only -flat] : {}}]
+  set explained [llength $starts]
   if {!$explained} {
     lappend open $name
     continue
   }
-  foreach start [get_fanin -to $pin -startpoints_only -flat] {
+  foreach start $starts {
     if {![$start is_top_level_port]} {
       set explained 0
     } elseif {[dict exists $undelayed [get_full_name $start]] && ![bounded $start $pin]} {
@@ -113,6 +162,9 @@ if {[llength $open]} {
   foreach name [lrange $open 0 9] { puts "    $name" }
 } else {
   puts "sdc check: $label: no unconstrained endpoint ($accepted cut by the SDC from ports)"
+}
+if {$spares} {
+  puts "sdc check: $label: $spares spare register pins ($spare_prefix*) accepted, since a tie cell holds their clocks"
 }
 
 # ============================================================================
