@@ -9,7 +9,7 @@ SIM_DIR     := $(BUILD_DIR)/sim
 CELL_MODELS := $(KIT_DIR)/sky130_fd_sc_hd/verilog
 SRAM_MODEL  := $(KIT_DIR)/sky130_sram_macros/verilog/$(SRAM).v
 
-.PHONY: fourstate fourstate_rtl fourstate_netlist fourstate_lost_reset scan_shift scan_shift_swapped
+.PHONY: fourstate fourstate_rtl fourstate_netlist fourstate_lost_reset fourstate_open_tie scan_shift scan_shift_swapped
 
 # ----------------------------------------------------------------------------
 # Four-state reset simulation
@@ -47,7 +47,7 @@ define fourstate_fail
 	if [ $$status -eq 0 ] || ! grep -q '^fourstate: unknown $(3) ' $(SIM_DIR)/$(1)/sim.log; then \
 	  echo "$(1): FAIL, the bench did not report an unknown $(3) (exit $$status)"; exit 1; \
 	fi
-	@echo "$(1): PASS, the lost reset was found"
+	@echo "$(1): PASS, the bench reported an unknown $(3)"
 endef
 
 fourstate: fourstate_rtl fourstate_netlist
@@ -69,6 +69,15 @@ fourstate_lost_reset: $(NETLIST) $(RTL_FILES) $(FOURSTATE_BENCH) tests/fourstate
 	$(call fourstate_fail,lost_reset_netlist,$(LOST_RESET_DIR)_netlist/$(DESIGN).v,s_axil_bvalid)
 	tclsh tests/fourstate/drop_reset.tcl rtl rtl/cfg_regs.sv bvalid $(LOST_RESET_DIR)_rtl/cfg_regs.sv
 	$(call fourstate_fail,lost_reset_rtl,$(patsubst rtl/cfg_regs.sv,$(LOST_RESET_DIR)_rtl/cfg_regs.sv,$(RTL_FILES)),s_axil_bvalid)
+
+# One revision tie cell of a netlist copy drives nothing, so an INFO bit
+# floats, and the run must fail on INFO.
+OPEN_TIE_DIR := $(SIM_DIR)/open_tie
+
+fourstate_open_tie: $(NETLIST) $(FOURSTATE_BENCH) tests/fourstate/open_tie.tcl
+	mkdir -p $(OPEN_TIE_DIR)
+	tclsh tests/fourstate/open_tie.tcl $(NETLIST) $(OPEN_TIE_DIR)/$(DESIGN).v
+	$(call fourstate_fail,open_tie,$(OPEN_TIE_DIR)/$(DESIGN).v,INFO)
 
 # ----------------------------------------------------------------------------
 # Scan shift simulation
