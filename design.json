@@ -55,13 +55,13 @@
       "+test=workload",
       "+test=32apsk_3sps",
       "+test=8psk_4sps",
-      "+test=limits",
+      "+test=limits +then=idle_cfg",
       "+test=qpsk_level",
       "+test=reset_cfg",
       "+test=reset_core +scan_clock",
       "+test=reset_min +then=error_resets",
       "+test=reset_rx",
-      "+test=skew1000",
+      "+test=skew1000 +then=idle_both",
       "+test=skew_write",
       "+test=stream +then=error_stream"
     ]

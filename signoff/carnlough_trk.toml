@@ -311,3 +311,32 @@ name    = "sums_clear"
 build   = "tests/faults/plant.sh sums_clear"
 fails   = "bench"
 release = true
+
+# The eight revision tie cells of the routed DEF removed, each reader on a
+# tie cell of another name, as synthesis leaves a folded constant
+[[fault]]
+name    = "folded_revision"
+build   = "tests/faults/plant.sh folded_revision"
+command = "make revision"
+says    = "revision_check: FAIL 0 tie cells match"
+needs   = ["build/carnlough_trk.def"]
+release = true
+
+# Spare group spare_g050 removed from the routed DEF
+[[fault]]
+name    = "missing_spare_group"
+build   = "tests/faults/plant.sh missing_spare_group"
+command = "make utilization"
+says    = "check_floorplan: FAIL spares: group spare_g050 is missing"
+needs   = ["build/carnlough_trk.def"]
+release = true
+
+# AMP_CTRL written from the idle AXI lines at the first clock after a
+# configuration reset, the settings write without its handshake term
+[[fault]]
+name    = "idle_write"
+build   = "tests/faults/plant.sh idle_write"
+command = "BUILD_DIR=build/faults/top tests/run_top.sh idle_cfg"
+says    = "BENCH FAIL idle_cfg: idle lines on 0x1c: register 0x1c reads"
+needs   = ["rtl/cfg_regs.sv", "tb/carnlough_trk_tb.sv"]
+release = true

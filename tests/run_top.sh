@@ -4,8 +4,9 @@
 # ============================================================================
 #
 # Usage: tests/run_top.sh [run ...]
-#   run        a case, or two cases joined by a comma (stream,error_stream),
-#              which one run takes in turn
+#   run        a case or a sequence of the testbench (idle_cfg, idle_both), or
+#              two of them joined by a comma (stream,error_stream), which one
+#              run takes in turn
 #   BUILD_DIR  build folder (default /var/cache/carnlough/verif/top)
 #   SEEDS      random start states to try per run (default "1")
 #   JOBS       runs in parallel (default 4)
@@ -21,8 +22,8 @@ sram_model=$pdk/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 cells="-v $pdk/sky130_fd_sc_hd/verilog/primitives.v -v $pdk/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 export TMPDIR=/tmp
 
-all_runs="workload qpsk_level 8psk_4sps 32apsk_3sps skew1000 skew_write stream,error_stream limits reset_core reset_rx
-reset_cfg reset_min,error_resets"
+all_runs="workload qpsk_level 8psk_4sps 32apsk_3sps skew1000,idle_both skew_write stream,error_stream limits,idle_cfg
+reset_core reset_rx reset_cfg reset_min,error_resets"
 runs=${*:-$all_runs}
 
 # Build

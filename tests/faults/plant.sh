@@ -122,9 +122,39 @@ case $fault in
     fi
     replace "$work/correlator.sv" rtl/correlator.sv
     ;;
+  idle_write)
+    # The AMP_CTRL load of the settings bank drops its write handshake term,
+    # so the open gate at the first edge after reset takes the idle lines
+    awk '/always_ff @\(posedge settings_clk / { settings = 1 }
+         settings && /end else if \(write_accept\) begin/ {
+           sub(/write_accept/, "write_accept || write_index == INDEX_AMP_CTRL"); settings = 0 }
+         { print }' rtl/cfg_regs.sv > "$work/cfg_regs.sv"
+    edited=$(diff rtl/cfg_regs.sv "$work/cfg_regs.sv" | grep -c '^>' || true)
+    if [ "$edited" -ne 1 ]; then
+      echo "plant: the settings write of rtl/cfg_regs.sv changed in $edited lines, not 1" >&2
+      exit 1
+    fi
+    replace "$work/cfg_regs.sv" rtl/cfg_regs.sv
+    ;;
+  folded_revision)
+    # The revision tie cells removed, each reader on a tie cell of another name
+    FAULT=folded DEF=build/carnlough_trk.def BAD_DEF="$work/folded_revision.def" LEF_FILES="$lefs" \
+      openroad -exit -no_init -no_splash tests/ci/fold_revision.tcl > "$work/fold_revision.log" 2>&1 \
+      || { tail -20 "$work/fold_revision.log" >&2; exit 1; }
+    grep '^fold_revision:' "$work/fold_revision.log" | tail -2
+    replace "$work/folded_revision.def" build/carnlough_trk.def
+    ;;
+  missing_spare_group)
+    FAULT=missing_group DEF=build/carnlough_trk.def BAD_DEF="$work/missing_group.def" LEF_FILES="$lefs" \
+      openroad -exit -no_init -no_splash tests/ci/spare_faults.tcl > "$work/spare_faults.log" 2>&1 \
+      || { tail -20 "$work/spare_faults.log" >&2; exit 1; }
+    grep '^spare_faults:' "$work/spare_faults.log"
+    replace "$work/missing_group.def" build/carnlough_trk.def
+    ;;
   *)
     echo "plant: unknown fault $fault, expected late_branch, bare_lane, tight_slew, tight_hold," \
-         "swapped_lanes, outline, swapped_links, lost_reset, changed_gate, moved_select, live_q or sums_clear" >&2
+         "swapped_lanes, outline, swapped_links, lost_reset, changed_gate, moved_select, live_q, sums_clear," \
+         "idle_write, folded_revision or missing_spare_group" >&2
     exit 2
     ;;
 esac

@@ -303,7 +303,21 @@ module fourstate_tb;
     s_axil_bready = 1'b0;
   endtask
 
-  // Every register known, reset values where they are constant
+  // INFO comes from constants and the revision tie cells, with no register
+  // behind it, so it must read known from the first read after any reset
+  task automatic check_info(input string after);
+    logic [31:0] value;
+    read_register(8'h34, value);
+    checks = checks + 1;
+    if ($isunknown(value)) begin
+      report($sformatf("unknown INFO = %b after the %s", value, after));
+    end else if (value[31:24] !== 8'd0 || value[23:16] !== 8'd1 || value[15:8] !== 8'd16 || value[7:0] < 8'd7
+                 || value[7:0] > 8'd13) begin
+      report($sformatf("INFO reads 0x%08h after the %s", value, after));
+    end
+  endtask
+
+  // Every other register known, reset values where they are constant
   task automatic read_all;
     logic [31:0] value;
     expect_register(8'h00, 32'h0);
@@ -316,11 +330,6 @@ module fourstate_tb;
     expect_register(8'h1C, 32'h62000);
     for (int offset = 8'h20; offset <= 8'h30; offset += 4) begin
       read_register(8'(offset), value);
-    end
-    read_register(8'h34, value);
-    checks = checks + 1;
-    if (value[31:24] !== 8'd0 || value[23:16] !== 8'd1 || value[15:8] !== 8'd16 || value[7:0] < 8'd7 || value[7:0] > 8'd13) begin
-      report($sformatf("INFO reads 0x%08h", value));
     end
     expect_register(8'h38, 32'h0);
     expect_register(8'h3C, 32'h0);
@@ -374,6 +383,7 @@ module fourstate_tb;
     $display("fourstate: resets released at %0.3f ns", $realtime);
 
     // Registers from the first clk_cfg cycle after release
+    check_info("power-up resets");
     read_all;
     read_register(8'h2C, samples_before);
 
@@ -396,16 +406,19 @@ module fourstate_tb;
     // clock edges
     #3;
     pulse_core_reset;
+    check_info("core reset");
     run_core_cycles(40);
     read_register(8'h04, value);
     read_register(8'h2C, value);
     #3;
     pulse_rx_reset;
+    check_info("rx reset");
     run_core_cycles(40);
     read_register(8'h20, value);
     read_register(8'h2C, value);
     #3;
     pulse_cfg_reset;
+    check_info("configuration reset");
     read_all;
     run_core_cycles(40);
 

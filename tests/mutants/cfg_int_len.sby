@@ -21,8 +21,8 @@ multiclock on
 abc pdr
 
 [script]
-proof: read_slang -D FORMAL -D INT_LEN_LOW=10 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv cfg_regs.sv cfg_int_len.sv --top cfg_int_len_check
-tighter: read_slang -D FORMAL -D INT_LEN_LOW=11 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv cfg_regs.sv cfg_int_len.sv --top cfg_int_len_check
+proof: read_slang -D FORMAL -D INT_LEN_LOW=10 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv revision_ties.sv cfg_regs.sv cfg_int_len.sv --top cfg_int_len_check
+tighter: read_slang -D FORMAL -D INT_LEN_LOW=11 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv revision_ties.sv cfg_regs.sv cfg_int_len.sv --top cfg_int_len_check
 prep -top cfg_int_len_check
 
 [files]
@@ -31,5 +31,6 @@ gate_model.sv
 clock_gate.sv
 sync_bit.sv
 gray_sync.sv
+revision_ties.sv
 cfg_regs.sv
 cfg_int_len.sv

@@ -1,5 +1,5 @@
 // ============================================================================
-// gate_model.sv : integrated clock gate cell for the proofs
+// gate_model.sv : clock gate and tie cells for the proofs
 // ============================================================================
 
 // A latch open while CLK is low holds GATE or SCE, and GCLK is CLK while it
@@ -21,5 +21,16 @@ module sky130_fd_sc_hd__sdlclkp_1 (
   end
 
   assign GCLK = CLK & enable;
+
+endmodule
+
+// Tie cell of the revision bits
+module sky130_fd_sc_hd__conb_1 (
+  output logic HI,
+  output logic LO
+);
+
+  assign HI = 1'b1;
+  assign LO = 1'b0;
 
 endmodule

@@ -41,6 +41,26 @@ if [ "$edited" -ne 8 ]; then
   exit 1
 fi
 
+# copy SOURCE OUTPUT EDITS SED_ARGS...: a renamed or mutated copy that must
+# differ from its source in exactly EDITS lines
+copy() {
+  local source=$1 output=$2 edits=$3 changed
+  shift 3
+  sed "$@" "$repo/rtl/$source" > "$work/src/$output"
+  changed=$(diff "$repo/rtl/$source" "$work/src/$output" | grep -c '^>')
+  if [ "$changed" -ne "$edits" ]; then
+    echo "mutant proofs: FAIL, $output changes $changed lines of $source, not $edits"
+    exit 1
+  fi
+}
+
+# Mutant 92's copy of the aligner, whose u_dq_cos clocks its partial
+# products in every cycle
+copy mult_2stage.sv mult_2stage_m92.sv 2 -e 's/^module mult_2stage #(/module mult_2stage_m92 #(/' \
+  -e "s/assign part_clock_enable = part_load | in_reset;/assign part_clock_enable = 1'b1;/"
+copy diff_align.sv diff_align_m92.sv 2 -e 's/^module diff_align (/module diff_align_m92 (/' \
+  -e 's/^  mult_2stage #(.A_WIDTH(24), .B_WIDTH(14)) u_dq_cos (/  mult_2stage_m92 #(.A_WIDTH(24), .B_WIDTH(14)) u_dq_cos (/'
+
 # expect FILE TASK RESULT: the task must end with RESULT (PASS or FAIL)
 failures=0
 expect() {
@@ -66,6 +86,8 @@ expect gate_check.sby      proof           PASS
 expect gate_check.sby      inverted        FAIL
 expect cfg_int_len.sby     proof           PASS
 expect cfg_int_len.sby     tighter         FAIL
+expect revision_read.sby   proof           PASS
+expect revision_read.sby   other           FAIL
 expect core_invariants.sby proof           PASS
 expect core_invariants.sby unflushed       FAIL
 expect inv_94.sby          pdr             PASS
@@ -81,6 +103,10 @@ expect align_gate.sby      part            PASS
 expect align_gate.sby      part_reset      FAIL
 expect index_reset.sby     proof           PASS
 expect index_reset.sby     always          FAIL
+expect align_92.sby        proof           PASS
+expect align_92.sby        always          FAIL
+expect corr_92.sby         proof           PASS
+expect corr_92.sby         leak            FAIL
 
 if [ "$failures" -gt 0 ]; then
   echo "mutant proofs: FAIL, $failures task(s) did not end as they must"
