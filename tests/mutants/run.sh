@@ -108,6 +108,24 @@ expect align_92.sby        always          FAIL
 expect corr_92.sby         proof           PASS
 expect corr_92.sby         leak            FAIL
 
+# Mutants 7, 110, 116 and 105, from the changed unit to the correlator sums
+expect index_flags.sby     proof           PASS
+expect index_flags.sby     always          FAIL
+expect carrier_flags.sby   m7              PASS
+expect carrier_flags.sby   m7_always       FAIL
+expect carrier_flags.sby   m110            PASS
+expect carrier_flags.sby   m110_always     FAIL
+expect carrier_flags.sby   m116            PASS
+expect carrier_flags.sby   m116_always     FAIL
+expect carrier_flags.sby   m105            PASS
+expect carrier_flags.sby   m105_always     FAIL
+expect queue_fields.sby    proof           PASS
+expect queue_fields.sby    free            FAIL
+expect align_flags.sby     proof           PASS
+expect align_flags.sby     leak            FAIL
+expect corr_flags.sby      proof           PASS
+expect corr_flags.sby      leak            FAIL
+
 if [ "$failures" -gt 0 ]; then
   echo "mutant proofs: FAIL, $failures task(s) did not end as they must"
   exit 1
