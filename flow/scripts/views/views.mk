@@ -39,11 +39,12 @@ SDC_TOLERANCE_PCT := 2
 # Views added by other make files
 HANDOFF_EXTRA ?=
 
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v) \
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .lef .v _physical.v) \
                  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).lib)) \
                  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).spef) \
                  $(foreach mode,$(VIEW_MODES),$(HANDOFF_DIR)/$(DESIGN)_$(mode).sdc)
-HANDOFF_CHECKS := $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/clock_to_output_$(mode).txt) \
+HANDOFF_CHECKS := $(HANDOFF_WORK)/physical_netlist.txt \
+                  $(foreach mode,$(VIEW_MODES),$(HANDOFF_WORK)/clock_to_output_$(mode).txt) \
                   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/sdc_check_$(mode)_$(corner).txt))
 
 .PHONY: views views-bad
@@ -88,6 +89,20 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(SIGNOFF_LAYOUT)/final.v $(FINAL_GDS) | $(HANDOFF_D
 	@$(call signoff_current,$<)
 	cp $< $@
 	echo "netlist from $<" | tee $(HANDOFF_WORK)/netlist.txt
+
+# Every placed cell with its supply pins, taps, decap, fill and spare cells
+# included, as LVS of the chip sees the block. It must hold each cell as
+# often as the routed DEF does.
+$(HANDOFF_DIR)/$(DESIGN)_physical.v: $(DEF) $(VIEW_SCRIPTS)/physical_netlist.tcl | $(HANDOFF_DIR) $(HANDOFF_WORK)
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" DEF=$< NETLIST=$@ \
+	openroad -exit -no_init -no_splash $(VIEW_SCRIPTS)/physical_netlist.tcl > $(HANDOFF_WORK)/physical_netlist.log 2>&1 \
+	|| { tail -20 $(HANDOFF_WORK)/physical_netlist.log; exit 1; }
+
+$(HANDOFF_WORK)/physical_netlist.txt: $(DEF) $(HANDOFF_DIR)/$(DESIGN)_physical.v $(VIEW_SCRIPTS)/netlist_cells.py
+	python3 $(VIEW_SCRIPTS)/netlist_cells.py $(DEF) $(HANDOFF_DIR)/$(DESIGN)_physical.v > $@.log \
+	|| { cat $@.log; exit 1; }
+	mv $@.log $@
+	cat $@
 
 define corner_spef
 $(HANDOFF_DIR)/$(DESIGN)_$(1).spef: $(SIGNOFF_SPEFS)/$(1).spef $(FINAL_GDS) | $(HANDOFF_DIR) $(HANDOFF_WORK)
@@ -193,9 +208,15 @@ $(HANDOFF_WORK)/clock_to_output_%.txt: $(foreach corner,$(VIEW_CORNERS),$(HANDOF
 # The SDC check must fail on bad copies of the shift SDC at the slow corner,
 # and the shift model check on a functional model.
 views-bad: $(HANDOFF_DIR)/$(DESIGN)_shift.sdc $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN)_ss_100C_1v60.spef \
-           $(HANDOFF_DIR)/$(DESIGN)_func_ss_100C_1v60.lib
+           $(HANDOFF_DIR)/$(DESIGN)_func_ss_100C_1v60.lib $(HANDOFF_DIR)/$(DESIGN)_physical.v
 	setup=$(call signoff_figure,setup_slack_shift_ss_100C_1v60_ns) && hold=$(call signoff_figure,hold_slack_shift_ss_100C_1v60_ns) && \
 	$(call sdc_check_env,shift,ss_100C_1v60) SDC_FILE=$< SETUP_SLACK=$$setup HOLD_SLACK=$$hold \
 	WORK_DIR=$(HANDOFF_WORK)/bad CHECK_SCRIPT=$(VIEW_SCRIPTS)/sdc_check.tcl tests/views/bad_sdc.sh
 	MODEL=$(HANDOFF_DIR)/$(DESIGN)_func_ss_100C_1v60.lib WORK_DIR=$(HANDOFF_WORK)/bad \
 	CHECK_SCRIPT=$(VIEW_SCRIPTS)/model_check.tcl tests/views/bad_model.sh
+	mkdir -p $(HANDOFF_WORK)/bad
+	awk '!dropped && /__decap_/ { dropped = 1; next } { print }' $(HANDOFF_DIR)/$(DESIGN)_physical.v > $(HANDOFF_WORK)/bad/physical.v
+	if python3 $(VIEW_SCRIPTS)/netlist_cells.py $(DEF) $(HANDOFF_WORK)/bad/physical.v > $(HANDOFF_WORK)/bad/physical.log; then \
+	  echo "bad physical netlist: the check passed a netlist without one decap cell"; exit 1; \
+	fi
+	echo "bad physical netlist: failed as expected: $$(grep FAIL $(HANDOFF_WORK)/bad/physical.log | head -1)"
