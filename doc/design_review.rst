@@ -228,3 +228,46 @@ They are listed below with what covers each.
      - low
      - Minimum bank sizes in the specification, section 8.1; register counts compared before and after; survivors proved by ``make mutant-proofs`` or listed.
      - run 08 record, section 4; sign-off ``mutants`` and project script ``mutant-proofs``
+
+6. Review of release 2.1
+========================
+
+The plan of release 2.1 (spare cells and a metal-programmable revision on
+the release 2.0 sources) was reviewed once before work started. Two serious
+and three minor findings were fixed in the plan before the layout was
+changed. They are listed below with what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - About 250 spare flip-flops with tied clock pins are unclocked register pins and unconstrained D pins to the timer, so the CI flow check, which accepts only gaps bounded by a path delay, fails from the first placed trial on.
+     - high
+     - Every constraint check of the project exempts exactly the register pins of cells with the prefix ``spare_`` whose clock pin a tie cell holds, with that reason, and still fails on any other unclocked register. No exception is added to the constraints.
+     - CI step ``flow-checks`` on the placed layout (272 pins exempted); CI step ``flow-checks-bad``, in which a spare flip-flop on a live clock net and a capture register tied by a conb_1 each fail; the hand-off SDC check and its bad inputs (``tests/views/bad_sdc.sh``)
+   * - S2
+     - Revision tie cells behind a wrapper without a keep are folded into the read multiplexer and removed by synthesis. The read still returns 1, so nothing reports it, and no cell is left to change in metal.
+     - high
+     - The cells and their nets are kept in synthesis and don't-touch in the layout, fixed after global placement, and a check of the placed netlist finds eight tie cells on the read path of INFO[23:16].
+     - project script ``revision`` at sign-off and CI step ``revision``; CI step ``revision-bad`` (folded and crossed cells fail); sign-off fault ``folded_revision``
+   * - S3
+     - On a 150 um grid the reach is 150 um by Manhattan distance, not 110 um, and the SRAM read registers in the middle channel are 468 um or more from any group.
+     - low
+     - Reach by Manhattan distance over two rectangles with pitches of at most 150 um, and a small group beside the read registers of each SRAM.
+     - the floorplan check's reach rules (logic cells within 150 um, read registers within 110 um)
+   * - S4
+     - Random idle AXI lines reach the address and strobes of the release 2.0 survivor in about 1.2% of resets.
+     - low
+     - A deterministic sweep of the settings addresses with the idle lines held across each reset release, before the random run.
+     - the top bench runs ``idle_cfg`` and ``idle_both``; sign-off fault ``idle_write``
+   * - S5
+     - A metal-only change adds no cell, and fill and decap take every free site, so a new wire that breaks the antenna rule would have no diode (release 2.0 needed 45 in the flow).
+     - low
+     - Two diodes in each grid group and one in each channel group.
+     - the floorplan check of the group contents (``spares`` rule)

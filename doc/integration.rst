@@ -10,7 +10,7 @@ Carnlough-TRK integration notes
 Carnlough-TRK is one flat hard block of sky130hd with six SRAM macros inside.
 It has two modes, func (operation) and shift (scan shift), and is signed off
 at ss (100 C, 1.60 V) for setup and at ss and ff (-40 C, 1.95 V) for hold.
-The figures in these notes come from run 08, the sign-off of release 2.0,
+The figures in these notes come from run 09, the sign-off of release 2.1,
 unless another run is named.
 
 1. Views
@@ -26,6 +26,7 @@ View                   File                                              Modes  
 Layout                 ``views/handoff/carnlough_trk.gds``               both         all               every pin shape also on the metal datatype
 Abstract               ``views/handoff/carnlough_trk.lef``               both         all               written from the routed database
 Netlist                ``views/handoff/carnlough_trk.v``                 both         all               reads with each SPEF without a warning
+Physical netlist       ``views/handoff/carnlough_trk_physical.v``        both         all               every placed cell, as often as in the DEF
 Parasitics             ``views/handoff/carnlough_trk_CORNER.spef``       both         one each          the sign-off extraction
 Timing models          ``views/handoff/carnlough_trk_func_CORNER.lib``   func         one each          lane window on every lane pin, both edges
                        ``views/handoff/carnlough_trk_shift_CORNER.lib``  shift        one each          scan arcs against ``scan_clk``
@@ -117,16 +118,18 @@ fill on met1 to met4 on the kit's fill layers. It has no fill on met5.
 The kit's density rules pass on the filled block. They take each layer with
 its fill over the whole die and require at least 40% of it to be clear,
 that is at most 60% metal. The table gives the density that the rules
-measured in the sign-off run of release 2.0 (run 08).
+measured in the sign-off run of release 2.1 (run 09). The decap cells in
+the rows (Carnlough-TRK specification, section 7.7) raise li1 to half of
+its area.
 
 =====  ==============  ===========
 Layer  Metal density   Clear area
 =====  ==============  ===========
-li1    16.1%           83.9%
+li1    52.3%           47.7%
 met1   23.0%           77.0%
-met2   18.2%           81.8%
-met3   15.7%           84.3%
-met4   22.1%           77.9%
+met2   17.4%           82.6%
+met3   15.4%           84.6%
+met4   22.2%           77.8%
 met5   11.5%           88.5%
 =====  ==============  ===========
 
@@ -135,8 +138,9 @@ run, so a chip that needs local density within windows must check it on
 its own layout.
 
 At the sustained workload (60 MSps, the bench run ``workload``) the block
-draws 105.1 mW, of which 41.0 mW is the six SRAMs at the 4 mW each that the
-specification assumes (release 1.0.1 drew 132.5 mW). The SRAMs have a
+draws 109.3 mW, of which 41.0 mW is the six SRAMs at the 4 mW each that the
+specification assumes (release 2.0 drew 105.1 mW and release 1.0.1
+132.5 mW). The SRAMs have a
 typical view only, so this figure is an estimate. The static IR drop of the
 block alone, fed at its met5 pins, is 0.034% (0.61 mV). The chip's own drop
 down to those pins adds to it, and the sum must stay within 3% of each
@@ -160,15 +164,15 @@ gates.
 
 The insertion delays from each clock pin to the block's registers, without
 derates, are given below for the chip's clock balancing (``make insertion``
-on the routed layout of run 08).
+on the routed layout of run 09).
 
 ==========  ===========================  ===========================  ===========================
 Clock       ss 100 C 1.60 V (ns)         tt 25 C 1.80 V (ns)          ff -40 C 1.95 V (ns)
 ==========  ===========================  ===========================  ===========================
-clk_core    2.988 to 3.316               1.642 to 1.844               1.094 to 1.227
-clk_cfg     3.074 to 3.181               1.668 to 1.727               1.103 to 1.144
-rx_fclk     1.562 to 1.818               0.850 to 0.993               0.562 to 0.664
-scan_clk    3.003 to 4.049               1.661 to 2.263               1.103 to 1.510
+clk_core    2.970 to 3.345               1.659 to 1.858               1.108 to 1.236
+clk_cfg     3.069 to 3.170               1.666 to 1.721               1.099 to 1.138
+rx_fclk     1.571 to 1.765               0.857 to 0.973               0.567 to 0.653
+scan_clk    3.014 to 4.093               1.667 to 2.278               1.106 to 1.518
 ==========  ===========================  ===========================  ===========================
 
 After power-up ``rst_rx_n`` and ``rst_core_n`` must be low together at least
@@ -213,7 +217,8 @@ registers. ``scan_en`` opens every clock gate, so shift reaches every
 register behind a gate. Chains 0 to 6 stay on the clk_core tree. Chain 7
 passes from clk_core to rx_fclk and then to clk_cfg, each time through a
 lock-up latch (``sky130_fd_sc_hd__dlxtn_1``) clocked by the tree that it
-leaves. No link of any chain is inverted. The scan chain view lists each
+leaves. No link of any chain is inverted. The 272 spare flip-flops
+(section 7) are on no chain. The scan chain view lists each
 chain's ports, length, clock trees, lock-up latches and first and last
 register.
 
@@ -231,7 +236,52 @@ faults and the fan-in of the assembly register are tested only
 functionally. In scan mode the reset synchronisers are bypassed and the
 SRAMs are not selected (Carnlough-TRK interface, section 4).
 
-7. Not checked
+7. Metal-only changes
+=====================
+
+Release 2.1 is laid out so that a change of a few gates can be made after
+the masks of the base layers exist, in metal alone. The block carries 139
+groups of spare cells and its register map revision on eight tie cells of
+its own (Carnlough-TRK specification, sections 7.5 and 7.6).
+
+The spare groups stand on a grid of at most 150 um over the standard-cell
+area, 100 in the west area and 33 above the SRAM block, and six small groups
+in the middle SRAM channel, one beside the read registers of each SRAM. Every
+placed logic cell outside the SRAM block lies within 150 um of a group by
+Manhattan distance. The names are listed below.
+
+=========================================  ==============================================
+Object                                     Names
+=========================================  ==============================================
+Grid groups (15 cells each)                ``spare_g000`` to ``spare_g132``
+Channel groups (8 cells each)              ``spare_c0`` to ``spare_c5``, in SRAM name order
+Spare cells                                ``<group>_dff``, ``_dfr``, ``_mux``, ``_nand0``,
+                                           ``_nand1``, ``_nor0``, ``_nor1``, ``_inv0``,
+                                           ``_inv1``, ``_xor``, ``_aoi``, ``_buf``,
+                                           ``_diode0``, ``_diode1``, ``_tie``
+Tie nets of a group                        ``<group>_lo``, ``<group>_hi`` (reset pins)
+Revision tie cells, bit i of INFO[23:16]   ``u_cfg.u_revision.g_bit[i].u_tie``
+=========================================  ==============================================
+
+A spare cell's inputs are on its group's tie net and its outputs are open.
+To use one, the change cuts the input from the tie net and wires it to the
+new signals, and wires the output to its loads. A spare flip-flop's clock
+pin is tied low, so a register that joins a clock domain needs a wire from
+a leaf of that domain's tree, which moves that leaf's skew; the change must
+then be timed again at ss and ff. Diodes of the nearest group go on any new
+wire that breaks the antenna rule. A new revision changes the wire of bit i
+from the HI output of its tie cell to LO, or back, and is read in
+``INFO.REVISION``.
+
+A metal-only change may touch mcon, met1, via, met2, via2, met3, via3 and
+met4. The wells, diffusion, poly, implants, licon and li1, which hold every
+cell, the spare, revision, decap and fill cells included, stay as they are,
+and so do the met5 grid and the pins. The sign-off command's ``[frozen]``
+check, started from this release's database with
+``keep = ["base_layers", "pins", "outline"]``, shows that a changed layout
+left the base layers in place.
+
+8. Not checked
 ==============
 
 The following were not checked for the hand-off:

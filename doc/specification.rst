@@ -611,8 +611,8 @@ between macros and 40 um to the south and east core edges. The south row is
 placed R0 and the north row MX, so every macro's read port faces the middle
 channel, which holds the 48 read registers. Each top edge stands 0.8 um above a
 line of the 6.9 um routing grid. A soft placement blockage covers the block,
-its channels and a 20 um halo, so only buffers, tie cells and the read
-registers stand there.
+its channels and a 20 um halo, so only buffers, tie cells, antenna diodes,
+the read registers and their spare groups (section 7.5) stand there.
 
 The logic follows the data. The table lists the placement regions.
 
@@ -635,6 +635,125 @@ The grid uses met1 rails under the rows, met4 vertical straps and met5
 horizontal straps. Over the SRAMs only met5 runs, joined to the macros' met4
 supply pins. The block's supply pins are the met5 straps, where the chip's met5
 straps land. Signals and clocks route on met1 to met4.
+
+7.5 Spare cells
+---------------
+
+Groups of spare cells stand on a regular grid over the standard-cell area, so
+that a later change of a few gates can be made in metal alone. The
+standard-cell area is the core outside the SRAM block's soft blockage, which
+is two rectangles: the west area (1,361.4 x 1,441.6 um) and the north area
+above the SRAM block (1,546.3 x 424.3 um). Each rectangle is divided into equal
+cells of at most 150 um on a side, and a group stands at the centre of each.
+The west area holds 10 x 10 groups at a pitch of 136.1 x 144.2 um, and the
+north area 11 x 3 at 140.6 x 141.4 um. No point of a rectangle is then more
+than half a pitch from a group along each axis, so the reach, the largest
+Manhattan distance from a point to its nearest group, is 141.0 um. The
+floorplan check holds every placed logic cell outside the SRAM block within
+150 um of a group.
+
+The reach is set by the wire that a spare gate must drive at ss within the
+0.75 ns transition limit of the constraints. Routed signal wire carries about
+0.21 pF per mm with the kit's extraction at the maximum corner (0.17 pF per
+mm in the flow's estimate, plus the 20% that sign-off extraction adds to long
+nets). A wire of 150 um and two inputs of about 2.3 fF therefore load a spare
+output with 36 fF. The table gives the output transition at ss (100 C,
+1.60 V) for that load with a 0.5 ns input transition, from the kit's Liberty.
+
+=========================  ===================  =======================
+Spare cell output          Transition at 36 fF  Drive 1 at 30 fF
+=========================  ===================  =======================
+a21oi_2 (rising)           0.722 ns             1.019 ns
+xor2_2                     0.712 ns             1.003 ns
+nor2_2 (rising)            0.655 ns             0.889 ns
+dfxtp_1, dfrtp_1 (Q)       0.540, 0.503 ns      same cells
+buf_4                      0.18 ns              not used
+=========================  ===================  =======================
+
+The gates are therefore of drive 2. At drive 1 the same cells exceed the limit
+below 150 um. A longer wire goes through the group's buffer of drive 4.
+
+Each group of the grid holds the cells that small fixes use. The table lists
+them with the reason for each.
+
+==============================  =====  =============================================
+Cell (sky130_fd_sc_hd)          Count  Use
+==============================  =====  =============================================
+dfxtp_1                         1      a register, a pipeline stage
+dfrtp_1                         1      a register with an asynchronous reset
+mux2_2                          1      a select, a hold path
+nand2_2, nor2_2                 2, 2   any two-input function, with the inverters
+inv_2                           2      polarity, a small delay
+xor2_2                          1      a compare, a parity or count bit
+a21oi_2                         1      an AND-OR term in one cell
+buf_4                           1      a long wire, a load of several pins
+diode_2                         2      the antenna rule on a new wire
+conb_1                          1      the group's tie cell
+==============================  =====  =============================================
+
+A metal-only change can add no cell, so a new wire that breaks the antenna
+rule needs a diode that is already placed. A grid group is 130.1 um2 (47.84 um
+of row). The middle SRAM channel holds the 48 SRAM read registers, which
+stand 450 um or more from the grid, so each SRAM has a small group of its own
+in that channel, at the middle of its ``dout1`` pins and half-way across the
+channel: one dfxtp_1, mux2_2, nand2_2, nor2_2, two inv_2, one diode_2 and its
+conb_1 (57.6 um2). The channel's rows nearest the pins stay for the read
+registers. The eight dout1 pins of an SRAM span about 180 um along its
+edge, so the floorplan check holds each read register within 110 um
+of a group. Buffers, inverters and tie cells that repair puts in the other
+SRAM channels are not bounded, and the check reports their distances.
+
+Every input of a spare cell is tied to its group's tie cell, low except for
+active-low resets, which are tied high. The flip-flops' clock pins are tied
+low, and every output is left open, so that a spare cell draws leakage only.
+The cells and the tie nets carry the name prefix ``spare_``: grid groups
+``spare_g000`` to ``spare_g132``, channel groups ``spare_c0`` to ``spare_c5``,
+cells ``<group>_<role>`` (``spare_g017_nand1``, ``spare_c3_dff``) and tie nets
+``<group>_lo`` and ``<group>_hi``. They are placed and fixed after the taps,
+before global placement, on rows and sites, outside the SRAM halos and
+channels (but for the channel groups), and outside the lane capture zone
+(40 um below the north edge, between the lane pins and 20 um beyond). A tie
+cell keeps one free site on either side, as every conb_1 does in this layout.
+
+Spare cells are left out of the scan chains, the clock trees, timing and
+design repair, resizing and fill, and their tie nets get no buffers. All of
+them but the flip-flops are marked don't-touch, as are the tie nets. The
+flip-flops are left free, because the tree builder refuses a don't-touch
+register, and nothing else changes them, since they are fixed and lie on no
+timed path. A tied clock pin is an unclocked register pin to the timer. Every
+check of the constraints therefore exempts exactly the register pins of cells
+with the prefix ``spare_`` whose clock pin is held by a tie cell, and still
+fails on any other unclocked register. The synthesized cell count leaves the
+spare cells out, and the layout counts them apart.
+
+The 139 groups hold 2,043 cells (133 x 15 and 6 x 8) and 17,652 um2, which
+adds 0.42 point to the utilization at the floorplan (45.4% to 45.8%, within
+the 46% of section 7.1 and its one point).
+
+7.6 Revision cells
+------------------
+
+Each bit of ``INFO.REVISION`` comes from a tie cell of its own
+(``u_cfg.u_revision.g_bit[i].u_tie``, a conb_1), which offers both levels. Bit
+``i`` of the revision is the cell's HI or LO output, and the other output is
+open, so a later revision is a change of the metal that joins each bit. The
+read value is 1. Synthesis would fold a constant into the read multiplexer and
+remove the cell, so the eight cells and their nets are kept in synthesis and
+marked don't-touch in the layout. The cells are fixed after global placement
+at the middle of the cells that read them, with a free site on either side.
+A check of the placed netlist finds the eight cells and the path from each to
+its bit of the read data register.
+
+7.7 Decap and fill
+------------------
+
+After routing, every gap of three sites or more in the rows takes decap cells
+(decap_12, decap_8, decap_6, decap_4, decap_3, largest first), and narrower
+gaps take fill cells (fill_2, fill_1). The decaps give the 1,650 bank gates
+and the clock buffers, which switch at each clock edge, local charge. They
+carry li1 inside and met1 only on the rails, so they can follow routing.
+Spare cells, revision cells, decap and fill are all part of the base layers,
+which a metal-only change leaves as they are.
 
 8. Clock structure
 ==================
@@ -690,9 +809,9 @@ timing_recovery        sample window and controller on the input valid,   1,101 
                        strobes and their pipeline valids
 carrier_recovery       derotator, slicer stages, amplitude tracker,       1,409     24        39%
                        decisions, queue entry, loop and context stages
-                       on the symbol strobe and their stage valids; sine
-                       table and thresholds one to three cycles after
-                       the phase or amplitude moves
+                       on the symbol strobe and their stage valids;
+                       sine table and thresholds one to three cycles
+                       after the phase or amplitude moves
 decision_queue         each of the 16 entries on its own write            1,904     16        2.4% each
 diff_align             stages 2 to 6, interpolator stages 2 and 3 and     1,005     17        39%
                        products on the decision valids
@@ -704,9 +823,9 @@ normalizer             operands on start, remainder and quotient on the   267   
 err_stream             offered word, waiting slot and overrun counter     96        2         below 1%
 delay_line             pending tags, read base and window on their        187       4         77%
                        valids, fill counter until it saturates
-cfg_regs (clk_cfg)     settings on a write to 0x00 to 0x1C, coefficients  189       3         writes and
-                       on a coefficient write, stored Q on an ERROR_I                         reads only
-                       read
+cfg_regs (clk_cfg)     settings on a write to 0x00 to 0x1C,               189       3         writes and
+                       coefficients on a coefficient write, stored Q on                       reads only
+                       an ERROR_I read
 =====================  ================================================  =========  ========  ==========
 
 These registers stay ungated: the 42 capture registers and the rest of the

@@ -31,11 +31,15 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 08     tree stage, trial of gates  +0.399    0       +0.150
 08     sign-off, working copy      +0.630    0       +0.118             0      73,498      769,871 um2, 48.56%
 08     release, SIGNOFF PASS       +0.630    0       +0.118             0      73,498      769,871 um2, 48.56%
+09     tree stage, spare grid      +0.469    0       +0.150
+09     sign-off, working copy      +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
 synthesis reports it. Area in the synthesis rows includes the six SRAMs
-(1,219,639 um2). Cells in the sign-off rows are placed cells without fill.
+(1,219,639 um2). Cells in the sign-off rows are placed logic cells, without
+fill, decap, tap and spare cells. The run 09 cell area includes the spare
+and revision cells.
 
 The records are Run 01 (first synthesis and MF_TAPS), Run 02 (first
 placement), Run 03 (first routed design and sign-off), Run 04 (project
@@ -45,7 +49,11 @@ scan select fault, on the same layout as run 05) Run 07 (ECO 1 on the
 layout of release 1.0.1; its sign-off row has the equivalence item open on
 the tool, as its record says) and Run 08 (release 2.0: clock gating, its
 census and estimate, the placed trials of the clock tree and the sign-off
-against release 1.0.1). The run 08 trial row is the tree stage's own
+against release 1.0.1) and Run 09 (release 2.1: spare cells, revision tie
+cells and decap fill, the placed trials of the clock tree with the spare
+grid and the sign-off against release 2.0). The run 09 tree-stage row is
+the kept trial, with clusters over 1.2 times their size split. The run 08
+trial row is the tree stage's own
 timing with the decision-queue entries gated in groups of eight. The
 run 05 GDS row gives the repair stage's own timing on the extracted layout,
 which is pessimistic against sign-off's (its record, section 1). The lane

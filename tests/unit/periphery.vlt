@@ -4,9 +4,17 @@
 
 `verilator_config
 
-// Cell library models are not ours to lint
+// Cell library models are not ours to lint, and the tie cell's model drives
+// its outputs by pull primitives, which lint takes for no driver
 lint_off -rule DECLFILENAME -file "*/sky130_fd_sc_hd.v"
 lint_off -rule DECLFILENAME -file "*/primitives.v"
+lint_off -rule UNDRIVEN -file "*/sky130_fd_sc_hd.v" -match "*'HI'*"
+lint_off -rule UNDRIVEN -file "*/sky130_fd_sc_hd.v" -match "*'LO'*"
+
+// Each revision tie cell offers both levels, and the unused one stays open
+// for a later change in metal
+lint_off -rule UNUSEDSIGNAL -file "*/revision_ties.sv" -match "*'high'*"
+lint_off -rule UNUSEDSIGNAL -file "*/revision_ties.sv" -match "*'low'*"
 
 // Package constants that a given unit does not use
 lint_off -rule UNUSEDPARAM -file "*/trk_pkg.sv"

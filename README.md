@@ -7,78 +7,91 @@ source-synchronous DDR lanes, demodulates the sum channel without a beacon
 decision, correlates it with the difference channel and sends the pointing
 error, normalized by the sum power, on a 40-bit valid/ready stream. It is one
 flat block in sky130hd at 75 MHz with six 1024x8 SRAMs and an AXI4-Lite
-register file. Release 2.0 gates the clocks of the registers that hold their
-value in most cycles, at register map revision 1.
+register file. Release 2.1 is release 2.0 (clock gating, register map
+revision 1) laid out again for metal-only changes: 139 groups of spare
+cells, the revision bits on tie cells of their own, and decap fill.
 
-![Routed layout of release 2.0](runs/r08_layout.png)
+![Routed layout of release 2.1](runs/r09_layout.png)
 
-The picture shows the routed block of release 2.0 (2,928 x 1,464 um): the
-SRAM block in the south-east, the clock lines of clk_core rising along the
-block's west edge from the south pins, and the lanes at the north centre.
+The picture shows the routed block of release 2.1 (2,928 x 1,464 um): the
+SRAM block in the south-east, the clock lines of clk_core rising from the
+south pins along the west side of the SRAM block, and the lanes at the
+north centre.
 
 ## Targets and results
 
-The figures come from run 08, release 2.0 built from a clean clone
-(commit ba819e1, see Release below), unless another run is named.
+The figures come from run 09, release 2.1 signed off in the working copy at
+the release's sources (see Status), unless another run is named.
 
 | Target (customer's requirements) | Measured | Source |
 |---|---|---|
-| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.630 ns worst setup slack (func, ss) | sign-off, run 08 |
-| scan_clk 25 MHz, shift mode | +5.194 ns setup at ss, +0.118 ns hold at ff | sign-off, run 08 |
-| Hold at ss and ff, 50 ps uncertainty | +0.132 ns (func, ff), +0.118 ns (shift, ff) | sign-off, run 08 |
-| Lane window 1.3 ns around each edge, both corners | setup +0.630 to +0.938 ns, hold +0.983 to +1.186 ns over 42 lane edges | lane capture report, run 08 |
-| Per-lane data-to-clock skew within 0.4 ns | -0.205 to -0.020 ns at ss, -0.092 to -0.011 ns at ff | lane capture report, run 08 |
-| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.256 ns, 1.818 ns at ss (1.753 ns at the capture registers) | clock report, run 08 |
-| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.329 ns, 3.316 ns at ss (release 1.0.1: 0.354 ns, 3.187 ns) | clock report, run 08 |
-| Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 08 |
-| AXI4-Lite budgets 12 ns, stream 5.5 ns | met, port skew 0.142 ns | sign-off, run 08 |
-| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 08 |
-| Utilization 46% | 45.5% at the floorplan, 48.56% on the routed layout | floorplan and utilization check, run 08 |
-| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 08 |
-| Static IR drop within 3% per rail, 4 mW per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | sign-off, run 08 |
-| Power at the workload at most 119.48 mW (release 2.0 goal: census estimate 116.00 mW plus 3%) | 105.1 mW (release 1.0.1: 132.47 mW) | sign-off goal, run 08 |
-| About 40,000 cells | 58,236 at MF_TAPS 7, the lowest accepted | synthesis, run 08 |
-| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 08 |
-| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI on commit ba819e1 |
-| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI on commit ba819e1 |
+| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.502 ns worst setup slack (func, ss) | sign-off, run 09 |
+| scan_clk 25 MHz, shift mode | +6.066 ns setup at ss, +0.116 ns hold at ff | sign-off, run 09 |
+| Hold at ss and ff, 50 ps uncertainty | +0.116 ns (func, ff), +0.116 ns (shift, ff) | sign-off, run 09 |
+| Lane window 1.3 ns around each edge, both corners | setup +0.627 to +0.941 ns, hold +0.981 to +1.186 ns over 42 lane edges | lane capture report, run 09 |
+| Per-lane data-to-clock skew within 0.4 ns | -0.207 to -0.019 ns at ss, -0.094 to -0.008 ns at ff | lane capture report, run 09 |
+| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.194 ns, 1.765 ns at ss (1.757 ns at the capture registers) | clock report, run 09 |
+| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.359 ns, 3.343 ns at ss (release 2.0: 0.329 ns, 3.316 ns) | clock report, run 09 |
+| Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 09 |
+| AXI4-Lite budgets 12 ns, stream 5.5 ns | met | sign-off, run 09 |
+| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 09 |
+| Utilization 46% | 45.8% at the floorplan with the spare cells, 48.85% on the routed layout (logic, spare cells, taps and SRAMs) | floorplan and utilization check, run 09 |
+| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 09 |
+| Static IR drop within 3% per rail, 4 mW per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | sign-off, run 09 |
+| Power at the workload at most 119.48 mW (release 2.0 goal) | 109.3 mW (release 2.0: 105.1 mW) | sign-off goal, run 09 |
+| About 40,000 cells | 57,730 at MF_TAPS 7, the lowest accepted, without the 2,043 spare cells | synthesis, run 09 |
+| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 09 |
+| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI, run 09 |
+| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI, run 09 |
 
-Beyond the targets, sign-off found 0 DRC markers, a clean LVS, 0 router and
-antenna violations, and coverage of 99.2% of lines and 95.5% of
-branches. The power figure rests on the SRAMs' typical view and is an
-estimate. The scan shift simulation passed through all eight chains, and
-the four-state reset simulation found no control output and no clock gate
-enable unknown after reset. The per-lane capture report is in
-[runs/capture_report.rst](runs/capture_report.rst).
+Beyond the targets, sign-off found 0 DRC markers, a clean LVS with the
+decap cells, 0 router and antenna violations, and coverage of 99.36% of
+lines and 95.86% of branches. The power figure rests on the SRAMs' typical
+view and is an estimate. The scan shift simulation passed through all
+eight chains, and the four-state reset simulation found no control output,
+clock gate enable or INFO bit unknown after reset. The per-lane capture
+report is in [runs/capture_report.rst](runs/capture_report.rst).
 
 ## Status
 
-Closed: release 2.0 is signed off. In run 08 a clean clone of it, built
-into an empty folder, gave SIGNOFF PASS with `make signoff`, whose project
-scripts all passed, and `signoff run signoff/carnlough_trk.toml --release`
-passed. `make views` built and checked every hand-off view. The pending
-list holds no item. The clock gating is described in the Carnlough-TRK
-specification, section 8.1, and the census, estimate, trials and results
-in the [run 08 record](runs/r08_release_2_0.rst).
+Release 2.1 was built and signed off in the working copy at its release
+sources (run 09). The sign-off command passed every check but its record,
+whose figures the new layout moved (power 105.1 to 109.3 mW), and which was
+then renewed with `--record`; the project's eight scripts passed, and
+`make views` built and checked every hand-off view. The runs of a clean
+clone of the release commit, which decide the release, are in the Release
+section below. The pending list holds no item. The spare cells, revision
+cells and decap fill are described in the Carnlough-TRK specification,
+sections 7.5 to 7.7, their use in the Carnlough-TRK integration notes,
+section 7, and the trials and results in the
+[run 09 record](runs/r09_release_2_1.rst).
 
 Open points, written down but not blocking sign-off:
 
-- The cell count is 58,236 against the planned 40,000, with MF_TAPS at
+- The cell count is 57,730 against the planned 40,000, with MF_TAPS at
   the lowest accepted value; run 01 gives the count per unit and the cause.
 - Power, IR drop and paths through the SRAMs rest on their typical-only
   view and are estimates. The IR drop is the block's own, from its met5
   pins; the chip's drop to those pins adds to it.
-- Seven mutants of the sign-off draws survive the locked benches. Survivor
-  95 is proved to change no output (`make mutant-proofs`). For 7, 92, 105,
-  110 and 116 the proofs show only the first step (the changed register is
-  read only behind its valid, or equals the original out of reset); that
-  they change no output is argued from the RTL, not proved. Survivor 103
-  (`s_axil_awready` stuck at 1 in the settings write of `cfg_amp_init`)
-  changes an output: with the settings gate open during reset, it writes
-  AMP_CTRL from the idle AXI lines at the first clock after reset, which no
-  locked bench run drives. It is listed, not caught (run 08 record,
-  section 4).
+- The sign-off mutants check draws the same mutants as in release 2.0, and
+  seven survive its benches' first pass. Survivor 103 (the settings write
+  of AMP_CTRL from idle AXI lines) is now caught by the bench runs
+  `idle_cfg` and `idle_both`. Survivors 92, 95, 7, 105, 110 and 116 are
+  proved to change no output (`make mutant-proofs`), 95 by one unbounded
+  proof and the others by chains of unbounded proofs and one k-induction
+  over flag models of the units between the changed bank and the outputs.
+  The flag models' lists of which bank reads which are taken from the RTL
+  by hand, and the chain is joined by the stated assumption of each step,
+  not by one run (run 09 record, section 4).
+- 407 buffers, inverters, tie cells and diodes that repair and the repair
+  stage put in the SRAM channels lie outside the spare grid's reach, up to
+  757 um from a group; a metal-only change there must use the nearest
+  group over a longer wire, through its buffer.
+- Power rose by 4.2 mW against release 2.0, mostly in the clock lines: the
+  trunk now splits oversized clusters, which adds 18 lines (run 09 record,
+  section 3).
 - Crosstalk and electromigration were not checked (Carnlough-TRK
-  integration notes, section 7). Metal density is checked over the whole
+  integration notes, section 8). Metal density is checked over the whole
   die only.
 - The clock and capture faults registered with sign-off run the project's
   scripts on the flow's extraction, because the command's copy of the
@@ -98,9 +111,10 @@ The test command, which CI runs, is:
 
 It runs the unit, core-level and top-level benches, the sign-off
 command's function checks (which run the top-level bench and the mutants),
-the flow to placement with its checks, the equivalence check, the early
-sign-off run and the floorplan check: eleven steps, in about 11
-minutes.
+the flow to placement with its constraint checks, the equivalence check,
+the early sign-off run, the floorplan check with the spare grid and the
+revision check, and a bad input for each of these layout checks, which
+must fail: fifteen steps, in about 12 minutes.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
@@ -114,6 +128,16 @@ picture`. Every stage runs on 4 threads, which the make file fixes.
 repository.
 
 ## Release
+
+### Release 2.1
+
+Release 2.1 is built from the release 2.0 sources with one RTL change: the
+bits of `INFO.REVISION` come from eight tie cells (`rtl/revision_ties.sv`),
+kept through synthesis and layout, so that a later revision is a change of
+metal. The layout adds 133 spare groups on a grid of at most 150 um, six
+small groups beside the SRAM read registers and decap fill, in the outline
+of release 1.0.1. The release commit and the runs of its clean clone are
+given in the commit that follows it.
 
 ### Release 2.0
 
@@ -198,7 +222,8 @@ cause of the slow functional timing runs of release 1.0.
 - [Carnlough-TRK interface](doc/interface.rst): ports, registers,
   concurrent requests and test mode.
 - [Carnlough-TRK integration notes](doc/integration.rst): views, pins,
-  supplies, clocks, port budgets, test and what was not checked.
+  supplies, clocks, port budgets, test, metal-only changes and what was not
+  checked.
 - [Carnlough-TRK pin order](doc/pin_order.rst): every pin of the routed
   layout, generated by `make pin-table`.
 - [Carnlough-TRK plan review](doc/design_review.rst): review findings and the
