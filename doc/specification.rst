@@ -727,8 +727,8 @@ fails on any other unclocked register. The synthesized cell count leaves the
 spare cells out, and the layout counts them apart.
 
 The 139 groups hold 2,043 cells (133 x 15 and 6 x 8) and 17,652 um2, which
-adds 0.42 point to the utilization at the floorplan (45.4% to 45.8%, within
-the 46% of section 7.1 and its one point).
+adds 0.42 point to the utilization at the floorplan. With them the floorplan
+check reads 45.7%, within the 46% of section 7.1 and its one point.
 
 7.6 Revision cells
 ------------------

@@ -33,6 +33,7 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 08     release, SIGNOFF PASS       +0.630    0       +0.118             0      73,498      769,871 um2, 48.56%
 09     tree stage, spare grid      +0.469    0       +0.150
 09     sign-off, working copy      +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
+09     release, SIGNOFF PASS       +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as

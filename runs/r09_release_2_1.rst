@@ -69,8 +69,9 @@ lines from the clk_core root (42 in all), which shows in the power (section
 was -0.034 ns setup and +0.077 ns hold at detailed placement (ideal
 clocks), and +0.469 ns and +0.150 ns at the tree stage (flow's own timing).
 
-The floorplan utilization with the spare cells is 45.8% (45.4% for the
-netlist, plus 17,652 um2 of spare cells, 0.42 point).
+The floorplan utilization with the spare cells is 45.71% by the floorplan
+check on the placed layout, of which the 17,652 um2 of spare cells make
+0.42 point.
 
 3. Layout and result against release 2.0
 ========================================
@@ -103,7 +104,7 @@ Decap cells                            0                   161,166 (1,856,205 um
 Fill cells                             272,294             30,666 (50,672 um2)
 Tap cells                              36,660              36,660
 Cell area (logic, spare, revision)     769,871 um2         782,239 um2
-Utilization, floorplan                 45.5%               45.8%
+Utilization, floorplan                 45.5%               45.7%
 Utilization, routed                    48.56%              48.85%
 Setup, func ss / ff                    +0.630 / +0.884 ns  +0.502 / +0.883 ns
 Hold, func ss / ff                     +0.594 / +0.132 ns  +0.559 / +0.116 ns
@@ -236,8 +237,26 @@ a netlist copy whose first revision tie cell drives nothing it reports
 5. Release runs
 ===============
 
-The release commit and the runs of its clean clone are recorded in the
-commit that follows it.
+Release 2.1 is commit 76e1747. A clean clone of it was built into an empty
+build folder, one sign-off run at a time, and CI ran on a second clean
+clone beside ``make signoff``:
+
+==========================================  ==========================================================  ========
+Step                                        Result                                                      Time
+==========================================  ==========================================================  ========
+``make signoff``                            ``SIGNOFF PASS carnlough_trk: 31 passed; not applicable:    47 min
+                                            lock, frozen, levels``, project scripts 8 passed, final
+                                            DEF equal to the working copy's (MD5 d582bf03...)
+``make -j4 views``                          every view built and checked, six SDC checks passed         1.7 min
+``signoff run ... --release``               ``SIGNOFF PASS carnlough_trk: 31 passed; not applicable:    39 min
+                                            lock, frozen, levels``, 15 of 15 faults caught
+``.ci/run`` (second clone, empty HOME)      15 passed, 0 failed                                         11.4 min
+==========================================  ==========================================================  ========
+
+The first clean clone of the release's sources failed CI at the periphery
+lint: Verilator took the tie cell model's pull primitives for no driver and
+flagged the open output of each revision bit. Both are waived by name in
+the lint configuration, and the release commit carries the waiver.
 
 ``make views`` on the layout of this run built and checked every view: the
 six SDC checks passed with the 272 spare register pins accepted, and the

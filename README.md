@@ -20,8 +20,9 @@ north centre.
 
 ## Targets and results
 
-The figures come from run 09, release 2.1 signed off in the working copy at
-the release's sources (see Status), unless another run is named.
+The figures come from run 09, release 2.1 built from a clean clone (commit
+76e1747, see Release below), unless another run is named. The working
+copy's sign-off of the same sources gave the same final DEF.
 
 | Target (customer's requirements) | Measured | Source |
 |---|---|---|
@@ -35,7 +36,7 @@ the release's sources (see Status), unless another run is named.
 | Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 09 |
 | AXI4-Lite budgets 12 ns, stream 5.5 ns | met | sign-off, run 09 |
 | Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 09 |
-| Utilization 46% | 45.8% at the floorplan with the spare cells, 48.85% on the routed layout (logic, spare cells, taps and SRAMs) | floorplan and utilization check, run 09 |
+| Utilization 46% | 45.7% at the floorplan with the spare cells, 48.85% on the routed layout (logic, spare cells, taps and SRAMs) | floorplan and utilization check, run 09 |
 | Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 09 |
 | Static IR drop within 3% per rail, 4 mW per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | sign-off, run 09 |
 | Power at the workload at most 119.48 mW (release 2.0 goal) | 109.3 mW (release 2.0: 105.1 mW) | sign-off goal, run 09 |
@@ -54,17 +55,15 @@ report is in [runs/capture_report.rst](runs/capture_report.rst).
 
 ## Status
 
-Release 2.1 was built and signed off in the working copy at its release
-sources (run 09). The sign-off command passed every check but its record,
-whose figures the new layout moved (power 105.1 to 109.3 mW), and which was
-then renewed with `--record`; the project's eight scripts passed, and
-`make views` built and checked every hand-off view. The runs of a clean
-clone of the release commit, which decide the release, are in the Release
-section below. The pending list holds no item. The spare cells, revision
-cells and decap fill are described in the Carnlough-TRK specification,
-sections 7.5 to 7.7, their use in the Carnlough-TRK integration notes,
-section 7, and the trials and results in the
-[run 09 record](runs/r09_release_2_1.rst).
+Closed: release 2.1 is signed off. In run 09 a clean clone of it, built
+into an empty folder, gave SIGNOFF PASS with `make signoff`, whose eight
+project scripts all passed, and `signoff run signoff/carnlough_trk.toml
+--release` passed with every registered fault caught; `make views` built
+and checked every hand-off view (Release, below). The pending list holds
+no item. The spare cells, revision cells and decap fill are described in
+the Carnlough-TRK specification, sections 7.5 to 7.7, their use in the
+Carnlough-TRK integration notes, section 7, and the trials and results in
+the [run 09 record](runs/r09_release_2_1.rst).
 
 Open points, written down but not blocking sign-off:
 
@@ -118,7 +117,7 @@ must fail: fifteen steps, in about 12 minutes.
 
 `make signoff` rebuilds the design from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
-the project's own scripts on it (about 55 minutes). Only one
+the project's own scripts on it (about 50 minutes). Only one
 sign-off run may go at a time on a machine of 48 GB, since two side by side
 ran out of memory. `make views` then writes and checks the hand-off views
 (about 2 minutes with `make -j4 views`). The stages are also targets:
@@ -136,8 +135,20 @@ bits of `INFO.REVISION` come from eight tie cells (`rtl/revision_ties.sv`),
 kept through synthesis and layout, so that a later revision is a change of
 metal. The layout adds 133 spare groups on a grid of at most 150 um, six
 small groups beside the SRAM read registers and decap fill, in the outline
-of release 1.0.1. The release commit and the runs of its clean clone are
-given in the commit that follows it.
+of release 1.0.1. Release 2.1 is commit 76e1747. A clean clone of it was
+built into an empty build folder, one sign-off run at a time (run 09,
+2026-12-26); its records are in the commit after it:
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff` | synthesis to GDS with the repair stage, then `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels` and project scripts `8 passed, 0 failed`; final DEF equal to the working copy's | 47 min |
+| `make -j4 views` | every view built and checked, six SDC checks passed, the physical netlist holds every placed cell | 1.7 min |
+| `signoff run signoff/carnlough_trk.toml --release` | `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels`, fifteen faults caught (the twelve of release 2.0 and `folded_revision`, `missing_spare_group`, `idle_write`) | 39 min |
+| `.ci/run` (`make ci`), separate clean clone, empty HOME, beside `make signoff` | 15 passed, 0 failed | 11.4 min |
+
+Lock is not applicable in a clone that has no locked limits beside it;
+`signoff lock` in the working copy gives `LOCK PASS`. The longest check was
+DRC, 32 minutes of the 90 that the command allows it.
 
 ### Release 2.0
 
