@@ -8,8 +8,8 @@ comma  := ,
 
 # Steps, in the order in which they run
 CI_STEPS := tables unit-loops unit-datapath unit-periphery core signoff-function \
-            flow flow-checks flow-checks-bad equivalence signoff-early floorplan floorplan-bad \
-            revision revision-bad
+            flow flow-checks flow-checks-bad flow-checks-revision-bad equivalence signoff-early \
+            floorplan floorplan-bad revision revision-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -32,10 +32,10 @@ ci:
 	  seconds=$$(( $$(date +%s) - start )); \
 	  tail -n $$lines $(CI_DIR)/$$step.log; \
 	  echo "==== $$step: $$result in $$seconds s"; \
-	  printf '%-18s %-4s %6d s\n' $$step $$result $$seconds >> $(CI_DIR)/summary.txt; \
+	  printf '%-26s %-4s %6d s\n' $$step $$result $$seconds >> $(CI_DIR)/summary.txt; \
 	done; \
 	echo; \
-	echo "Step               Result   Time"; \
+	echo "Step                       Result   Time"; \
 	cat $(CI_DIR)/summary.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -158,6 +158,38 @@ ci-flow-checks-bad:
 	done; \
 	test $$status -ne 0 || { echo "the checks passed the bad input"; exit 1; }; \
 	echo "the checks failed the bad input on every planted fault (exit $$status)"
+
+# Gate inputs held by tie cells outside the revision pattern, which the
+# exemption of revision-blocked ends must refuse. A copy with release 2.2's
+# straps (bit 16 on LO, bit 17 on HI) must still pass, because the exemption
+# takes whatever level each revision cell gives.
+revision_copy = CHANGE=$(1) DATABASE=$(RESULTS)/3_3_place_gp.odb COPY=$(CI_DIR)/bad/revision_$(1).odb \
+                $(LAYOUT) -exit -no_init tests/ci/revision_ties.tcl > $(CI_DIR)/bad/revision_$(1)_plant.log 2>&1 \
+                || { tail -20 $(CI_DIR)/bad/revision_$(1)_plant.log; exit 1; }; \
+                grep '^revision_ties:' $(CI_DIR)/bad/revision_$(1)_plant.log; \
+                status=0; \
+                DATABASE=$(CI_DIR)/bad/revision_$(1).odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(FLOW_SDC) SDC_SCAN_FREE=1 \
+                $(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl > $(CI_DIR)/bad/revision_$(1).log 2>&1 \
+                || status=$$?; \
+                grep -E '^ci_checks: (FAIL|note unconstrained_paths|all rules)|^ {4}' $(CI_DIR)/bad/revision_$(1).log
+
+ci-flow-checks-revision-bad:
+	@$(call ci_require,$(firstword $(LAYOUT)))
+	@$(call ci_need,$(RESULTS)/3_3_place_gp.odb $(SYNTH_LIBS))
+	@mkdir -p $(CI_DIR)/bad
+	@$(call revision_copy,foreign); \
+	test $$status -ne 0 || { echo "foreign: the checks passed the bad input"; exit 1; }; \
+	grep -q 'FAIL unconstrained_paths:' $(CI_DIR)/bad/revision_foreign.log \
+	|| { echo "foreign: the checks failed, but not on unconstrained_paths"; exit 1; }; \
+	pins=$$(sed -n 's/^revision_ties: planted end //p' $(CI_DIR)/bad/revision_foreign_plant.log); \
+	test $$(echo "$$pins" | grep -c .) -eq 2 || { echo "foreign: two ends were not planted"; exit 1; }; \
+	for pin in $$pins; do \
+	  grep -qxF "    $$pin" $(CI_DIR)/bad/revision_foreign.log || { echo "foreign: $$pin was not listed as a fault"; exit 1; }; \
+	done; \
+	echo "foreign: the checks failed the bad input on both planted ends (exit $$status)"
+	@$(call revision_copy,restrapped); \
+	test $$status -eq 0 || { echo "restrapped: the checks failed release 2.2's straps (exit $$status)"; exit 1; }; \
+	echo "restrapped: the checks passed release 2.2's straps"
 
 # A copy of the placed DEF with one fault, which the check must fail with
 # the given message: $(1) the script that plants it, $(2) the fault, $(3) the

@@ -95,8 +95,54 @@ proc tied_spare {name} {
   expr {$clocks > 0}
 }
 
-# An input whose arc the constant of a revision tie cell on another input
-# of the same cell blocks (u_cfg._1380_/A1 beside A2 on a LO output)
+# Whether a Liberty function, as the timer prints it (! * + ^), keeps its
+# value when the input changes, with the held inputs at their levels and
+# every other input free
+proc ignores {function input held} {
+  set names [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
+  if {$function eq "" || [llength $names] == 0} {
+    return 0
+  }
+  if {$input ni $names} {
+    return 1
+  }
+  set free {}
+  foreach name $names {
+    if {$name ne $input && ![dict exists $held $name]} {
+      lappend free $name
+    }
+  }
+  set formula [string map {* && + ||} [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {$value(&)}]]
+
+  for {set code 0} {$code < (1 << [llength $free])} {incr code} {
+    array unset value
+    array set value $held
+    set bit 0
+    foreach name $free {
+      set value($name) [expr {($code >> $bit) & 1}]
+      incr bit
+    }
+    set value($input) 0
+    if {[catch {expr $formula} low]} {
+      return 0
+    }
+    set value($input) 1
+    if {[expr $formula] != $low} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc timer_pin {inst_name pin_name} {
+  get_pins -quiet [string map {[ \\[ ] \\]} "$inst_name/$pin_name"]
+}
+
+# An input that the levels of revision tie cells on other inputs of the
+# same cell block, whatever the cell's other inputs carry (u_cfg._1380_/A1
+# beside A2 on a LO output). Each level is read from the timer, so either
+# strap of a bit is accepted. A constant from any other cell is taken as
+# free, so that it never hides behind a revision bit on the same gate.
 proc revision_blocked {name} {
   global block setting
   lassign [split_pin $name] inst_name pin_name
@@ -104,16 +150,38 @@ proc revision_blocked {name} {
   if {$inst eq "NULL" || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     return 0
   }
+
+  # Revision levels on the other inputs
+  set held {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq $pin_name} continue
+    set input [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $input eq $pin_name} continue
     set driver [driver_of [$iterm getNet]]
     if {$driver eq "" || ![string match $setting(REVISION_CELLS) [$driver getName]]} continue
-    set side [get_pins -quiet [string map {[ \\[ ] \\]} "$inst_name/[[$iterm getMTerm] getName]"]]
+    set side [timer_pin $inst_name $input]
     if {[llength $side] && [sta::pin_sim_logic_value $side] in {0 1}} {
-      return 1
+      dict set held $input [sta::pin_sim_logic_value $side]
     }
   }
-  return 0
+  if {[dict size $held] == 0} {
+    return 0
+  }
+
+  # Outputs that ignore the input under those levels
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set output [timer_pin $inst_name [[$iterm getMTerm] getName]]
+    if {[llength $output] == 0} {
+      return 0
+    }
+    set port [get_property $output liberty_port]
+    if {$port eq "" || ![ignores [get_property $port function] $pin_name $held]} {
+      return 0
+    }
+    incr outputs
+  }
+  expr {$outputs > 0}
 }
 
 # ============================================================================
@@ -220,8 +288,9 @@ if {$setup_faults == 0} {
 # Paths that reach an endpoint with no required time
 # Outputs of cells that drive nothing (the SRAMs' unused dout0, spare carry
 # outputs) end unconstrained paths too, and are not endpoints. Paths that
-# stop at a gate input blocked by a revision tie cell's constant on the same
-# gate, or at a pin of a tied spare register, are counted apart and accepted.
+# stop at a gate input that the revision tie cells on the same gate block by
+# themselves, or at a pin of a tied spare register, are counted apart and
+# accepted.
 set unconstrained_ends {}
 set blocked 0
 set spares 0
@@ -243,8 +312,8 @@ foreach path_end [find_timing_paths -unconstrained -path_group unconstrained \
   }
 }
 if {$blocked > 0} {
-  puts "ci_checks: note unconstrained_paths: $blocked paths end at gate inputs that a revision tie cell's\
-    constant blocks, a false path by construction."
+  puts "ci_checks: note unconstrained_paths: $blocked paths end at gate inputs that revision tie\
+    cells alone block, a false path by construction."
 }
 if {$spares > 0} {
   puts "ci_checks: note unconstrained_paths: $spares paths end at pins of spare registers with tied clocks."
