@@ -89,8 +89,10 @@ with no slew or load miss::
     eco: summary: setup +0.218 -> +0.219 ns, hold +0.119 -> +0.119 ns, slew misses 0 -> 0, 193 added, 0 resized, 162 nets rerouted
 
 The figures below compare release 2.0 (run 08, the clean clone of commit
-ba819e1) with release 2.1 (run 09, the working copy's ``make signoff`` at
-the release sources). Cells by kind are counted in the final DEF by
+ba819e1) with release 2.1 (run 09, the clean clone's ``make signoff`` of
+commit 76e1747, whose final DEF equals the working copy's). Slacks are the
+sign-off figures of each mode and corner, which include the recovery and
+removal checks of the resets. Cells by kind are counted in the final DEF by
 ``scripts/cell_kinds.py``.
 
 =====================================  ==================  ==================
@@ -107,11 +109,11 @@ Cell area (logic, spare, revision)     769,871 um2         782,239 um2
 Utilization, floorplan                 45.5%               45.7%
 Utilization, routed                    48.56%              48.85%
 Setup, func ss / ff                    +0.630 / +0.884 ns  +0.502 / +0.883 ns
-Hold, func ss / ff                     +0.594 / +0.132 ns  +0.559 / +0.116 ns
-Setup, shift ss / ff                   +5.194 / +10.417    +6.066 / +11.024
+Hold, func ss / ff                     +0.594 / +0.132 ns  +0.417 / +0.116 ns
+Setup, shift ss / ff                   +5.194 / +10.417    +5.511 / +10.557
 Hold, shift ss / ff                    +0.563 / +0.118 ns  +0.529 / +0.116 ns
-clk_core with clk_cfg, ss              0.329 ns skew,      0.359 ns skew,
-                                       3.316 ns insertion  3.343 ns insertion
+clk_core with clk_cfg, ss              0.329 ns skew,      0.375 ns skew,
+                                       3.316 ns insertion  3.345 ns insertion
 rx_fclk, ss                            0.256 ns skew,      0.194 ns skew,
                                        1.818 ns insertion  1.765 ns insertion
 Lane setup over 42 edges, ss and ff    +0.630 to +0.938    +0.627 to +0.941
@@ -160,16 +162,17 @@ met4   22.1%, 77.9%                22.2%, 77.8%
 met5   11.5%, 88.5%                11.5%, 88.5%
 =====  ==========================  ==========================
 
-The spare grid, as the floorplan check reads it on the routed DEF::
+The spare grid, as the floorplan check reads it on the routed DEF of the
+release run::
 
     check_floorplan: ok   spares: 133 grid and 6 channel groups, 2043 cells, inputs tied, 272 clock pins on tie nets, outputs open, off the chains
     check_floorplan: ok   spare-place: every spare cell fixed, out of the halos and the lane capture zone, channel groups in the middle channel
-    check_floorplan: ok   spare-reach: 72320 logic cells within 139.6 um of a group (u_core.u_diff_align._11725_ to spare_g120), bound 150 um
+    check_floorplan: ok   spare-reach: 72321 logic cells within 139.6 um of a group (u_core.u_diff_align._11725_ to spare_g120), bound 150 um
     check_floorplan: ok   spare-reach: 48 SRAM read registers within 101.2 um of a group (u_core.u_delay_line.read_word[31]$_DFF_P_ to spare_c3), bound 110 um
+    check_floorplan:      spare-reach: 410 logic cells in the SRAM block, reported alone, farthest 757.1 um (rebuffer14354 to spare_c2)
     check_floorplan: ok   revision-cells: 8 revision tie cells fixed
-    check_floorplan:      spare-reach: 407 logic cells in the SRAM block, reported alone, farthest 757.1 um (rebuffer14354 to spare_c2)
 
-The 407 cells in the SRAM block are buffers, inverters, tie cells and
+The 410 cells in the SRAM block are buffers, inverters, tie cells and
 diodes in the channels between the macros and along the core edges, which
 the grid leaves out by design. They are out of the grid's reach and are
 listed as an open point. The CI flow check on the placed layout exempts
@@ -261,8 +264,88 @@ the lint configuration, and the release commit carries the waiver.
 ``make views`` on the layout of this run built and checked every view: the
 six SDC checks passed with the 272 spare register pins accepted, and the
 new physical netlist (every placed cell with its supply pins) holds each
-cell as often as the DEF (72,990 logic and revision cells, 2,043 spare,
-161,166 decap, 30,666 fill, 36,660 tap). ``make views-bad`` saw the SDC
-check fail on a spare flip-flop on a live clock and on a tied non-spare
+cell as often as the DEF (72,990 logic, revision and SRAM cells, 2,043
+spare, 161,166 decap, 30,666 fill, 36,660 tap). ``make views-bad`` saw the
+SDC check fail on a spare flip-flop on a live clock and on a tied non-spare
 register, and the physical netlist check fail on a netlist without one
 decap cell.
+
+Every figure of the tables of section 3 and of the README's targets was
+read again from the reports of this run (the sign-off command's report and
+the project's logs beside it), and the floorplan utilization from the CI
+clone's floorplan check. Five did not match and are corrected above. The
+project's clock report of the release DEF reads::
+
+    clk_core+clk_cfg    8781     2.970     3.345   0.375   0.700     3.345   3.500  pass
+
+where the first version of this record gave 0.359 ns skew and 3.343 ns
+insertion. These figures were written into the release commit before the
+clean-clone run and no kept report reads them, so their source could not be
+confirmed, but the likely one is the project's clock report of the first
+full layout of section 3, which ran before the repair stage was changed and
+was overwritten by the later runs. The hold slack of func at ss and the
+setup slacks of shift were those of the hold and setup checks alone
+(+0.559, +6.066 and +11.024 ns), while the release 2.0 column gives the
+sign-off figures. Those also hold the checks of the asynchronous resets,
+which set them here, with the removal check of ``u_cfg.coef[3][5]`` at ss
+(+0.417 ns) and the recovery check of ``amp_moved[2]`` from ``rst_core_n``
+in shift (+5.511 ns at ss, +10.557 ns at ff). The reach lines of the
+floorplan check in section 3 had come from an earlier layout (72,320 and
+407 cells) and are now those of this run.
+
+6. Equivalence with the RTL
+===========================
+
+The sign-off comparison of the final netlist with the RTL passed in both
+sign-off runs of this release with the same note. The release run gives::
+
+    PASS  rtl          7 of 7 items passed, 835 s
+            note: not a full proof: 2052 of 28048 compare points rest on 20000 random cycles (u_cfg.s_axil_rdata[0], u_cfg.s_axil_rdata[2], u_cfg.s_axil_rdata[4] and 2049 more)
+
+The 28,048 points are the 82 compared outputs, the 204 SRAM inputs and the
+next state, clock and reset of each of 9,254 registers. Every output, SRAM
+input, clock and reset is proved, and 7,202 of the next states. The other
+2,052 next states rest on 64 random runs of 20,000 cycles, which found no
+difference. The check's ``points.txt`` lists them, and the table groups
+them by unit.
+
+==========================================  ======
+Registers left to the random runs           Points
+==========================================  ======
+read data register, bits 0, 2, 4 and 6      4
+matched filter, products and outputs        588
+timing recovery, interpolators, detector    379
+carrier recovery and amplitude tracker      424
+aligner, interpolators and products         425
+correlator, partial products                232
+all                                         2,052
+==========================================  ======
+
+Apart from the four read data bits, every one of them is a product, a
+partial product, a square or an interpolator stage. The project's own
+proofs cover them as the table gives.
+
+========================  ==================================================  ============================================
+Proof                     What it compares                                    The 2,052 points
+========================  ==================================================  ============================================
+sign-off ``equiv``        final netlist with the synthesized netlist, every   none against the RTL, since the same points
+                          register paired, 9,259 of 9,259 proved              stay open between that netlist and the RTL
+``make equivalence``      placed netlist (chains stitched, before the clock   all, through what they do at the outputs
+                          tree and repair) with a reference that synthesis    and SRAM inputs of the placed netlist, but
+                          reads from the RTL, at the 82 outputs and 204 SRAM  no next state by itself
+                          inputs, registers not paired, each start state of
+                          the netlist matched by one of the reference,
+                          ``scan_en`` at 0 and ``scan_out`` left out. It
+                          passed as the CI step ``equivalence`` and as the
+                          clean run of fault ``changed_gate``.
+``make mutant-proofs``    RTL with mutated copies of the RTL, RTL             none, since no task reads a netlist
+                          invariants, and models of the clock gate and tie
+                          cells (41 tasks)
+========================  ==================================================  ============================================
+
+No proof joins the placed netlist to the synthesized or the final one, so
+on the signed-off netlist the 2,052 points rest on the random runs and on
+the gate-level bench, whose twelve runs passed on the synthesized and the
+final netlist from four start states each. This holds for the read data
+bits too, because ``revision_read.sby`` proves only ``INFO[23:16]``, and on
+the RTL.

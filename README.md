@@ -21,18 +21,21 @@ north centre.
 ## Targets and results
 
 The figures come from run 09, release 2.1 built from a clean clone (commit
-76e1747, see Release below), unless another run is named. The working
-copy's sign-off of the same sources gave the same final DEF.
+76e1747, see Release below), unless another run is named, and each was read
+again from that run's reports. The working copy's sign-off of the same
+sources gave the same final DEF. Slacks are the sign-off figures of each
+mode and corner, which include the recovery and removal checks of the
+resets.
 
 | Target (customer's requirements) | Measured | Source |
 |---|---|---|
 | clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.502 ns worst setup slack (func, ss) | sign-off, run 09 |
-| scan_clk 25 MHz, shift mode | +6.066 ns setup at ss, +0.116 ns hold at ff | sign-off, run 09 |
+| scan_clk 25 MHz, shift mode | +5.511 ns setup at ss (reset recovery), +0.116 ns hold at ff | sign-off, run 09 |
 | Hold at ss and ff, 50 ps uncertainty | +0.116 ns (func, ff), +0.116 ns (shift, ff) | sign-off, run 09 |
 | Lane window 1.3 ns around each edge, both corners | setup +0.627 to +0.941 ns, hold +0.981 to +1.186 ns over 42 lane edges | lane capture report, run 09 |
 | Per-lane data-to-clock skew within 0.4 ns | -0.207 to -0.019 ns at ss, -0.094 to -0.008 ns at ff | lane capture report, run 09 |
 | rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.194 ns, 1.765 ns at ss (1.757 ns at the capture registers) | clock report, run 09 |
-| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.359 ns, 3.343 ns at ss (release 2.0: 0.329 ns, 3.316 ns) | clock report, run 09 |
+| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.375 ns, 3.345 ns at ss (release 2.0: 0.329 ns, 3.316 ns) | clock report, run 09 |
 | Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 09 |
 | AXI4-Lite budgets 12 ns, stream 5.5 ns | met | sign-off, run 09 |
 | Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 09 |
@@ -82,7 +85,22 @@ Open points, written down but not blocking sign-off:
   The flag models' lists of which bank reads which are taken from the RTL
   by hand, and the chain is joined by the stated assumption of each step,
   not by one run (run 09 record, section 4).
-- 407 buffers, inverters, tie cells and diodes that repair and the repair
+- The sign-off comparison of the final netlist with the RTL passes with
+  the note that 2,052 of its 28,048 compare points rest on 64 random runs
+  of 20,000 cycles, not on a proof. All are register next states: four
+  bits of the register file's read data register (`s_axil_rdata[0]`, `[2]`,
+  `[4]`, `[6]`) and 2,048 bits of arithmetic registers (products, partial
+  products, squares, interpolator stages and filter outputs) in the
+  matched filter, timing and carrier recovery, aligner and correlator. The project's equivalence run
+  (`make equivalence`, in CI) proves the placed netlist equal to the RTL
+  at its 82 compared outputs and 204 SRAM inputs, with registers not
+  paired, so it covers what these points do at the outputs. That netlist
+  precedes the clock tree and repair, though, and the sign-off
+  equivalence check joins the final netlist only to the synthesized one,
+  so on the signed-off netlist the points still rest on the random runs
+  and the gate-level bench. The formal tasks of `make mutant-proofs` read
+  only the RTL and cover none of them (run 09 record, section 6).
+- 410 buffers, inverters, tie cells and diodes that repair and the repair
   stage put in the SRAM channels lie outside the spare grid's reach, up to
   757 um from a group; a metal-only change there must use the nearest
   group over a longer wire, through its buffer.
