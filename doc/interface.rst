@@ -91,6 +91,16 @@ Q, both two's complement. The value 2^19 stands for a ratio of 64 between the
 correlation and the sum power, a pointing error of 1 on the scale of the
 Carnlough-TRK specification, section 4.10.
 
+From register map revision 2 on, a result whose sum power is zero is not
+offered on the stream. Such a result arises when the sum channel carries
+nothing for a whole integration (ADC lanes idle or held at zero, or the
+upstream disabled), and both of its halves are 524287. It does not enter the
+stream register, does not wait in the slot and does not replace a waiting
+result, and it counts no overrun, so the stream acts as in a cycle in which
+no result arrives. It is still the newest result (section 3.2), and
+``STATUS.ZERO_POWER`` is its flag. In revision 1 such a result is offered
+like any other.
+
 2.4 AXI4-Lite slave
 -------------------
 
@@ -115,19 +125,24 @@ rises. ``err_tvalid`` is likewise 0 while
 3.1 Register map
 ----------------
 
-The register map has two revisions, which ``INFO.REVISION`` tells apart. The
-table gives the release of each revision and what it adds.
+The register map has three revisions, which ``INFO.REVISION`` tells apart.
+The table gives the release that introduced each revision and what it
+changes. A later release keeps the revision of the release before it, so
+release 1.0.1 has revision 0 and releases 2.0 and 2.1 have revision 1.
 
-========  =======  ====================================================
-Revision  Release  Registers
-========  =======  ====================================================
+========  =======  ======================================================
+Revision  Release  Change
+========  =======  ======================================================
 0         1.0      every register below except those of revision 1
 1         1.1      adds ``ERROR_I``, ``ERROR_Q`` and ``INFO.REVISION``
-========  =======  ====================================================
+2         2.2      adds no register, and a result without sum power is
+                   not offered on the error stream (section 2.3)
+========  =======  ======================================================
 
-The map below is that of revision 1, and its Revision column gives the
-revision that first has each register or field. A block of revision 0 treats
-the offsets of later registers as unlisted and reads 0 in ``INFO[23:16]``.
+Revision 2 has the registers of revision 1, so the map below serves both,
+and its Revision column gives the revision that first has each register or
+field. A block of revision 0 treats the offsets of later registers as
+unlisted and reads 0 in ``INFO[23:16]``.
 Writes to a read-only register are ignored. An address not listed reads 0 and
 ignores writes. Fields not listed read 0. Where the Reset column names no
 port, the register takes its reset value on the configuration reset
@@ -165,7 +180,8 @@ Offset   Name                  Access  Revision  Reset                 Fields
 =======  ====================  ======  ========  ====================  ============================================
 
 ``COEFk`` exists for k below ``MF_TAPS``; the others read 0 and ignore writes.
-``INFO`` reads ``MF_TAPS``, a ``LAG`` of 16 and a ``REVISION`` of 1.
+``INFO`` reads ``MF_TAPS``, a ``LAG`` of 16 and the register map revision
+(1 or 2) in ``REVISION``.
 
 3.2 Field rules
 ---------------
@@ -182,8 +198,9 @@ Offset   Name                  Access  Revision  Reset                 Fields
   stream (section 2.3).
 
 The newest result is the last result that the normalizer completed, whether
-the stream then offers it, holds it in the waiting slot or puts it in place of
-a waiting result (an overrun). Its I and Q are exactly the values that
+the stream then offers it, holds it in the waiting slot, puts it in place of
+a waiting result (an overrun) or, from revision 2 on, does not offer it for
+zero sum power (section 2.3). Its I and Q are exactly the values that
 ``err_tdata[19:0]`` and ``err_tdata[39:20]`` carry, or would carry, for it.
 The newest result changes at the clk_core rising edge at which the normalizer
 completes a result. That edge comes one clk_core cycle before the edge at
@@ -222,7 +239,9 @@ and stores a Q of 0.
 -----------------------
 
 Where two requests meet on one register or resource, the outcome is fixed as
-below.
+below. In revision 1 the rows for a completing result apply to every result.
+From revision 2 on they apply to a result with sum power, and a result
+without it follows the rows marked revision 2.
 
 =================================================  ==================================================
 Case                                               Outcome
@@ -241,6 +260,16 @@ Result completes while a beat is offered           it waits in the slot, or repl
 Result completes at the edge a beat is taken       the waiting result, if any, is offered and the
                                                    new one waits; with none waiting the new one is
                                                    offered
+Result without sum power completes while the       nothing is offered, and ``err_tvalid`` stays 0
+stream is idle (revision 2)
+Result without sum power completes while a beat    the offered beat stays until it is taken, and
+is offered and not taken, none waiting             nothing waits in the slot
+(revision 2)
+Result without sum power completes while a         the waiting result stays in the slot, and
+result waits (revision 2)                          ``OVERRUNS`` does not count
+Result without sum power completes at the edge a   the waiting result, if any, is offered and the
+beat is taken (revision 2)                         slot is left empty; with none waiting
+                                                   ``err_tvalid`` falls
 Result completes between an ``ERROR_I`` read and   ``ERROR_Q`` returns the Q of the result that the
 the ``ERROR_Q`` read that follows it               ``ERROR_I`` read returned
 Result completes at the edge of an ``ERROR_I``     the read returns the previous newest result, and
@@ -255,6 +284,10 @@ within one clk_cfg period after ``rst_core_n``     undefined until the next ``ER
 falls
 Out-of-range ``SKEW`` or ``INT_LEN``               clamped as in section 3.2
 =================================================  ==================================================
+
+In each row for a result without sum power, that result becomes the newest
+result, so an ``ERROR_I`` read and the ``ERROR_Q`` read after it return
+524287 and ``STATUS.ZERO_POWER`` reads 1.
 
 In the undefined case the clear of the newest result reaches its bits at
 different times, so the read can take a mixture of two results. The

@@ -16,9 +16,11 @@ neighbour on 21 source-synchronous DDR lanes, demodulates the sum channel
 without a beacon, remodulates each decision and correlates it with the
 difference channel. The correlation, normalized by the sum power, is the
 coherent pointing error. One 40-bit result per integration leaves on a
-valid/ready stream to the servo block. Configuration is a 32-bit AXI4-Lite
-slave, through which the newest result can also be read from register map
-revision 1 on.
+valid/ready stream to the servo block, except that from register map
+revision 2 on a result without sum power stays off the stream (section 4.11).
+Configuration is a 32-bit AXI4-Lite slave, through which the newest result
+can also be read from register map revision 1 on. Where a rule holds for
+one revision only, the text names it.
 
 The block is one flat level, ``carnlough_trk``, in sky130hd with six
 ``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros. Its sign-off timing modes are
@@ -398,7 +400,11 @@ The normalizer divides sequentially, within 64 cycles, for X = CI and CQ:
     P = 0:    result = 524287 and STATUS.ZERO_POWER is set
     else:     Q = min(floor(abs(X) * 2^13 / P), 524287),  result = sign(X) * Q
 
-The beat is ``{error Q, error I}``, each 20 bits.
+The beat is ``{error Q, error I}``, each 20 bits. P is 0 when the sum channel
+carries nothing for a whole integration (ADC lanes idle or held at zero, or
+the upstream disabled), because every marked decision then adds 0. What the
+stream does with that result depends on the register map revision (section
+4.11).
 
 4.11 Result stream
 ------------------
@@ -408,11 +414,21 @@ arrives while a beat is offered and not taken waits in one slot. A newer result
 replaces a waiting one, and each replacement counts as an overrun. When a beat
 is taken the waiting result moves up in the same edge.
 
+From register map revision 2 on, a result with ``STATUS.ZERO_POWER`` set
+(P = 0, section 4.10) does not reach the stream. It does not enter the stream
+register, does not wait in the slot and does not replace a waiting result,
+and it counts no overrun, so the stream acts as in a cycle without a result.
+The normalizer loads the result and its zero-power flag at the same edge, so
+the flag always belongs to the result that completes. In revision 1 that
+result is offered like any other. The outcome of each case at the ports is
+given in the Carnlough-TRK interface, sections 2.3 and 3.3.
+
 The newest result, the last one that the normalizer completed, is readable
 in ``ERROR_I`` and ``ERROR_Q`` from register map revision 1 on, whether it
-is offered, waiting or has replaced a waiting result. It changes one core
-cycle before the stream offers the result or takes it into the slot
-(Carnlough-TRK interface, section 3.2).
+is offered, waiting, has replaced a waiting result or, from revision 2 on,
+was kept off the stream for zero sum power. It changes one core cycle before
+the stream offers the result or takes it into the slot (Carnlough-TRK
+interface, section 3.2).
 
 4.12 Disable and clear
 ----------------------
@@ -737,12 +753,13 @@ Each bit of ``INFO.REVISION`` comes from a tie cell of its own
 (``u_cfg.u_revision.g_bit[i].u_tie``, a conb_1), which offers both levels. Bit
 ``i`` of the revision is the cell's HI or LO output, and the other output is
 open, so a later revision is a change of the metal that joins each bit. The
-read value is 1. Synthesis would fold a constant into the read multiplexer and
-remove the cell, so the eight cells and their nets are kept in synthesis and
-marked don't-touch in the layout. The cells are fixed after global placement
-at the middle of the cells that read them, with a free site on either side.
-A check of the placed netlist finds the eight cells and the path from each to
-its bit of the read data register.
+read value is the register map revision of the release (Carnlough-TRK
+interface, section 3.1). Synthesis would fold a constant into the read
+multiplexer and remove the cell, so the eight cells and their nets are kept
+in synthesis and marked don't-touch in the layout. The cells are fixed after
+global placement at the middle of the cells that read them, with a free site
+on either side. A check of the placed netlist finds the eight cells and the
+path from each to its bit of the read data register.
 
 7.7 Decap and fill
 ------------------
