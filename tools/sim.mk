@@ -19,8 +19,9 @@ SRAM_MODEL  := $(KIT_DIR)/sky130_sram_macros/verilog/$(SRAM).v
 FOURSTATE_BENCH   := tests/fourstate/fourstate_tb.sv
 FOURSTATE_RTL     := $(RTL_FILES)
 FOURSTATE_NETLIST := $(NETLIST)
+FOURSTATE_DEFINES ?=
 FOURSTATE_SIM      = timeout $(SIM_TIMEOUT) $(SIMULATION) sim --top fourstate_tb --timescale 1ns/1ps \
-                     --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify \
+                     --seed 1 --threads $(SIM_THREADS) -DFUNCTIONAL -DUNIT_DELAY=\#1 -nospecify $(FOURSTATE_DEFINES) \
                      -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v -v $(SRAM_MODEL)
 
 # The SRAM model reports every access, so only the bench's own lines and
