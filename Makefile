@@ -207,3 +207,5 @@ clean:
 
 include signoff.mk
 include ci.mk
+include eco/eco.mk
+include eco/bench.mk
