@@ -18,13 +18,15 @@ LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # ----------------------------------------------------------------------------
 # The pin table is built first, since the command compares it with the
 # committed one. The project's scripts read the parasitics that the command
-# extracted, so they run after it. Each part runs whatever the other gives,
-# and the target fails if either failed.
+# extracted, so they run after it. Release 2.1 comes first, then ECO 2 on its
+# database (eco/signoff.mk), one sign-off run at a time. Each part runs
+# whatever the others give, and the target fails if any failed.
 signoff: gds def
 	$(MAKE) --no-print-directory pin-table
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-project || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-command:
@@ -119,8 +121,10 @@ scan-enable: $(SRAM_LEF)
 
 # Utilization, outline, pins, macros, chains and layers on the routed DEF
 utilization: $(SRAM_LEF)
-	DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" SPARE_USED=$(SPARE_USED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 # Revision tie cells on the INFO read path of the routed DEF
+REVISION_SCRIPT := scripts/revision_check.tcl
+
 revision: $(SRAM_LEF)
-	DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" openroad -exit -no_init -no_splash scripts/revision_check.tcl
+	DEF=$(DEF) LEF_FILES="$(LAYOUT_LEFS)" FLOW_CONFIG=flow/config.mk openroad -exit -no_init -no_splash $(REVISION_SCRIPT)

@@ -3,7 +3,8 @@
 # ============================================================================
 #
 # Usage: DEF=placed.def LEF_FILES="tech.lef cells.lef sram.lef" \
-#        [FLOW_CONFIG=flow/config.mk] openroad -exit -no_init scripts/check_floorplan.tcl
+#        [FLOW_CONFIG=flow/config.mk] [SPARE_USED=eco/spare_cells.tsv] \
+#        openroad -exit -no_init scripts/check_floorplan.tcl
 
 set repo [file dirname [file dirname [file normalize [info script]]]]
 set failures 0
@@ -813,6 +814,30 @@ proc other_pins {net iterm} {
   expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}
 }
 
+# Spare pins that a metal-only change used, with the net that each must be on
+set used_pins [dict create]
+if {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""} {
+  if {[catch {open $::env(SPARE_USED)} stream]} {
+    spare_fail spares "cannot read the list of used spare cells $::env(SPARE_USED)"
+  } else {
+    foreach line [split [read $stream] \n] {
+      if {[string trim $line] eq "" || [string match "#*" $line]} continue
+      set fields [split $line \t]
+      if {[llength $fields] != 4} {
+        spare_fail spares "unread line in $::env(SPARE_USED): $line"
+        continue
+      }
+      lassign $fields cell master pin net
+      dict set used_pins "[plain $cell]/$pin" [list $master [plain $net]]
+    }
+    close $stream
+    if {[dict size $used_pins] == 0} {
+      spare_fail spares "$::env(SPARE_USED) lists no pin"
+    }
+  }
+}
+set used_seen 0
+
 # Expected groups and cells
 set groups {}
 for {set group 0} {$group < $spare_grid_groups} {incr group} {
@@ -917,6 +942,15 @@ foreach {group contents} $groups {
       set pin   "${group}_$role/[$mterm getName]"
       set net   [$iterm getNet]
       if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[dict exists $used_pins $pin]} {
+        lassign [dict get $used_pins $pin] listed_master listed_net
+        set actual [expr {$net eq "NULL" ? "-" : [plain [$net getName]]}]
+        if {$listed_master ne [$master getName] || $listed_net ne $actual} {
+          spare_fail spares "used $pin ([$master getName]) is on $actual, listed as $listed_master on $listed_net"
+        }
+        incr used_seen
+        continue
+      }
       if {$role eq "tie"} {
         set wanted [expr {[$mterm getName] eq "LO" ? $low : ($high ne "NULL" ? $high : "")}]
         if {$wanted eq ""} {
@@ -984,9 +1018,13 @@ foreach {group contents} $groups {
                                  [expr {[::tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
 }
+if {$used_seen != [dict size $used_pins]} {
+  spare_fail spares "[dict size $used_pins] used spare pins listed, [expr {$used_seen}] found in the groups"
+}
 if {[dict get $spare_failures spares] == 0} {
-  pass spares [format "%d grid and %d channel groups, %d cells, inputs tied, %d clock pins on tie nets, outputs open, off the chains" \
-    $spare_grid_groups $spare_channel_groups $spare_cells $tied_clocks]
+  pass spares [format "%d grid and %d channel groups, %d cells, inputs tied, %d clock pins on tie nets, outputs open, off the chains%s" \
+    $spare_grid_groups $spare_channel_groups $spare_cells $tied_clocks \
+    [expr {[dict size $used_pins] ? ", but for $used_seen used pins connected as listed" : ""}]]
 }
 if {[dict get $spare_failures spare-place] == 0} {
   pass spare-place "every spare cell fixed, out of the halos and the lane capture zone, channel groups in the middle channel"
