@@ -127,18 +127,17 @@ dict for {name value} $touched {
     continue
   }
   set layers [dict create]
+  set cuts [dict create]
   $itr begin $wire
   while {[$itr next $shape]} {
     if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      dict set layers [[$via getBottomLayer] getName] 1
-      dict set layers [[$via getTopLayer] getName] 1
+      dict incr cuts [[$shape getTechVia] getName]
     } else {
       dict set layers [[$shape getTechLayer] getName] 1
     }
   }
-  puts [format "eco2_route: net %s: %d pins, %.1f um of wire on %s" $name $pins \
-    [expr {[$wire getLength] / 1000.0}] [lsort [dict keys $layers]]]
+  puts [format "eco2_route: net %s: %d pins, %.1f um of wire on %s, vias %s" $name $pins \
+    [expr {[$wire getLength] / 1000.0}] [lsort [dict keys $layers]] [lsort -stride 2 [dict get $cuts]]]
 }
 # ----------------------------------------------------------------------------
 # Step 6: wiring of the touched nets
