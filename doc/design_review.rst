@@ -271,3 +271,57 @@ changed. They are listed below with what covers each.
      - low
      - Two diodes in each grid group and one in each channel group.
      - the floorplan check of the group contents (``spares`` rule)
+
+7. Review of ECO 2
+==================
+
+The plan of ECO 2 (release 2.2: a result without sum power is not offered
+on the error stream, made in metal alone on the routed layout of release
+2.1) was reviewed once before the change request was issued. Two serious
+and five minor findings were fixed in the plan. They are listed below with
+what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With the revision changed in metal alone, the resynthesized patched RTL still reads revision 1 while the ECO layout reads 2, so the equivalence and RTL comparisons fail on ``s_axil_rdata[16]`` and ``[17]``, and the revision check, the four-state bench and the revision proof fail on the ECO layout.
+     - high
+     - The RTL patch also sets the revision constant to 2, and the revision check, the four-state run, the revision proof and the model take the revision from the patched copy.
+     - ``equiv`` and ``rtl`` of the ECO's sign-off; project scripts ``revision`` and ``fourstate`` on the ECO layout, each expecting 2; ``revision_read.sby`` in the patched copy, whose task claiming 1 must fail
+   * - M2
+     - A drive-2 NOR2 that takes over every functional load of the valid exceeds its load limit for the 0.75 ns slew bound at ss.
+     - high
+     - The last stage is the group's buffer of drive 4 (inverter, NOR2, buffer), and the pre-check sets each used cell's output load against its Liberty limits and the slew limit. The routed valid drives seven gates in the stream unit, which synthesis made of the enables and hold logic.
+     - pre-check table of the run 10 record; ``electrical`` and ``slack`` of the ECO's sign-off
+   * - M3
+     - A long new wire to a small gate can break the antenna ratio, and a diode beside the driver protects nothing at the far pin.
+     - high
+     - Antennas are mended at the violating pin, by a spare diode of the group nearest it or by a route that reaches the driver on the pin's layer. The router mends them with metal alone, and adds no cell. The ECO's wires needed no mend, so no diode was used.
+     - ``antenna`` of the ECO's sign-off; the router's own check in the ECO script; the list of used spare cells, checked by the floorplan check
+   * - M4
+     - Spare cells, their tie nets and the revision cells and nets are don't-touch, which refuses a connection on them.
+     - low
+     - The script clears the mark of each cell and net that it edits, fails on one that was not marked, and sets the mark again after the edit.
+     - the ECO script's log (five cells and five nets cleared and set again); the floorplan check of the spare grid on the ECO layout
+   * - M5
+     - The four-state run simulates the synthesized netlist, which for the ECO is the resynthesized one, not the layout's.
+     - low
+     - The four-state run on the ECO simulates the netlist written from the ECO's database.
+     - project script ``fourstate`` of ``make signoff-eco2``, expecting revision 2
+   * - M6
+     - The nearest group is not defined, since the flag's only functional load is far from the stream.
+     - low
+     - The group nearest the valid's functional loads is used, and the flag is taken at the point of its net, or of a buffer's output behind it, nearest that group.
+     - the ECO script's log and the pre-check table of the run 10 record (distances)
+   * - M7
+     - Fill made again on every layer after the ECO can change met4 fill where no met4 wire changes, which adds a mask.
+     - low
+     - Fill is taken off and made again on met1 to met3 alone, the layers of the new wires, and met4 keeps the release's fill.
+     - ``frozen`` of the ECO's sign-off (via3, met4, via4 and met5 unchanged); the layer-by-layer comparison of the two GDS files (``make eco2-masks``)

@@ -36,12 +36,18 @@ Pin order              ``views/handoff/pin_order.rst``                   both   
 Scan chains            ``views/handoff/scan_chains.rst``                 shift        none              traced through the routed netlist
 =====================  ================================================  ===========  ================  ============================================
 
-``make views`` writes one view set, ``views/handoff``, from the layout that
-``make`` builds. The sources hold register map revision 1 (``INFO[23:16]``
-reads 1, with the read-only registers ``ERROR_I`` at 0x38 and ``ERROR_Q`` at
-0x3C; Carnlough-TRK interface, section 3). Release 1.1 handed off the same
-revision as ECO 1 on the layout of release 1.0.1; its views are built from
-its own commit.
+``make views`` writes two view sets. ``views/handoff`` is release 2.1, the
+layout that ``make`` builds from the sources, with register map revision 1
+(``INFO[23:16]`` reads 1, with the read-only registers ``ERROR_I`` at 0x38
+and ``ERROR_Q`` at 0x3C; Carnlough-TRK interface, section 3).
+``views/handoff_eco2`` is release 2.2, ECO 2 made in metal alone on that
+layout, with register map revision 2 (a result without sum power is not
+offered on the stream, and ``INFO[23:16]`` reads 2). Both sets hold the
+files of the table, with the same names, and their pin tables both equal
+the committed one (section 2). A chip that takes release 2.2 uses the
+second set, and keeps the base-layer masks of release 2.1 (section 7).
+Release 1.1 handed off revision 1 as ECO 1 on the layout of release 1.0.1;
+its views are built from its own commit.
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
 timing model is written in a session of its own, with that corner's cells
@@ -268,8 +274,11 @@ To use one, the change cuts the input from the tie net and wires it to the
 new signals, and wires the output to its loads. A spare flip-flop's clock
 pin is tied low, so a register that joins a clock domain needs a wire from
 a leaf of that domain's tree, which moves that leaf's skew; the change must
-then be timed again at ss and ff. Diodes of the nearest group go on any new
-wire that breaks the antenna rule. A new revision changes the wire of bit i
+then be timed again at ss and ff. A new wire that breaks the antenna rule
+is mended at the violating input pin, by a diode of the group nearest that
+pin joined on a layer below the violating segment, or by a route that
+reaches its driver on the pin's layer, since a diode beside the driver
+protects nothing at a far load. A new revision changes the wire of bit i
 from the HI output of its tie cell to LO, or back, and is read in
 ``INFO.REVISION``.
 
@@ -280,6 +289,56 @@ and so do the met5 grid and the pins. The sign-off command's ``[frozen]``
 check, started from this release's database with
 ``keep = ["base_layers", "pins", "outline"]``, shows that a changed layout
 left the base layers in place.
+
+7.1 ECO 2, the worked example
+-----------------------------
+
+Release 2.2 (ECO 2) keeps a result without sum power off the error stream
+and sets the revision to 2, in metal alone on release 2.1's routed database
+(run 10 record). Its new logic is valid AND NOT zero, made of three spare
+cells of the group ``spare_g111`` at (1442.6, 1240.3) um, 95.5 um from the
+valid's seven functional loads in the stream unit. The table gives the
+cells and the nets that each pin is on.
+
+====================  ======  =====  =====================================================
+Cell                  Kind    Pin    Net
+====================  ======  =====  =====================================================
+``spare_g111_inv0``   inv_2   A      ``_1089_``, the valid register's output
+\                             Y      ``eco2_valid_n``
+``spare_g111_nor0``   nor2_2  A      ``eco2_valid_n``
+\                             B      ``_1091_``, the zero-power register's output
+\                             Y      ``eco2_offered``
+``spare_g111_buf``    buf_4   A      ``eco2_offered``
+\                             X      ``eco2_offered_buf``, the seven moved loads
+====================  ======  =====  =====================================================
+
+The valid register keeps one load, the scan input of the next register of
+its chain, so every chain keeps its order. Revision bit 16 moved from the HI
+output of ``u_cfg.u_revision.g_bit[0].u_tie`` to its LO output, and bit 17
+from the LO output of ``g_bit[1].u_tie`` to its HI output. Ten nets were
+routed again on met1 to met3: the five above, the group's tie net
+``spare_g111_lo`` and the four revision nets. No cell was added, removed,
+moved or resized, and no diode was needed.
+
+The masks that the change needs are those whose layers differ between the
+GDS files of the two releases, in a layer-by-layer XOR (KLayout's strmxor).
+The table gives the shapes that differ, fill included.
+
+=====  ===================  ======
+Mask   GDS layers           Shapes
+=====  ===================  ======
+mcon   67/44                19
+met1   68/20                228
+via    68/44                49
+met2   69/20, fill 41/28    419
+via2   69/44                34
+met3   70/20, fill 34/28    78
+=====  ===================  ======
+
+The wells, diffusion, poly, implants, licon and li1, and via3, met4, via4
+and met5 show no difference, so release 2.2 is made with the base-layer
+masks of release 2.1 and new masks of mcon to met3. ``make eco2-masks``
+repeats the comparison.
 
 8. Not checked
 ==============

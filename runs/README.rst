@@ -34,6 +34,8 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 09     tree stage, spare grid      +0.469    0       +0.150
 09     sign-off, working copy      +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 09     release, SIGNOFF PASS       +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
+10     ECO 2 script, metal only                                          0      72,976
+10     ECO 2 sign-off, copy        +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
@@ -52,7 +54,11 @@ the tool, as its record says) and Run 08 (release 2.0: clock gating, its
 census and estimate, the placed trials of the clock tree and the sign-off
 against release 1.0.1) and Run 09 (release 2.1: spare cells, revision tie
 cells and decap fill, the placed trials of the clock tree with the spare
-grid and the sign-off against release 2.0). The run 09 tree-stage row is
+grid and the sign-off against release 2.0) and Run 10 (ECO 2, release 2.2:
+a result without sum power off the stream and revision 2, in metal alone
+on the routed layout of release 2.1; three spare cells used and ten nets
+routed again, no cell added, removed, moved or resized). The run 09
+tree-stage row is
 the kept trial, with clusters over 1.2 times their size split. The run 08
 trial row is the tree stage's own
 timing with the decision-queue entries gated in groups of eight. The

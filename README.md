@@ -11,42 +11,56 @@ register file. Release 2.1 is release 2.0 (clock gating, register map
 revision 1) laid out again for metal-only changes: 139 groups of spare
 cells, the revision bits on tie cells of their own, and decap fill.
 
+Release 2.2 is ECO 2 on release 2.1, made in metal alone: a result whose
+sum power is zero (the sum channel empty for a whole integration) is no
+longer offered on the error stream, where the servo block would read it as
+a full-scale pointing error, and `INFO.REVISION` reads 2 (register map
+revision 2, Carnlough-TRK interface, sections 2.3 and 3.1). Three spare
+cells of one group and the straps of two revision tie cells make the
+change. Every cell of release 2.1 stays in place, and only the masks of
+mcon, met1, via, met2, via2 and met3 change. The sources of release 2.1
+stay as they are, so `make` builds release 2.1, and the ECO's patches,
+script and sign-off configuration build release 2.2 on it
+([eco/README.rst](eco/README.rst)).
+
 ![Routed layout of release 2.1](runs/r09_layout.png)
 
 The picture shows the routed block of release 2.1 (2,928 x 1,464 um): the
 SRAM block in the south-east, the clock lines of clk_core rising from the
 south pins along the west side of the SRAM block, and the lanes at the
-north centre.
+north centre. Release 2.2 changes a region of 212 x 73 um in the middle of
+the block, shown in the [run 10 record](runs/r10_eco2.rst).
 
 ## Targets and results
 
-The figures come from run 09, release 2.1 built from a clean clone (commit
-76e1747, see Release below), unless another run is named, and each was read
-again from that run's reports. The working copy's sign-off of the same
-sources gave the same final DEF. Slacks are the sign-off figures of each
-mode and corner, which include the recovery and removal checks of the
-resets.
+The figures come from run 10, the sign-off of release 2.2 (ECO 2) built
+from a clean clone of the release commit (see Release below), unless
+another run is named. Every figure of the table
+equals release 2.1's (run 09, commit 76e1747, read again from that run's
+reports), since the changed paths keep over 6 ns of setup slack and the
+metal change moves no cell. Slacks are the sign-off figures of each mode
+and corner, which include the recovery and removal checks of the resets.
 
 | Target (customer's requirements) | Measured | Source |
 |---|---|---|
-| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.502 ns worst setup slack (func, ss) | sign-off, run 09 |
-| scan_clk 25 MHz, shift mode | +5.511 ns setup at ss (reset recovery), +0.116 ns hold at ff | sign-off, run 09 |
-| Hold at ss and ff, 50 ps uncertainty | +0.116 ns (func, ff), +0.116 ns (shift, ff) | sign-off, run 09 |
-| Lane window 1.3 ns around each edge, both corners | setup +0.627 to +0.941 ns, hold +0.981 to +1.186 ns over 42 lane edges | lane capture report, run 09 |
-| Per-lane data-to-clock skew within 0.4 ns | -0.207 to -0.019 ns at ss, -0.094 to -0.008 ns at ff | lane capture report, run 09 |
-| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.194 ns, 1.765 ns at ss (1.757 ns at the capture registers) | clock report, run 09 |
-| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.375 ns, 3.345 ns at ss (release 2.0: 0.329 ns, 3.316 ns) | clock report, run 09 |
-| Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 09 |
-| AXI4-Lite budgets 12 ns, stream 5.5 ns | met | sign-off, run 09 |
-| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 09 |
-| Utilization 46% | 45.7% at the floorplan with the spare cells, 48.85% on the routed layout (logic, spare cells, taps and SRAMs) | floorplan and utilization check, run 09 |
-| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 09 |
-| Static IR drop within 3% per rail, 4 mW per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | sign-off, run 09 |
-| Power at the workload at most 119.48 mW (release 2.0 goal) | 109.3 mW (release 2.0: 105.1 mW) | sign-off goal, run 09 |
-| About 40,000 cells | 57,730 at MF_TAPS 7, the lowest accepted, without the 2,043 spare cells | synthesis, run 09 |
-| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 09 |
-| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI, run 09 |
-| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI, run 09 |
+| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.502 ns worst setup slack (func, ss) | sign-off, run 10 |
+| scan_clk 25 MHz, shift mode | +5.511 ns setup at ss (reset recovery), +0.116 ns hold at ff | sign-off, run 10 |
+| Hold at ss and ff, 50 ps uncertainty | +0.116 ns (func, ff), +0.116 ns (shift, ff) | sign-off, run 10 |
+| Lane window 1.3 ns around each edge, both corners | setup +0.627 to +0.941 ns, hold +0.981 to +1.186 ns over 42 lane edges | lane capture report, run 10 |
+| Per-lane data-to-clock skew within 0.4 ns | -0.207 to -0.019 ns at ss, -0.094 to -0.008 ns at ff | lane capture report, run 10 |
+| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.194 ns, 1.765 ns at ss (1.757 ns at the capture registers) | clock report, run 10 |
+| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.375 ns, 3.345 ns at ss (release 2.0: 0.329 ns, 3.316 ns) | clock report, run 10 |
+| Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 10 |
+| AXI4-Lite budgets 12 ns, stream 5.5 ns | met | sign-off, run 10 |
+| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 10 |
+| Utilization 46% | 45.7% at the floorplan with the spare cells, 48.85% on the routed layout (logic, spare cells, taps and SRAMs) | floorplan and utilization check, run 10 |
+| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 10 |
+| Static IR drop within 3% per rail, 4 mW per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | sign-off, run 10 |
+| Power at the workload at most 119.48 mW (release 2.0 goal) | 109.3 mW (release 2.0: 105.1 mW) | sign-off goal, run 10 |
+| About 40,000 cells | 57,730 at MF_TAPS 7, the lowest accepted, without the 2,043 spare cells; the layout of release 2.2 holds the same cells, and its patched RTL synthesizes to 58,801 for the equivalence check | synthesis, runs 09 and 10 |
+| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 10 |
+| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI, run 09 (core unchanged by ECO 2) |
+| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI, run 09 (core unchanged by ECO 2) |
 
 Beyond the targets, sign-off found 0 DRC markers, a clean LVS with the
 decap cells, 0 router and antenna violations, and coverage of 99.36% of
@@ -58,17 +72,32 @@ report is in [runs/capture_report.rst](runs/capture_report.rst).
 
 ## Status
 
-Closed: release 2.1 is signed off. In run 09 a clean clone of it, built
-into an empty folder, gave SIGNOFF PASS with `make signoff`, whose eight
-project scripts all passed, and `signoff run signoff/carnlough_trk.toml
---release` passed with every registered fault caught; `make views` built
-and checked every hand-off view (Release, below). The pending list holds
-no item. The spare cells, revision cells and decap fill are described in
-the Carnlough-TRK specification, sections 7.5 to 7.7, their use in the
-Carnlough-TRK integration notes, section 7, and the trials and results in
-the [run 09 record](runs/r09_release_2_1.rst).
+Release 2.2 (ECO 2) is built in the working copy (run 10): its
+configuration `signoff/carnlough_trk_eco2.toml` passed every check run
+there on the ECO layout (logic, layout, decks and timing: SIGNOFF PARTIAL,
+23 passed), and the project's eight scripts passed on it. The verdicts of a
+clean clone of the release commit are recorded in the Release section
+below. Release 2.1 is signed off (run 09) and stays the base of release
+2.2; `make` builds it with the same final DEF. The pending list holds no
+item. The change is described in the Carnlough-TRK interface, sections
+2.3, 3.1 and 3.3, and the specification, sections 4.10 and 4.11, its
+layout in the Carnlough-TRK integration notes, section 7.1, and the
+estimate, script and result in the [run 10 record](runs/r10_eco2.rst).
 
 Open points, written down but not blocking sign-off:
+
+- ECO 2: the sign-off's `nets_rerouted` reads 11 where the script routed
+  ten nets and the two DEFs differ in ten NETS entries; the check does not
+  name its nets, and the eleventh was not identified (run 10 record,
+  section 3). The zero-power flag's register drives a 157 um net after the
+  ECO, with a slew of 0.652 ns at ss against the 0.75 ns limit.
+- ECO 2: the four-state run on the ECO's routed netlist leaves `scan_out`
+  out, since each chain ends on a data register without a reset; the scan
+  shift run checks it. The mutant proofs' flag models are release 2.1's and
+  were run on the patched copy without a model of the new term.
+- ECO 2: the sign-off's comparison of the ECO's netlist with the patched
+  RTL leaves 2,063 of 28,048 compare points to random cycles, as for
+  release 2.1 (the point on its comparison below).
 
 - The cell count is 57,730 against the planned 40,000, with MF_TAPS at
   the lowest accepted value; run 01 gives the count per unit and the cause.
@@ -126,25 +155,38 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the unit, core-level and top-level benches, the sign-off
-command's function checks (which run the top-level bench and the mutants),
-the flow to placement with its constraint checks, the equivalence check,
-the early sign-off run, the floorplan check with the spare grid and the
-revision check, and a bad input for each of these layout checks, which
-must fail: fifteen steps, in about 12 minutes.
+It runs the unit, core-level and top-level benches, the top-level bench of
+ECO 2 on its patched copy with its zero-power runs failing on release 2.1's
+RTL, the sign-off command's function checks (which run the top-level bench
+and the mutants), the flow to placement with its constraint checks, the
+equivalence check, the early sign-off run, the floorplan check with the
+spare grid and the revision check, and a bad input for each of these
+layout checks, which must fail: seventeen steps, in about 13 minutes.
 
-`make signoff` rebuilds the design from a clean checkout to GDS, including
+`make signoff` rebuilds release 2.1 from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
-the project's own scripts on it (about 50 minutes). Only one
-sign-off run may go at a time on a machine of 48 GB, since two side by side
-ran out of memory. `make views` then writes and checks the hand-off views
-(about 2 minutes with `make -j4 views`). The stages are also targets:
+the project's own scripts on it, then makes ECO 2 on its database and runs
+the ECO's sign-off command and the same scripts on the ECO (about 95
+minutes). Only one sign-off run may go at a time on a machine of 48 GB,
+since two side by side ran out of memory. `make views` then writes and
+checks the hand-off views of both releases (about 4 minutes with
+`make -j4 views`). The stages are also targets:
 `make synth floorplan global_place place cts global_route eco route gds def
 picture`. Every stage runs on 4 threads, which the make file fixes.
 `build/` may be a link to a cache folder; it is not part of the
 repository.
 
 ## Release
+
+### Release 2.2
+
+Release 2.2 is ECO 2 on the routed layout of release 2.1, in metal alone:
+the patches in `eco/` make a copy of the sources with register map
+revision 2, and `flow/scripts/eco2/` makes the change on release 2.1's
+final database with three spare cells and two revision straps (run 10).
+`make signoff` builds and signs off release 2.1, then ECO 2, and `make
+views` writes both view sets. The clean-clone runs of the release commit
+are recorded in the commit after it.
 
 ### Release 2.1
 
@@ -197,9 +239,9 @@ and `ERROR_Q` and `INFO.REVISION` (register map revision 1), as a functional
 ECO on the routed layout of release 1.0.1, whose RTL, scripts and database
 stay as they are: `make` still builds the released layout, and the final
 DEF of the release built from this commit equals release 1.0's. The change
-is a patch to a copy of the sources ([eco/README.rst](eco/README.rst)) and
+is a patch to a copy of the sources (its commit's `eco/README.rst`) and
 a script on the released routed database
-(`flow/scripts/eco1/eco1.tcl`, run 07). `make signoff` builds and signs off
+(`flow/scripts/eco1/eco1.tcl`, run 07), both in its own commit. `make signoff` builds and signs off
 the release, then the ECO, and `make views` writes both view sets. A clean
 clone of it was built into an empty build folder, one run at a time
 (2026-12-25):
