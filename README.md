@@ -72,12 +72,14 @@ report is in [runs/capture_report.rst](runs/capture_report.rst).
 
 ## Status
 
-Release 2.2 (ECO 2) is built in the working copy (run 10): its
-configuration `signoff/carnlough_trk_eco2.toml` passed every check run
-there on the ECO layout (logic, layout, decks and timing: SIGNOFF PARTIAL,
-23 passed), and the project's eight scripts passed on it. The verdicts of a
-clean clone of the release commit are recorded in the Release section
-below. Release 2.1 is signed off (run 09) and stays the base of release
+Release 2.2 (ECO 2) is signed off by its own configuration,
+`signoff/carnlough_trk_eco2.toml` (run 10): on a clean clone of commit
+e36727e, built into an empty folder, it gave `SIGNOFF PASS
+carnlough_trk_eco2: 30 passed` with `--record`, after `make signoff` there
+had failed only its record check (the rows of the ECO were not yet in
+`runs/signoff.csv`), and the project's eight scripts passed on the ECO
+layout. Those rows are part of the release commit; the verdicts of a clean
+clone of it are recorded in the Release section below. Release 2.1 is signed off (run 09) and stays the base of release
 2.2; `make` builds it with the same final DEF. The pending list holds no
 item. The change is described in the Carnlough-TRK interface, sections
 2.3, 3.1 and 3.3, and the specification, sections 4.10 and 4.11, its
@@ -185,8 +187,15 @@ the patches in `eco/` make a copy of the sources with register map
 revision 2, and `flow/scripts/eco2/` makes the change on release 2.1's
 final database with three spare cells and two revision straps (run 10).
 `make signoff` builds and signs off release 2.1, then ECO 2, and `make
-views` writes both view sets. The clean-clone runs of the release commit
-are recorded in the commit after it.
+views` writes both view sets. A first clean clone (commit e36727e, the
+release's sources without the ECO's rows of `runs/signoff.csv`) built
+release 2.1 with the same final DEF (MD5 d582bf03...) and `SIGNOFF PASS
+carnlough_trk: 31 passed`, made the ECO and passed every check of its
+sign-off but the record check, which asks for those rows; `signoff run
+signoff/carnlough_trk_eco2.toml --record` there gave `SIGNOFF PASS
+carnlough_trk_eco2: 30 passed` and wrote them, and the release commit adds
+them. The clean-clone runs of the release commit are recorded in the commit
+after it.
 
 ### Release 2.1
 
