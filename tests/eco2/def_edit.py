@@ -26,7 +26,9 @@ def main():
 
     if action == "shift":
         delta = int(sys.argv[5])
-        pattern = re.compile(rf"^(\s+- {re.escape(cell)} \S+ \+ (?:PLACED|FIXED|FIRM) \( )(-?\d+)( -?\d+ \).*)$")
+        # Attributes such as "+ SOURCE DIST" may stand before the placement.
+        pattern = re.compile(rf"^(\s+- {re.escape(cell)} \S+ (?:\+ (?!PLACED|FIXED|FIRM)[A-Z]+ \S+ )*"
+                             rf"\+ (?:PLACED|FIXED|FIRM) \( )(-?\d+)( -?\d+ \).*)$")
         hits = 0
         for index, line in enumerate(lines):
             match = pattern.match(line)
