@@ -35,7 +35,8 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 09     sign-off, working copy      +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 09     release, SIGNOFF PASS       +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 10     ECO 2 script, metal only                                          0      72,976
-10     ECO 2 sign-off, copy        +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
+10     ECO 2 sign-off, --record    +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
+10     release, SIGNOFF PASS       +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as

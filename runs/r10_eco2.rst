@@ -126,8 +126,10 @@ list.
 =========
 
 The layout against the estimate and release 2.1 (run 09), from the ECO's
-sign-off in the working copy, whose final DEF the clean clone of section 6
-rebuilt:
+runs in the working copy, whose final DEF (MD5 4a479e0f...) both clean
+clones of section 6 rebuilt; the block's slacks, power, synthesized cells
+and the frozen check's figures were read again from the sign-off report of
+the release commit's clone:
 
 ====================================  ================  ==========================  =======================
 Figure                                Estimate, goal    ECO 2                       Release 2.1
@@ -163,7 +165,10 @@ it register by register.
 The sign-off's ``nets_rerouted`` reads 11, while the script routed ten nets
 and a comparison of the two final DEFs finds ten NETS entries that differ
 (three new nets, seven changed). The check does not list its nets, so the
-eleventh was not identified. It stays within the goal.
+eleventh was not identified. The DEFs that the check writes from the two
+databases (its ``frozen`` folder in the release clone's sign-off) also
+differ in those ten NETS entries and in no SPECIALNETS entry. It stays
+within the goal.
 
 The ``[frozen]`` check, started from release 2.1's final DEF::
 
@@ -210,11 +215,26 @@ straps lie about 930 um to the west, beside the register file's read logic.
 6. Sign-off and checks
 ======================
 
-A clean clone of the release commit, built into an empty folder, ran
-``make signoff`` (release 2.1, then the ECO, its sign-off and
-``make signoff-project-eco2``) and ``signoff run
-signoff/carnlough_trk_eco2.toml --release --record``; the README's release
-section lists their verdicts. The project's
+A clean clone of commit 3a34cda (the release commit a0d3849 without the
+fix of the DEF edit that plants the fault ``eco2_moved_decap``), built
+into an empty folder, ran ``make signoff`` (release 2.1, then the ECO, its sign-off and ``make
+signoff-project-eco2``), ``make -j4 views`` and ``signoff run
+signoff/carnlough_trk_eco2.toml --release``; a first clean clone, of
+e36727e, ran the ECO's ``--record`` run that wrote the rows of
+``runs/signoff.csv`` which the release commit adds, and release 2.1's
+``--release`` run. The ECO's first ``--release`` run, at 3a34cda, failed
+on that fault's build (the edit did not find the decap cell, whose
+placement follows ``+ SOURCE DIST``); the clone, brought to a0d3849, ran
+it again. The README's release section lists each verdict and
+time; the verdict lines of the release clone::
+
+    SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels
+    8 passed, 0 failed
+    SIGNOFF PASS carnlough_trk_eco2: 31 passed; not applicable: lock, levels, faults
+    8 passed, 0 failed
+    SIGNOFF PASS carnlough_trk_eco2: 32 passed; not applicable: lock, levels
+
+The project's
 scripts ran on the ECO's DEF, database, netlist and the parasitics of its
 sign-off run:
 

@@ -72,14 +72,14 @@ report is in [runs/capture_report.rst](runs/capture_report.rst).
 
 ## Status
 
-Release 2.2 (ECO 2) is signed off by its own configuration,
-`signoff/carnlough_trk_eco2.toml` (run 10): on a clean clone of commit
-e36727e, built into an empty folder, it gave `SIGNOFF PASS
-carnlough_trk_eco2: 30 passed` with `--record`, after `make signoff` there
-had failed only its record check (the rows of the ECO were not yet in
-`runs/signoff.csv`), and the project's eight scripts passed on the ECO
-layout. Those rows are part of the release commit; the verdicts of a clean
-clone of it are recorded in the Release section below. Release 2.1 is signed off (run 09) and stays the base of release
+Closed: release 2.2 (ECO 2, run 10) is signed off. A clean clone of commit
+3a34cda (the release commit a0d3849 without a fix of one fault's
+planting script), built into an empty folder, gave with `make
+signoff` SIGNOFF PASS for release 2.1 and for the ECO's own configuration
+`signoff/carnlough_trk_eco2.toml`, with the project's eight scripts passed
+on each layout; `signoff run --release` passed on both configurations with
+every registered fault caught, and `make views` built and checked both view
+sets (Release, below). Release 2.1 is signed off (run 09) and stays the base of release
 2.2; `make` builds it with the same final DEF. The pending list holds no
 item. The change is described in the Carnlough-TRK interface, sections
 2.3, 3.1 and 3.3, and the specification, sections 4.10 and 4.11, its
@@ -168,9 +168,10 @@ layout checks, which must fail: seventeen steps, in about 13 minutes.
 `make signoff` rebuilds release 2.1 from a clean checkout to GDS, including
 the repair stage on the routed layout, and runs the sign-off command and
 the project's own scripts on it, then makes ECO 2 on its database and runs
-the ECO's sign-off command and the same scripts on the ECO (about 95
-minutes). Only one sign-off run may go at a time on a machine of 48 GB,
-since two side by side ran out of memory. `make views` then writes and
+the ECO's sign-off command and the same scripts on the ECO (about 110
+minutes). Run one sign-off at a time on a machine of 48 GB: an earlier
+pair side by side ran out of memory, though the pairs of run 10 fitted in
+24 GB. `make views` then writes and
 checks the hand-off views of both releases (about 4 minutes with
 `make -j4 views`). The stages are also targets:
 `make synth floorplan global_place place cts global_route eco route gds def
@@ -187,15 +188,40 @@ the patches in `eco/` make a copy of the sources with register map
 revision 2, and `flow/scripts/eco2/` makes the change on release 2.1's
 final database with three spare cells and two revision straps (run 10).
 `make signoff` builds and signs off release 2.1, then ECO 2, and `make
-views` writes both view sets. A first clean clone (commit e36727e, the
-release's sources without the ECO's rows of `runs/signoff.csv`) built
-release 2.1 with the same final DEF (MD5 d582bf03...) and `SIGNOFF PASS
-carnlough_trk: 31 passed`, made the ECO and passed every check of its
-sign-off but the record check, which asks for those rows; `signoff run
-signoff/carnlough_trk_eco2.toml --record` there gave `SIGNOFF PASS
-carnlough_trk_eco2: 30 passed` and wrote them, and the release commit adds
-them. The clean-clone runs of the release commit are recorded in the commit
-after it.
+views` writes both view sets. Release 2.2 is commit a0d3849. A clean clone
+of commit 3a34cda was built into an empty build folder (run 10,
+2026-12-26) and ran the steps below; the ECO's release run of 3a34cda
+failed one fault's planting (`eco2_moved_decap`: the DEF edit did not find
+a decap cell whose placement follows `+ SOURCE DIST`), and a0d3849 changes
+only that edit (`tests/eco2/def_edit.py`), which `make signoff`, `make
+views` and CI's steps do not read. The clone, brought to a0d3849, ran the
+ECO's release run again. The records are in the commit after it:
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff` | release 2.1 from synthesis to GDS with the repair stage, final DEF equal to release 2.1's (MD5 d582bf03...), `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels` and project scripts `8 passed, 0 failed`; then ECO 2 with the same final DEF as the working copy's (MD5 4a479e0f...), `SIGNOFF PASS carnlough_trk_eco2: 31 passed; not applicable: lock, levels, faults` and project scripts `8 passed, 0 failed` | 112 min, beside the runs below on clone a and CI |
+| `make -j4 views` | both view sets built and checked: twelve SDC checks passed, each physical netlist holds all 303,525 placed instances, revision 2's pin table equal to the specification's | 4.0 min, beside the ECO's release run |
+| `signoff run signoff/carnlough_trk_eco2.toml --release`, at 3a34cda | `SIGNOFF FAIL carnlough_trk_eco2 (not signed off): 31 passed; failed: faults; not applicable: lock, levels`: `eco2_load_left` caught, `eco2_moved_decap` not planted (its build failed) | 41 min |
+| `signoff run signoff/carnlough_trk_eco2.toml --release`, at a0d3849 | `SIGNOFF PASS carnlough_trk_eco2: 32 passed; not applicable: lock, levels`, faults `eco2_load_left` (fails equivalence) and `eco2_moved_decap` (fails frozen) caught | 43 min |
+| `.ci/run` (`make ci`), separate clean clone, empty HOME, beside `make signoff` | 17 passed, 0 failed | 13.3 min |
+
+A first clean clone (clone a, of commit e36727e, the release's files
+without the ECO's rows of `runs/signoff.csv`) built release 2.1 with the
+same final DEF and `SIGNOFF PASS carnlough_trk: 31 passed`, made the ECO
+with the same final DEF and passed every check of its sign-off but the
+record check, which asks for those rows, in `make signoff` (109 min,
+beside CI). `signoff run signoff/carnlough_trk_eco2.toml --record` there
+gave `SIGNOFF PASS carnlough_trk_eco2: 30 passed; not applicable: lock,
+levels, faults, record` (38 min) and wrote the rows that the release commit
+adds. Clone a, brought to the release commit (which changes only the README
+and those rows), then ran `signoff run signoff/carnlough_trk.toml
+--release`: `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock,
+frozen, levels`, fifteen faults caught (51 min, beside `make signoff` of
+the release clone). That configuration reads files changed since release
+2.1 (the fault planting script and the floorplan check gained the ECO's
+cases), so it was run again. Two sign-off runs went side by side on this
+machine in these runs, at 24 GB in use, where an earlier pair had run out
+of memory; `make signoff` keeps them in sequence.
 
 ### Release 2.1
 
