@@ -53,16 +53,16 @@
     "data": ["tests/cases"],
     "plusargs": [
       "+test=workload",
-      "+test=32apsk_3sps",
-      "+test=8psk_4sps",
+      "+test=32apsk_3sps +then=zero_waiting",
+      "+test=8psk_4sps +then=zero_offered",
       "+test=limits +then=idle_cfg",
-      "+test=qpsk_level",
+      "+test=qpsk_level +then=zero_idle",
       "+test=reset_cfg",
       "+test=reset_core +scan_clock",
       "+test=reset_min +then=error_resets",
       "+test=reset_rx",
       "+test=skew1000 +then=idle_both",
-      "+test=skew_write",
+      "+test=skew_write +then=zero_taken",
       "+test=stream +then=error_stream"
     ]
   },

@@ -47,6 +47,8 @@ for builder in (gen_cases.top_workload, gen_cases.top_skew_write, gen_cases.top_
     check((core.samples, core.overruns, core.align_drops) == (top.core.samples, top.core.overruns,
                                                              top.core.align_drops),
           "%s: replayed core gives other counters" % case.name)
+    zero_power = {index for index, result in enumerate(top.core.results) if result[2]}
+    check(not zero_power & set(top.taken_results), "%s: a result without sum power was taken" % case.name)
     locked = [signed(beat, 20) for _, beat in top.beats][1:]
     check(all(abs(value - 52429) < 3000 or value == 524287 for value in locked if value > 0),
           "%s: results far from the pointing error" % case.name)

@@ -288,9 +288,12 @@ def top_stream():
     case = TopCase(taps=TAPS, name="stream", rx_start_ps=4321)
     coef, level = settings(2)
     standard_start(case, 0, 2, coef, skew=20)
-    data = signal(2, 0, 9000, 71, level, skew=20, snr_db=32, timing=0.4, phase=0.9)
+    # Results without sum power are not offered, so the long hold below is
+    # kept on samples that give results to replace, and the zeros that take
+    # the sample index past 2^15 come last
+    data = signal(2, 0, 43000, 71, level, skew=20, snr_db=32, timing=0.4, phase=0.9)
     case.samples(data)
-    case.zeros(42600)
+    case.zeros(8600)
     # Disable far into the sample index, past 2^15, with samples still
     # flowing. The index restarts at 0 while the empty queue is still
     # presented the base of the last decision, which ALIGN_DROPS must not count.
@@ -304,7 +307,7 @@ def top_stream():
     case.tready = [(0, 1), (results[0] - 300, 0), (results[2] + 300, 1)]
     held = 4
     case.tready += [(results[held] - 300, 0), (results[-1] + 300, 1)]
-    case.overrun_results = len(results) - 1 - held
+    case.overrun_results = sum(1 for _, _, zero, _ in case.model.core.results[held + 1:] if not zero) - 1
     # the count after every overrun, read halfway between two results
     for before, after in zip(results[held:], results[held + 1:]):
         case.read((before + after) // 4, OVERRUNS)
@@ -740,9 +743,123 @@ def top_error_resets():
     return rerun(case)
 
 
+# ----------------------------------------------------------------------------
+# Results without sum power
+# ----------------------------------------------------------------------------
+
+ZERO_SKEW = 16
+
+# Lane positions from the last sum sample that a decision reads to the
+# accumulation of that decision, and the margin kept on either side of a
+# zero stretch
+ZERO_DELAY = 36
+ZERO_MARGIN = 24
+
+
+def lane_at(case, cycle):
+    """Lane positions whose rising edge comes before core cycle cycle."""
+    j = 0
+    while case.rx_time(j) < case.core_time(cycle):
+        j += 1
+    return j
+
+
+def zero_power_case(name, rx_start_ps, seed, results, zero):
+    """QPSK at 2 samples a symbol whose sum channel is zero for the whole of
+    each integration in zero, the difference channel carrying on. The first
+    pass finds where each integration lies in the lanes."""
+    case = TopCase(taps=TAPS, name=name, rx_start_ps=rx_start_ps)
+    coef, level = settings(2)
+    standard_start(case, 0, 2, coef, skew=ZERO_SKEW)
+    count = 2048 * results + 400
+    data = signal(2, 0, count, seed, level, skew=ZERO_SKEW, snr_db=32, timing=0.3, phase=0.6)
+    case.samples(data)
+    final_reads(case)
+    case.read_at(case.now - 20, INFO)
+    case.run()
+    accumulated = [result[0] for result in case.model.core.results]
+    if len(accumulated) < results:
+        raise ValueError("%s: %d results, expected %d" % (name, len(accumulated), results))
+
+    # Sum channel at zero from the first decision of each integration in zero,
+    # with the matched filter's span before it, to the last
+    for index in zero:
+        first = lane_at(case, accumulated[index - 1]) - ZERO_DELAY - TAPS - ZERO_MARGIN
+        last = lane_at(case, accumulated[index]) - ZERO_DELAY + ZERO_MARGIN
+        for j in range(first, last):
+            sample = case.lanes[j]
+            case.lanes[j] = sample[:2] + (0, 0) + sample[4:]
+    rerun(case)
+    flagged = [index for index, result in enumerate(case.model.core.results) if result[2]]
+    if flagged != list(zero):
+        raise ValueError("%s: results %s without sum power, expected %s" % (name, flagged, list(zero)))
+    return case, [result[0] for result in case.model.core.results]
+
+
+def zero_reads(case, cycle, addresses=(STATUS, OVERRUNS, ERROR_I, ERROR_Q)):
+    for address in addresses:
+        case.read(cycle // 2, address)
+
+
+def top_zero_idle():
+    """A result without sum power while the stream is idle."""
+    case, accumulated = zero_power_case("zero_idle", 4789, 191, 3, [1])
+    zero_reads(case, accumulated[0] + 300)
+    zero_reads(case, accumulated[1] + 300)
+    zero_reads(case, accumulated[2] + 300)
+    return rerun(case)
+
+
+def top_zero_offered():
+    """A result without sum power while a beat is offered and not taken."""
+    case, accumulated = zero_power_case("zero_offered", 6247, 192, 3, [1])
+    case.set_tready(accumulated[0] - 300, 0)
+    zero_reads(case, accumulated[0] + 300)
+    zero_reads(case, accumulated[1] + 300)
+    case.set_tready(accumulated[1] + 500, 1)
+    zero_reads(case, accumulated[2] + 300)
+    return rerun(case)
+
+
+def top_zero_waiting():
+    """A result without sum power while a beat is offered and another waits,
+    after one overrun."""
+    case, accumulated = zero_power_case("zero_waiting", 8513, 193, 5, [3])
+    case.set_tready(accumulated[0] - 300, 0)
+    zero_reads(case, accumulated[1] + 300, (STATUS, OVERRUNS))
+    zero_reads(case, accumulated[2] + 300, (STATUS, OVERRUNS))
+    zero_reads(case, accumulated[3] + 300)
+    case.set_tready(accumulated[3] + 500, 1)
+    zero_reads(case, accumulated[4] + 300)
+    return rerun(case)
+
+
+def top_zero_taken():
+    """A result without sum power at the edge at which the offered beat is
+    taken, first with no result waiting, then with one."""
+    case, accumulated = zero_power_case("zero_taken", 3571, 194, 7, [1, 5])
+    latency = case.model.core.norm_latency
+    case.set_tready(accumulated[0] - 300, 0)
+    case.set_tready_after_offer(0, accumulated[1] - accumulated[0] - 1, 1, accumulated[1] + latency)
+    zero_reads(case, accumulated[1] + 300)
+    zero_reads(case, accumulated[2] + 300)
+    case.set_tready(accumulated[3] - 300, 0)
+    rerun(case)
+    beat = sum(1 for index in case.model.taken_results if index < 3)
+    case.set_tready_after_offer(beat, accumulated[5] - accumulated[3] - 1, 1, accumulated[5] + latency)
+    zero_reads(case, accumulated[4] + 300, (STATUS, OVERRUNS))
+    zero_reads(case, accumulated[5] + 300)
+    zero_reads(case, accumulated[6] + 300)
+    rerun(case)
+    taken = dict(zip(case.model.taken_results, [cycle for cycle, _ in case.model.beats]))
+    if taken.get(0) != accumulated[1] + latency or taken.get(3) != accumulated[5] + latency:
+        raise ValueError("zero_taken: the held beats are not taken at the edges of the results without sum power")
+    return case
+
+
 TOP_CASES = [top_workload, top_qpsk_level, top_8psk_4sps, top_32apsk_3sps, top_skew1000, top_skew_write,
              top_stream, top_limits, top_reset_core, top_reset_rx, top_reset_cfg, top_reset_min, top_error_stream,
-             top_error_resets]
+             top_error_resets, top_zero_idle, top_zero_offered, top_zero_waiting, top_zero_taken]
 
 
 # ============================================================================

@@ -331,6 +331,12 @@ class CoreModel:
         if arrival is not None:
             _, beat, zero, index = arrival
             self.zero_power = zero
+            # From register map revision 2 a result without sum power is not
+            # offered. It stays the newest result with its flag, but takes
+            # neither the stream register nor the slot and counts no overrun.
+            if zero:
+                arrival = None
+        if arrival is not None:
             if not self.stream_valid:
                 self.stream_valid = 1
                 self.stream_data = beat

@@ -92,7 +92,7 @@ module cfg_regs (
   localparam logic [15:0] RESET_AMP_INIT    = 16'h2000;
   localparam logic [3:0]  RESET_AMP_SHIFT   = 4'h6;
 
-  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [7:0] REVISION = 8'd2;
 
   logic        active;
   logic        port_ready;

@@ -110,6 +110,7 @@ module trk_core (
   logic signed [60:0] sums_q;
   logic        [50:0] sums_power;
   logic               error_valid;
+  logic               offered_valid;
   logic signed [19:0] error_i;
   logic signed [19:0] error_q;
 
@@ -353,12 +354,15 @@ module trk_core (
     .zero_power   (status_zero_power)
   );
 
+  // A result without sum power is not offered on the stream
+  assign offered_valid = error_valid && !status_zero_power;
+
   err_stream u_err_stream (
     .clk        (clk),
     .scan_en    (scan_en),
     .in_reset   (in_reset),
     .rst_n      (rst_n),
-    .in_valid   (error_valid),
+    .in_valid   (offered_valid),
     .in_data    ({error_q, error_i}),
     .err_tdata  (err_tdata),
     .err_tvalid (err_tvalid),

@@ -22,8 +22,8 @@ sram_model=$pdk/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_8x1024_8.v
 cells="-v $pdk/sky130_fd_sc_hd/verilog/primitives.v -v $pdk/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
 export TMPDIR=/tmp
 
-all_runs="workload qpsk_level 8psk_4sps 32apsk_3sps skew1000,idle_both skew_write stream,error_stream limits,idle_cfg
-reset_core reset_rx reset_cfg reset_min,error_resets"
+all_runs="workload qpsk_level,zero_idle 8psk_4sps,zero_offered 32apsk_3sps,zero_waiting skew1000,idle_both
+skew_write,zero_taken stream,error_stream limits,idle_cfg reset_core reset_rx reset_cfg reset_min,error_resets"
 runs=${*:-$all_runs}
 
 # Build

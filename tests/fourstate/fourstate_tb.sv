@@ -189,13 +189,23 @@ module fourstate_tb;
       check_known("s_axil_rvalid", s_axil_rvalid);
       check_known("s_axil_rresp", s_axil_rresp);
       check_known("err_tvalid", err_tvalid);
+      // A routed netlist ends its chains on data registers without a
+      // reset, so scan_out is unknown in operation until a shift; the scan
+      // shift simulation checks it there.
+`ifndef ROUTED_NETLIST
       check_known("scan_out", scan_out);
+`endif
     end
   end
 
   // Clock gate enables, at each rising edge of the gate's clock. The RTL
   // wrapper holds the same cell as the netlist, so one bind covers both runs.
   bind sky130_fd_sc_hd__sdlclkp_1 gate_enable_check u_enable_check (.clock(CLK), .enable(GATE));
+
+  // The tree builder sizes every gate of a routed netlist up to drive 4
+`ifdef ROUTED_NETLIST
+  bind sky130_fd_sc_hd__sdlclkp_4 gate_enable_check u_enable_check (.clock(CLK), .enable(GATE));
+`endif
 
   // Ready and valid outputs held at 0 from the fall of their reset port
   always @(clk_core) begin
@@ -311,7 +321,7 @@ module fourstate_tb;
     checks = checks + 1;
     if ($isunknown(value)) begin
       report($sformatf("unknown INFO = %b after the %s", value, after));
-    end else if (value[31:24] !== 8'd0 || value[23:16] !== 8'd1 || value[15:8] !== 8'd16 || value[7:0] < 8'd7
+    end else if (value[31:24] !== 8'd0 || value[23:16] !== 8'd2 || value[15:8] !== 8'd16 || value[7:0] < 8'd7
                  || value[7:0] > 8'd13) begin
       report($sformatf("INFO reads 0x%08h after the %s", value, after));
     end

@@ -2,7 +2,7 @@
 # revision_read.sby : the tie cell model gives INFO.REVISION
 # ============================================================================
 
-# The other task claims revision 2 and must fail.
+# The other task claims revision 1 and must fail.
 
 [tasks]
 proof
@@ -16,8 +16,8 @@ multiclock on
 abc pdr
 
 [script]
-proof: read_slang -D FORMAL -D REVISION=1 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv revision_ties.sv cfg_regs.sv revision_read.sv --top revision_read
-other: read_slang -D FORMAL -D REVISION=2 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv revision_ties.sv cfg_regs.sv revision_read.sv --top revision_read
+proof: read_slang -D FORMAL -D REVISION=2 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv revision_ties.sv cfg_regs.sv revision_read.sv --top revision_read
+other: read_slang -D FORMAL -D REVISION=1 trk_pkg.sv gate_model.sv clock_gate.sv sync_bit.sv gray_sync.sv revision_ties.sv cfg_regs.sv revision_read.sv --top revision_read
 prep -top revision_read
 
 [files]
