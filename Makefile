@@ -207,8 +207,3 @@ clean:
 
 include signoff.mk
 include ci.mk
-include eco/eco.mk
-include eco/bench.mk
-include eco/layout.mk
-include eco/signoff.mk
-include eco/views.mk

@@ -7,7 +7,7 @@ CI_DEF := $(CI_DIR)/$(DESIGN)_placed.def
 comma  := ,
 
 # Steps, in the order in which they run
-CI_STEPS := tables unit-loops unit-datapath unit-periphery core eco-bench signoff-function \
+CI_STEPS := tables unit-loops unit-datapath unit-periphery core signoff-function \
             flow flow-checks flow-checks-bad flow-checks-revision-bad equivalence signoff-early \
             floorplan floorplan-bad revision revision-bad
 
@@ -72,12 +72,6 @@ ci-unit-periphery:
 ci-core:
 	@$(call ci_require,verilator timeout bc xargs)
 	BUILD_DIR=$(abspath $(CI_DIR))/core tests/core/run.sh
-
-# ECO 2: every top-level run on the patched copy, the zero-power runs among
-# them, and the zero-power runs failing on release 2.1's RTL
-ci-eco-bench:
-	@$(call ci_require,patch verilator python3 timeout bc xargs)
-	$(MAKE) --no-print-directory eco-bench eco-bench-bad
 
 # The sign-off command passes a run whose every failure stands in its pending
 # list, and gives its verdict on the last line.

@@ -18,15 +18,13 @@ LAYOUT_LEFS  := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 # ----------------------------------------------------------------------------
 # The pin table is built first, since the command compares it with the
 # committed one. The project's scripts read the parasitics that the command
-# extracted, so they run after it. Release 2.1 comes first, then ECO 2 on its
-# database (eco/signoff.mk), one sign-off run at a time. Each part runs
-# whatever the others give, and the target fails if any failed.
+# extracted, so they run after it. Each part runs whatever the others give,
+# and the target fails if any failed.
 signoff: gds def
 	$(MAKE) --no-print-directory pin-table
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-project || status=1; \
-	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
 
 signoff-command:
