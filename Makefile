@@ -9,6 +9,12 @@ BUILD_DIR ?= build
 # layout stages, detailed routing among them). A value given on the command
 # line is ignored, so that every rebuild repeats the recorded layout.
 override NUM_CORES := 4
+# Speed grade at which synthesis and layout close, from the layout settings.
+# The project's own checks and views take GRADE (75 or 80) on the command
+# line, by default the layout's; both SDC files read it as SDC_GRADE.
+FLOW_GRADE := $(shell sed -n 's/^export SDC_GRADE *= *//p' flow/config.mk)
+GRADE      ?= $(FLOW_GRADE)
+export SDC_GRADE := $(GRADE)
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
@@ -38,6 +44,7 @@ ifeq ($(strip $(FLOW_SDC)),)
 FLOW_SDC := flow/sdc/$(DESIGN).sdc
 endif
 SDC_READ_DIR := /opt/signoff
+GRADE_TABLE  := flow/sdc/carnlough_trk_grade.tcl
 
 # ----------------------------------------------------------------------------
 # Kit
@@ -122,7 +129,9 @@ synth: $(NETLIST)
 $(RESULTS)/1_2_yosys.v: $(NETLIST) | $(RESULTS)
 	cp -p $< $@
 
-$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) | $(RESULTS)
+# The SDC sources the grade table beside it, so the table goes with it
+$(RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(GRADE_TABLE) | $(RESULTS)
+	cp -p $(GRADE_TABLE) $(RESULTS)/
 	cp -p $< $@
 
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -139,7 +148,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/padding.tcl
 
 # The tree step reads the SDC again itself, once the tree stands
 cts: $(RESULTS)/4_cts.odb
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_SCRIPTS) $(FLOW_SDC) $(GRADE_TABLE)
 	$(FLOW) do-cts
 
 global_route: $(RESULTS)/5_1_grt.odb

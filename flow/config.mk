@@ -22,6 +22,11 @@ export SDC_FILE            = $(FLOW_SDC)
 # again, as after the clock tree, take it from here
 export FLOW_SDC
 
+# The layout closes at the 80 MHz speed grade, and the specification's grade
+# (75 MHz) is signed off on the same layout. The SDC takes its periods from
+# the grade.
+export SDC_GRADE = 80
+
 # The functional SDC leaves scan_mode and scan_en free and adds scan_clk, so
 # that every repair covers the shift paths too
 export SDC_SCAN_FREE = 1

@@ -18,14 +18,17 @@ gds   = "build/flow/results/sky130hd/carnlough_trk/base/6_final.gds"
 # Modes
 # ============================================================================
 
+# The specification's speed grade (75 MHz); the layout is the one that the
+# flow closes at the 80 MHz grade
 [[mode]]
 name = "func"
 sdc  = ["flow/sdc/carnlough_trk_func.sdc"]
-vars = { SDC_SCAN_FREE = "0" }
+vars = { SDC_SCAN_FREE = "0", SDC_GRADE = "75" }
 
 [[mode]]
 name = "shift"
 sdc  = ["flow/sdc/carnlough_trk_shift.sdc"]
+vars = { SDC_GRADE = "75" }
 
 # ============================================================================
 # SRAM
@@ -329,6 +332,14 @@ build   = "tests/faults/plant.sh missing_spare_group"
 command = "make utilization"
 says    = "check_floorplan: FAIL spares: group spare_g050 is missing"
 needs   = ["build/carnlough_trk.def"]
+release = true
+
+# The stream's input valid without the zero-power term, so that a result
+# without sum power is offered on the stream as before revision 2
+[[fault]]
+name    = "zero_offered"
+build   = "tests/faults/plant.sh zero_offered"
+fails   = "bench"
 release = true
 
 # AMP_CTRL written from the idle AXI lines at the first clock after a

@@ -8,20 +8,24 @@
 # that one pass repairs functional and shift paths together.
 set scan_free [expr {[info exists ::env(SDC_SCAN_FREE)] && $::env(SDC_SCAN_FREE) eq "1"}]
 
+# The speed grade (SDC_GRADE) gives the periods, and every figure below that
+# follows a period comes from carnlough_trk_grade.tcl beside this file.
+source [file join [file dirname [file normalize [info script]]] carnlough_trk_grade.tcl]
+
 # ============================================================================
 # Clocks
 # ============================================================================
 
-create_clock -name clk_core -period 13.3333 [get_ports clk_core]
-create_clock -name clk_cfg  -period 26.6666 [get_ports clk_cfg]
-create_clock -name rx_fclk  -period 16.6666 [get_ports rx_fclk]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_cfg  -period $cfg_period  [get_ports clk_cfg]
+create_clock -name rx_fclk  -period $rx_period   [get_ports rx_fclk]
 
 # rx_fclk as the ADC drives it at the pin. Only the lanes' input delays refer
 # to it, so the lane window and the half-cycle margin below stay apart.
-create_clock -name rx_fclk_pin -period 16.6666
+create_clock -name rx_fclk_pin -period $rx_period
 
 if {$scan_free} {
-  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+  create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 }
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -32,16 +36,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Uncertainty, 2% of each period for setup
-set_clock_uncertainty -setup 0.26667 [get_clocks clk_core]
-set_clock_uncertainty -setup 0.53333 [get_clocks clk_cfg]
-set_clock_uncertainty -setup 0.33333 [get_clocks rx_fclk]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
+set_clock_uncertainty -setup $cfg_uncertainty  [get_clocks clk_cfg]
+set_clock_uncertainty -setup $rx_uncertainty   [get_clocks rx_fclk]
 set_clock_uncertainty -hold  0.05    [get_clocks {clk_core clk_cfg rx_fclk}]
 
 # Paths between the rising and falling halves of rx_fclk are timed at the
-# ADC's worst duty cycle of 45%, which takes 5% of the period (0.83333 ns)
-# from each half-cycle on top of the 2% uncertainty.
-set_clock_uncertainty -setup 1.16667 -rise_from [get_clocks rx_fclk] -fall_to [get_clocks rx_fclk]
-set_clock_uncertainty -setup 1.16667 -fall_from [get_clocks rx_fclk] -rise_to [get_clocks rx_fclk]
+# ADC's worst duty cycle of 45%, which takes 5% of the period (0.83333 ns
+# at 75 MHz, 0.78125 ns at 80 MHz) from each half-cycle on top of the 2%
+# uncertainty.
+set_clock_uncertainty -setup $rx_half_uncertainty -rise_from [get_clocks rx_fclk] -fall_to [get_clocks rx_fclk]
+set_clock_uncertainty -setup $rx_half_uncertainty -fall_from [get_clocks rx_fclk] -rise_to [get_clocks rx_fclk]
 set_clock_uncertainty -hold  0.05    -rise_from [get_clocks rx_fclk] -fall_to [get_clocks rx_fclk]
 set_clock_uncertainty -hold  0.05    -fall_from [get_clocks rx_fclk] -rise_to [get_clocks rx_fclk]
 
@@ -49,7 +54,7 @@ set_clock_uncertainty -hold  0.05    -fall_from [get_clocks rx_fclk] -rise_to [g
 # every path between them is timed as an ordinary synchronous path.
 
 if {$scan_free} {
-  set_clock_uncertainty -setup 0.8  [get_clocks scan_clk]
+  set_clock_uncertainty -setup $scan_uncertainty [get_clocks scan_clk]
   set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
   # scan_clk and the functional clocks share every register behind the clock
@@ -86,10 +91,10 @@ if {!$scan_free} {
 set scan_data [get_pins -quiet */SCD]
 if {[llength $scan_data] && $scan_free} {
   set functional_clocks [get_clocks {clk_core clk_cfg rx_fclk}]
-  set_max_delay 13.3333 -ignore_clock_latency -from $functional_clocks -to $scan_data
+  set_max_delay $core_period -ignore_clock_latency -from $functional_clocks -to $scan_data
   set_false_path -hold -from $functional_clocks -to $scan_data
 } elseif {[llength $scan_data]} {
-  set_max_delay 13.3333 -ignore_clock_latency -to $scan_data
+  set_max_delay $core_period -ignore_clock_latency -to $scan_data
   set_false_path -hold -to $scan_data
 }
 
@@ -119,12 +124,14 @@ set_max_transition 0.75 [current_design]
 
 # Centre-aligned DDR: each bit is valid from 1.3 ns before to 1.3 ns after
 # its rx_fclk edge at the pins, so it changes 1.3 ns after one edge at the
-# earliest and 1.3 ns before the next at the latest.
+# earliest and 1.3 ns before the next at the latest. The window is the ADC's,
+# fixed in ns; the latest change follows the period (7.0333 ns at 60 MSps,
+# 6.5125 ns at 64 MSps).
 set lanes [get_ports {rx_d[*] rx_v}]
-set_input_delay -clock rx_fclk_pin -max 7.0333 $lanes
-set_input_delay -clock rx_fclk_pin -min 1.3    $lanes
-set_input_delay -clock rx_fclk_pin -max 7.0333 -clock_fall -add_delay $lanes
-set_input_delay -clock rx_fclk_pin -min 1.3    -clock_fall -add_delay $lanes
+set_input_delay -clock rx_fclk_pin -max $lane_max $lanes
+set_input_delay -clock rx_fclk_pin -min $lane_min $lanes
+set_input_delay -clock rx_fclk_pin -max $lane_max -clock_fall -add_delay $lanes
+set_input_delay -clock rx_fclk_pin -min $lane_min -clock_fall -add_delay $lanes
 
 # A lane bit launched after one edge is captured at the next, opposite edge,
 # and must hold past the edge of its own sense. The same-edge setup and
@@ -159,25 +166,30 @@ set axi_outputs [get_ports {
   s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid
 }]
 
+# 45% of the clk_cfg period on each side (12 ns at 37.5 MHz, 11.25 ns at
+# 40 MHz), which leaves the combinational awvalid and wvalid to ready paths
+# 10% of the period (interface specification, section 2.4)
 set cfg_outside [at_mean_arrival clk_cfg]
-set_input_delay  {*}$cfg_outside -max 12.0 $axi_inputs
+set_input_delay  {*}$cfg_outside -max $axi_budget $axi_inputs
 set_input_delay  {*}$cfg_outside -min 0.0  $axi_inputs
-set_output_delay {*}$cfg_outside -max 12.0 $axi_outputs
+set_output_delay {*}$cfg_outside -max $axi_budget $axi_outputs
 set_output_delay {*}$cfg_outside -min 0.0  $axi_outputs
 
 # ============================================================================
 # Pointing-error stream, clk_core
 # ============================================================================
 
+# 41.25% of the clk_core period on each side (5.5 ns at 75 MHz, 5.156 ns at
+# 80 MHz)
 set core_outside [at_mean_arrival clk_core]
-set_input_delay  {*}$core_outside -max 5.5 [get_ports err_tready]
+set_input_delay  {*}$core_outside -max $stream_budget [get_ports err_tready]
 set_input_delay  {*}$core_outside -min 0.0 [get_ports err_tready]
-set_output_delay {*}$core_outside -max 5.5 [get_ports {err_tdata[*] err_tvalid}]
+set_output_delay {*}$core_outside -max $stream_budget [get_ports {err_tdata[*] err_tvalid}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {err_tdata[*] err_tvalid}]
 
 # scan_out shows the last register of each chain, which nothing reads in
 # operation. It is timed like the stream.
-set_output_delay {*}$core_outside -max 5.5 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $stream_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 
 # ============================================================================
@@ -188,9 +200,9 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # domain on every path: its synchroniser's first stages, the FIFO pointer
 # clear that rst_core_n and rst_rx_n drive together, and the handshake
 # outputs that follow the port level. Hold is not checked on them.
-set_max_delay 13.3333 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 26.6666 -ignore_clock_latency -from [get_ports rst_cfg_n]
-set_max_delay 16.6666 -ignore_clock_latency -from [get_ports rst_rx_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $cfg_period  -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_max_delay $rx_period   -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rx_n}]
 
 # ============================================================================
@@ -202,9 +214,9 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rx_n}]
 # by the Gray-coded event counts. Each direction is bounded to the shorter
 # period of its two clocks, so the bits of a Gray value arrive within one
 # cycle of each other. Hold is not checked across them.
-set_max_delay 13.3333 -ignore_clock_latency -from [get_clocks rx_fclk]  -to [get_clocks clk_core]
-set_max_delay 13.3333 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_fclk]
-set_max_delay 16.6666 -ignore_clock_latency -from [get_clocks rx_fclk]  -to [get_clocks clk_cfg]
+set_max_delay $bound_rx_core -ignore_clock_latency -from [get_clocks rx_fclk]  -to [get_clocks clk_core]
+set_max_delay $bound_rx_core -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_fclk]
+set_max_delay $bound_rx_cfg  -ignore_clock_latency -from [get_clocks rx_fclk]  -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks rx_fclk]  -to [get_clocks {clk_core clk_cfg}]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_fclk]
 
@@ -214,9 +226,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks rx_fclk]
 
 if {$scan_free} {
   set scan_outside [at_mean_arrival scan_clk]
-  set_input_delay  {*}$scan_outside -max 10.0 [get_ports {scan_in[*] scan_en}]
+  set_input_delay  {*}$scan_outside -max $scan_budget [get_ports {scan_in[*] scan_en}]
   set_input_delay  {*}$scan_outside -min 0.0  [get_ports {scan_in[*] scan_en}]
-  set_output_delay {*}$scan_outside -max 10.0 -add_delay [get_ports {scan_out[*]}]
+  set_output_delay {*}$scan_outside -max $scan_budget -add_delay [get_ports {scan_out[*]}]
   set_output_delay {*}$scan_outside -min 0.0  -add_delay [get_ports {scan_out[*]}]
 
   # scan_mode is static: the tester sets it with the clocks stopped. It has a

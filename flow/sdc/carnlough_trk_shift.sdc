@@ -2,17 +2,21 @@
 # carnlough_trk_shift.sdc : scan shift mode constraints
 # ============================================================================
 
+# The speed grade (SDC_GRADE) gives the periods, and every figure below that
+# follows a period comes from carnlough_trk_grade.tcl beside this file.
+source [file join [file dirname [file normalize [info script]]] carnlough_trk_grade.tcl]
+
 # ============================================================================
 # Clock
 # ============================================================================
 
-create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks scan_clk]
 }
 
-set_clock_uncertainty -setup 0.8  [get_clocks scan_clk]
+set_clock_uncertainty -setup $scan_uncertainty [get_clocks scan_clk]
 set_clock_uncertainty -hold  0.05 [get_clocks scan_clk]
 
 # ============================================================================
@@ -51,9 +55,9 @@ set_max_transition 0.75 [current_design]
 source /opt/signoff/sdc.tcl
 
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay  {*}$scan_outside -max 10.0 [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_outside -max $scan_budget [get_ports {scan_in[*]}]
 set_input_delay  {*}$scan_outside -min 0.0  [get_ports {scan_in[*]}]
-set_output_delay {*}$scan_outside -max 10.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$scan_outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_outside -min 0.0  [get_ports {scan_out[*]}]
 
 # ============================================================================
@@ -81,9 +85,9 @@ set functional_outputs [get_ports {
 # but their paths carry nothing that is shifted out. With scan_en at 1 every
 # scan register takes its scan input, and the capture registers, which are
 # off the chains, feed only D pins that scan_en deselects.
-set_input_delay  -clock scan_clk -max 10.0 $functional_inputs
+set_input_delay  -clock scan_clk -max $scan_budget $functional_inputs
 set_input_delay  -clock scan_clk -min 0.0  $functional_inputs
-set_output_delay -clock scan_clk -max 10.0 $functional_outputs
+set_output_delay -clock scan_clk -max $scan_budget $functional_outputs
 set_output_delay -clock scan_clk -min 0.0  $functional_outputs
 set_false_path -from $functional_inputs
 set_false_path -to   $functional_outputs
@@ -95,7 +99,7 @@ set_false_path -to   $functional_outputs
 # The reset ports are asynchronous, and in scan_mode they reach every reset
 # pin past the bypassed synchronisers. Each is bounded as in operation, to
 # one period of its own domain, and hold is not checked on them.
-set_max_delay 13.3333 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 26.6666 -ignore_clock_latency -from [get_ports rst_cfg_n]
-set_max_delay 16.6666 -ignore_clock_latency -from [get_ports rst_rx_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $cfg_period  -ignore_clock_latency -from [get_ports rst_cfg_n]
+set_max_delay $rx_period   -ignore_clock_latency -from [get_ports rst_rx_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rx_n}]

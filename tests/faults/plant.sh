@@ -21,7 +21,6 @@ if [ -L build ] || [ ! -d build ]; then
 fi
 
 results=build/flow/results/sky130hd/carnlough_trk/base
-eco=build/eco2/flow/results/sky130hd/carnlough_trk/eco2
 work=build/faults/plant
 lefs="${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef"
 lefs+=" ${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef"
@@ -152,21 +151,21 @@ case $fault in
     grep '^spare_faults:' "$work/spare_faults.log"
     replace "$work/missing_group.def" build/carnlough_trk.def
     ;;
-  eco2_load_left)
-    # One load of the valid left on the valid register in the ECO's DEF, so
-    # that a result without sum power still reaches the stream
-    python3 tests/eco2/def_edit.py move "$eco/6_final.def" "$work/load_left.def" u_core.u_err_stream._108_ A _1089_
-    replace "$work/load_left.def" "$eco/6_final.def"
-    ;;
-  eco2_moved_decap)
-    # One decap cell of the base layers one site east in the ECO's DEF
-    python3 tests/eco2/def_edit.py shift "$eco/6_final.def" "$work/moved_decap.def" FILLER_0_1003 460
-    replace "$work/moved_decap.def" "$eco/6_final.def"
+  zero_offered)
+    # The stream's input valid without the zero-power term, as before
+    # revision 2, so that a result without sum power is offered on the stream
+    sed 's/assign offered_valid = error_valid \&\& !status_zero_power;/assign offered_valid = error_valid;/' \
+      rtl/trk_core.sv > "$work/trk_core.sv"
+    if cmp -s rtl/trk_core.sv "$work/trk_core.sv"; then
+      echo "plant: no offered valid in rtl/trk_core.sv" >&2
+      exit 1
+    fi
+    replace "$work/trk_core.sv" rtl/trk_core.sv
     ;;
   *)
     echo "plant: unknown fault $fault, expected late_branch, bare_lane, tight_slew, tight_hold," \
          "swapped_lanes, outline, swapped_links, lost_reset, changed_gate, moved_select, live_q, sums_clear," \
-         "idle_write, folded_revision, missing_spare_group, eco2_load_left or eco2_moved_decap" >&2
+         "idle_write, folded_revision, missing_spare_group or zero_offered" >&2
     exit 2
     ;;
 esac
