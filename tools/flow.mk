@@ -8,11 +8,11 @@ LAYOUT    := /usr/local/bin/laypnr
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) $(SYNTH_LIBS) $(SYNTH_LEFS) | $(SYNTH_DIR)
+$(NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) $(GRADE_TABLE) $(SYNTH_LIBS) $(SYNTH_LEFS) | $(SYNTH_DIR)
 	DESIGN=$(DESIGN) NUM_CORES=$(NUM_CORES) NETLIST=$@ SYNTH_DIR=$(SYNTH_DIR) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
-	SYNTH_SDC=$(FLOW_SDC) SDC_READ_DIR=$(SDC_READ_DIR) \
+	SYNTH_SDC=$(FLOW_SDC) SDC_READ_DIR=$(SDC_READ_DIR) SDC_GRADE=$(FLOW_GRADE) \
 	$(SYNTHESIS) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log || true
@@ -22,7 +22,7 @@ $(NETLIST): tools/synth.tcl $(RTL_FILES) $(FLOW_SDC) $(SYNTH_LIBS) $(SYNTH_LEFS)
 # ----------------------------------------------------------------------------
 # The netlist and constraints are copied in by this make file, so the stock
 # flow is told never to remake them.
-FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW = SDC_GRADE=$(FLOW_GRADE) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(NUM_CORES) \
        BUILD_DIR=$(abspath $(BUILD_DIR)) FLOW_SDC=$(abspath $(FLOW_SDC)) \
