@@ -35,3 +35,18 @@ write_def = DATABASE=$(1) DEF=$(2) $(LAYOUT) -exit -no_init flow/scripts/write_d
 # The tree builder bounds its own skew well inside the 0.5 ns of rx_fclk, so
 # that cts_balance.tcl can align the branches afterwards.
 export CTS_TOOL_OPTIONS := -max_skew 0.25
+
+# Slack by unit and the port paths of one stage's database at the slow
+# corner, at a grade of the constraints: make trial-report STAGE=4_cts GRADE=80
+.PHONY: trial-report
+STAGE ?= 4_cts
+TRIAL_DIR := $(BUILD_DIR)/trials
+
+trial-report: $(SRAM_LIB)
+	@mkdir -p $(TRIAL_DIR)
+	SDC_GRADE=$(GRADE) SDC_SCAN_FREE=0 SLACK_LIMIT=$(if $(filter 75,$(GRADE)),0.817,0.0) \
+	LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" DATABASE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(FLOW_SDC) \
+	RC_FILE=$(PLATFORM_DIR)/setRC.tcl WIRES=$(if $(filter 5_1_grt,$(STAGE)),global_route,placement) \
+	$(LAYOUT) -exit -no_init -threads $(NUM_CORES) flow/scripts/trial_report.tcl \
+	  > $(TRIAL_DIR)/$(STAGE).$(GRADE).log 2>&1 || { tail -20 $(TRIAL_DIR)/$(STAGE).$(GRADE).log; exit 1; }
+	grep -E '^trial_report:|^worst slack|^Design area' $(TRIAL_DIR)/$(STAGE).$(GRADE).log
