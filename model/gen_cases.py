@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# gen_cases.py : generates every testbench case under tests/cases
+# gen_cases.py : generates the testbench cases of each speed grade
 # ============================================================================
 
 import argparse
+import multiprocessing
 import os
 import re
 import sys
@@ -14,7 +15,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from stimulus import make_samples, mf_coefficients, mf_gain, pack_word
 from trk_core_model import MF_TAPS, signed
 from trk_cases import (CoreCase, TopCase, mid, error_events, CORE, CFG, RX, NORM_MAX, AT_COMPLETION,
-                       AFTER_COMPLETION, PAIR_ACROSS, READ_BETWEEN, Q_BEFORE_I, Q_KEPT, I_KEPT)
+                       AFTER_COMPLETION, PAIR_ACROSS, READ_BETWEEN, Q_BEFORE_I, Q_KEPT, I_KEPT, GRADES, SPEC_GRADE)
 from trk_top_model import (CTRL, STATUS, SKEW, INT_LEN, TIMING_STEP, TIMING_GAIN, CARRIER_GAIN, AMP_CTRL,
                            FRAMING_ERRORS, OVERFLOWS, OVERRUNS, SAMPLES, ALIGN_DROPS, INFO, ERROR_I, ERROR_Q, COEF0)
 
@@ -38,6 +39,13 @@ def design_taps():
 
 TAPS = design_taps()
 
+# Speed grade of the top-level cases, set by --grade
+GRADE = SPEC_GRADE
+
+
+def top_case(name, rx_start_ps):
+    return TopCase(taps=TAPS, name=name, rx_start_ps=rx_start_ps, grade=GRADE)
+
 
 def settings(sps, target=TARGET):
     coef = mf_coefficients(sps, TAPS)
@@ -50,7 +58,7 @@ def settings(sps, target=TARGET):
 
 def power_up(case):
     """All three resets from time 0, each released after its minimum length."""
-    case.reset_port(RX, case.rx_time(3) + 4166, 1)
+    case.reset_port(RX, case.rx_time(3) + case.rx_quarter_ps, 1)
     case.reset_port(CFG, mid(case.core_time(7), case.core_time(8)), 1)
     case.reset_port(CORE, mid(case.core_time(15), case.core_time(16)), 1)
 
@@ -116,7 +124,7 @@ def beat_values(case):
 # ============================================================================
 
 def top_workload():
-    case = TopCase(taps=TAPS, name="workload", rx_start_ps=9137)
+    case = top_case("workload", 9137)
     coef, level = settings(2)
     standard_start(case, 2, 2, coef, skew=200)
     case.samples(signal(2, 2, 11000, 11, level, skew=200, snr_db=32, ppm=40, carrier=1.5e-5, timing=0.35,
@@ -128,7 +136,7 @@ def top_workload():
 
 def top_qpsk_level():
     """The same symbols at two input levels 6 dB apart, each from a clean enable."""
-    case = TopCase(taps=TAPS, name="qpsk_level", rx_start_ps=5011)
+    case = top_case("qpsk_level", 5011)
     coef, level = settings(2)
     standard_start(case, 0, 2, coef, skew=37, timing=(7, 15))
     count = 8800
@@ -221,7 +229,7 @@ def split_writes(case, start_edge):
 
 
 def top_8psk_4sps():
-    case = TopCase(taps=TAPS, name="8psk_4sps", rx_start_ps=12345)
+    case = top_case("8psk_4sps", 12345)
     coef, level = settings(4)
     power_up(case)
     register_map(case, 2)
@@ -244,7 +252,7 @@ def top_8psk_4sps():
 
 
 def top_32apsk_3sps():
-    case = TopCase(taps=TAPS, name="32apsk_3sps", rx_start_ps=3333)
+    case = top_case("32apsk_3sps", 3333)
     coef, level = settings(3)
     standard_start(case, 3, 3, coef, skew=500, amp=(TARGET, 5))
     case.samples(signal(3, 3, 10400, 41, level, skew=500, snr_db=36, ppm=25, carrier=6e-6, timing=0.8, phase=0.3))
@@ -253,7 +261,7 @@ def top_32apsk_3sps():
 
 
 def top_skew1000():
-    case = TopCase(taps=TAPS, name="skew1000", rx_start_ps=11111)
+    case = top_case("skew1000", 11111)
     coef, level = settings(2)
     standard_start(case, 2, 2, coef, skew=1000)
     samples = signal(2, 2, 8200, 51, level, skew=1000, snr_db=32, carrier=1e-5, timing=0.2, phase=1.1)
@@ -265,7 +273,7 @@ def top_skew1000():
 
 
 def top_skew_write():
-    case = TopCase(taps=TAPS, name="skew_write", rx_start_ps=8888)
+    case = top_case("skew_write", 8888)
     coef, level = settings(2)
     standard_start(case, 1, 2, coef, skew=0)
     samples = signal(2, 1, 15000, 61, level, skew=100, snr_db=32, carrier=-1e-5, timing=0.5, phase=0.2)
@@ -285,7 +293,7 @@ def top_skew_write():
 
 
 def top_stream():
-    case = TopCase(taps=TAPS, name="stream", rx_start_ps=4321)
+    case = top_case("stream", 4321)
     coef, level = settings(2)
     standard_start(case, 0, 2, coef, skew=20)
     # Results without sum power are not offered, so the long hold below is
@@ -319,7 +327,7 @@ def top_stream():
 
 def top_limits():
     """Framing errors, FIFO overflows, and every saturation of the data path."""
-    case = TopCase(taps=TAPS, name="limits", rx_start_ps=2468)
+    case = top_case("limits", 2468)
     coef, level = settings(2)
     standard_start(case, 0, 2, coef, skew=10)
     data = signal(2, 0, 5600, 81, level, skew=10, snr_db=32, timing=0.7, phase=0.5)
@@ -341,8 +349,10 @@ def top_limits():
     fast_start = case.now + 40
     case.samples(data[1400:1800])
     start_ps = case.rx_time(fast_start)
-    case.rx_segments.append((fast_start, start_ps, 100000, 5000))
-    case.rx_segments.append((fast_start + 300, start_ps + 300 * 10000 + 7777, 166666, 8333))
+    fast_period_x10 = 10 * case.ps(10000)
+    case.rx_segments.append((fast_start, start_ps, fast_period_x10, case.ps(5000)))
+    case.rx_segments.append((fast_start + 300, start_ps + 300 * fast_period_x10 // 10 + case.ps(7777),
+                             case.rx_period_x10, case.rx_high_ps))
     case.samples(data[1800:])
     case.idle(40)
     case.read_at(case.now, OVERFLOWS)
@@ -393,7 +403,7 @@ def top_limits():
 # ----------------------------------------------------------------------------
 
 def top_reset_core():
-    case = TopCase(taps=TAPS, name="reset_core", rx_start_ps=6543)
+    case = top_case("reset_core", 6543)
     coef, level = settings(2)
     standard_start(case, 2, 2, coef, skew=64)
     data = signal(2, 2, 16000, 91, level, skew=64, snr_db=32, timing=0.25, phase=0.6)
@@ -417,9 +427,9 @@ def top_reset_core():
 
     # rx_fclk stopped, core reset at its minimum length, rx_fclk restarted
     stop = case.now
-    stop_ps = case.rx_time(stop - 1) + 8333
-    pause_ps = 1200000
-    case.rx_segments.append((stop, case.rx_time(stop) + pause_ps, 166666, 8333))
+    stop_ps = case.rx_time(stop - 1) + case.rx_high_ps
+    pause_ps = case.ps(1200000)
+    case.rx_segments.append((stop, case.rx_time(stop) + pause_ps, case.rx_period_x10, case.rx_high_ps))
     k = case.core_edge_after(stop_ps) + 10
     case.pulse_core_reset(k, 16)
     release = k + 18
@@ -437,7 +447,7 @@ def top_reset_core():
 
 
 def top_reset_rx():
-    case = TopCase(taps=TAPS, name="reset_rx", rx_start_ps=1357)
+    case = top_case("reset_rx", 1357)
     coef, level = settings(2)
     standard_start(case, 1, 2, coef, skew=30)
     data = signal(2, 1, 12000, 101, level, skew=30, snr_db=32, timing=0.45, phase=-0.3)
@@ -469,7 +479,7 @@ def top_reset_rx():
 
 
 def top_reset_cfg():
-    case = TopCase(taps=TAPS, name="reset_cfg", rx_start_ps=7777)
+    case = top_case("reset_cfg", 7777)
     coef, level = settings(2)
     standard_start(case, 3, 2, coef, skew=16, amp=(TARGET, 5))
     data = signal(2, 3, 14000, 111, level, skew=16, snr_db=36, timing=0.15, phase=0.05)
@@ -481,7 +491,7 @@ def top_reset_cfg():
         case.samples(data[2500 + 300 * shift:2800 + 300 * shift])
         edge = case.cfg_edge_after(case.rx_time(case.now))
         # second pass: the port changes in the other half of the cfg cycle
-        case.pulse_cfg_reset(edge, 4, offset=13333 * shift)
+        case.pulse_cfg_reset(edge, 4, offset=case.core_period_x10 // 10 * shift)
         case.write(edge + 2 + shift, SKEW, 77)
         case.read(edge + 8, SKEW)
         case.read(edge + 8, CTRL)
@@ -510,7 +520,7 @@ def top_reset_cfg():
 
 
 def top_reset_min():
-    case = TopCase(taps=TAPS, name="reset_min", rx_start_ps=10101)
+    case = top_case("reset_min", 10101)
     coef, level = settings(2)
     power_up(case)
     case.idle(90)
@@ -529,9 +539,9 @@ def top_reset_min():
                 case.pulse_core_reset(k1 - 3 + offset, 16)
             if kind in ("rx", "both"):
                 jr = j - 2 + offset
-                start = case.rx_time(jr) + 4166
+                start = case.rx_time(jr) + case.rx_quarter_ps
                 case.reset_port(RX, start, 0)
-                case.reset_port(RX, start + 4 * 16667, 1)
+                case.reset_port(RX, start + 4 * case.rx_period_ps, 1)
             case.idle(40)
             case.read_at(case.now - 8, SAMPLES)
             case.read_at(case.now - 8, FRAMING_ERRORS)
@@ -613,7 +623,7 @@ def error_windows(case, first_result=1):
 
 def top_error_stream():
     """ERROR_I and ERROR_Q read across every result of a sustained stream."""
-    case = TopCase(taps=TAPS, name="error_stream", rx_start_ps=5555)
+    case = top_case("error_stream", 5555)
     coef, level = settings(2)
     standard_start(case, 0, 2, coef, skew=24)
     case.read_at(case.now - 20, ERROR_Q, stream=True)
@@ -663,7 +673,7 @@ def lanes_until(case, data, position, cycle):
 def top_error_resets():
     """Each reset alone and both together in mid-traffic, around ERROR_I and
     ERROR_Q reads, with a read in the first cycle after each reset."""
-    case = TopCase(taps=TAPS, name="error_resets", rx_start_ps=2222)
+    case = top_case("error_resets", 2222)
     coef, level = settings(2)
     standard_start(case, 1, 2, coef, skew=40)
     case.read_at(case.now - 20, ERROR_I, stream=True)
@@ -768,7 +778,7 @@ def zero_power_case(name, rx_start_ps, seed, results, zero):
     """QPSK at 2 samples a symbol whose sum channel is zero for the whole of
     each integration in zero, the difference channel carrying on. The first
     pass finds where each integration lies in the lanes."""
-    case = TopCase(taps=TAPS, name=name, rx_start_ps=rx_start_ps)
+    case = top_case(name, rx_start_ps)
     coef, level = settings(2)
     standard_start(case, 0, 2, coef, skew=ZERO_SKEW)
     count = 2048 * results + 400
@@ -1006,32 +1016,56 @@ CORE_CASES = [
 
 # ============================================================================
 
+TOP_BUILDERS = {builder.__name__[4:]: builder for builder in TOP_CASES}
+
+
+def make_case(job):
+    """Builds and writes one case, and returns its summary line."""
+    global GRADE
+    level, name, GRADE, folder, quick = job
+    started = time.time()
+    if level == "top":
+        case = TOP_BUILDERS[name]()
+        case.write_files(folder)
+        return "top %-14s %6d core cycles, %3d results taken, %5.1f s" % (case.name, case.end_cycle,
+                                                                        len(case.model.beats), time.time() - started)
+    case = dict(CORE_CASES)[name](quick)
+    case.write(folder, getattr(case, "mark_base", None))
+    return "core %-22s %8d cycles, %4d results taken, %5.1f s" % (case.name, case.cycles, len(case.beats),
+                                                                 time.time() - started)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Generate the testbench cases from the reference model.")
     parser.add_argument("--only", nargs="*", help="case names to generate")
-    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--grade", choices=sorted(GRADES), default=SPEC_GRADE,
+                        help="speed grade of the top-level cases; another grade than the specification's writes "
+                             "the top-level cases alone, since the core-level cases have no clock period")
+    parser.add_argument("--out", help="case folder, by default tests/cases, or tests/cases_GRADE for another grade")
+    parser.add_argument("--jobs", type=int, default=1, help="cases generated in parallel")
     parser.add_argument("--quick", action="store_true", help="shorten the symbol-rate offset runs")
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
+    grade = args.grade
+    folder = args.out or os.path.join(ROOT, "tests", "cases" if grade == SPEC_GRADE else "cases_" + grade)
 
-    for builder in TOP_CASES:
-        name = builder.__name__[4:]
-        if args.only and name not in args.only:
-            continue
-        started = time.time()
-        case = builder()
-        case.write_files(args.out)
-        print("top %-14s %6d core cycles, %3d results taken, %5.1f s" % (case.name, case.end_cycle,
-                                                                     len(case.model.beats), time.time() - started))
+    jobs = [("top", name, grade, folder, args.quick) for name in TOP_BUILDERS]
+    if grade == SPEC_GRADE:
+        jobs += [("core", name, grade, folder, args.quick) for name, _ in CORE_CASES]
+    if args.only:
+        unknown = set(args.only) - {job[1] for job in jobs}
+        if unknown:
+            parser.error("no case %s at grade %s" % (", ".join(sorted(unknown)), grade))
+        jobs = [job for job in jobs if job[1] in args.only]
+    os.makedirs(folder, exist_ok=True)
 
-    for name, builder in CORE_CASES:
-        if args.only and name not in args.only:
-            continue
-        started = time.time()
-        case = builder(args.quick)
-        case.write(args.out, getattr(case, "mark_base", None))
-        print("core %-22s %8d cycles, %4d results taken, %5.1f s" % (case.name, case.cycles, len(case.beats),
-                                                                     time.time() - started))
+    if args.jobs > 1:
+        with multiprocessing.Pool(args.jobs) as pool:
+            for line in pool.imap_unordered(make_case, jobs):
+                print(line, flush=True)
+    else:
+        for job in jobs:
+            print(make_case(job), flush=True)
+
 
 if __name__ == "__main__":
     main()
