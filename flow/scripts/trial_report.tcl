@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Reads a stage's database at the slow corner, with the grade's SDC on
-# propagated clocks, and wires estimated from placement or global routing.
+# propagated clocks, and wires estimated from placement or global routing,
+# or the flow's own extraction of a routed stage.
 
 foreach liberty $::env(LIB_FILES) {
   read_liberty $liberty
@@ -12,7 +13,9 @@ read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
-if {[info exists ::env(WIRES)] && $::env(WIRES) eq "global_route"} {
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} elseif {[info exists ::env(WIRES)] && $::env(WIRES) eq "global_route"} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
