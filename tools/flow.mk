@@ -47,6 +47,7 @@ trial-report: $(SRAM_LIB)
 	SDC_GRADE=$(GRADE) SDC_SCAN_FREE=0 SLACK_LIMIT=$(if $(filter 75,$(GRADE)),0.817,0.0) \
 	LIB_FILES="$(SLOW_LIB) $(SRAM_LIB)" DATABASE=$(RESULTS)/$(STAGE).odb SDC_FILE=$(FLOW_SDC) \
 	RC_FILE=$(PLATFORM_DIR)/setRC.tcl WIRES=$(if $(filter 5_1_grt,$(STAGE)),global_route,placement) \
+	SPEF=$(if $(filter 6_final,$(STAGE)),$(RESULTS)/6_final.spef) \
 	$(LAYOUT) -exit -no_init -threads $(NUM_CORES) flow/scripts/trial_report.tcl \
 	  > $(TRIAL_DIR)/$(STAGE).$(GRADE).log 2>&1 || { tail -20 $(TRIAL_DIR)/$(STAGE).$(GRADE).log; exit 1; }
 	grep -E '^trial_report:|^worst slack|^Design area' $(TRIAL_DIR)/$(STAGE).$(GRADE).log
