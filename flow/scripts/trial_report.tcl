@@ -10,9 +10,20 @@ foreach liberty $::env(LIB_FILES) {
   read_liberty $liberty
 }
 read_db $::env(DATABASE)
+source $::env(RC_FILE)
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} elseif {[info exists ::env(WIRES)] && $::env(WIRES) eq "global_route"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# The port budgets count from the mean clock arrival, which the SDC reads
+# from the annotated wires, so the SDC comes after them. The SDC's loads on
+# the ports are timed only once the wires are read again.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-source $::env(RC_FILE)
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } elseif {[info exists ::env(WIRES)] && $::env(WIRES) eq "global_route"} {
