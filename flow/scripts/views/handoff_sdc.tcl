@@ -6,9 +6,11 @@
 # helper picks the same reference registers as at sign-off. Each statement
 # that takes effect is written to the template with its comments. A port
 # delay against a reference register gets a numbered slot, and the register's
-# early and late clock arrival at this corner go to the arrivals table.
+# early and late clock arrival at this corner go to the arrivals table. The
+# figures that the grade table sets are written into the statements as
+# numbers, since the hand-off file sources nothing.
 
-foreach name {DATABASE LIB_FILES SPEF_FILE FLOW_SDC CORNER TEMPLATE ARRIVALS} {
+foreach name {DATABASE LIB_FILES SPEF_FILE FLOW_SDC SDC_GRADE CORNER TEMPLATE ARRIVALS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "handoff sdc: $name is not set"
   }
@@ -82,6 +84,22 @@ set items {}
 set references {}
 set slot 0
 set arrivals {}
+set walked {}
+
+# Variables of a statement that no statement of the walk sets, each as its
+# value, which must be a number. The spaces that aligned a name go with it.
+proc literal {text} {
+  global walked
+  foreach {- name} [regexp -all -inline {\$(\w+)} $text] {
+    if {[dict exists $walked $name]} continue
+    if {![info exists ::$name]} { error "handoff sdc: \$$name is not set: $text" }
+    set value [set ::$name]
+    if {![string is double -strict $value]} { error "handoff sdc: \$$name is not a number ($value): $text" }
+    regsub -all "\\\$$name\\M +" $text "$value " text
+    regsub -all "\\\$$name\\M" $text $value text
+  }
+  return $text
+}
 
 proc arrival {pin clock} {
   sta::redirect_string_begin
@@ -94,7 +112,7 @@ proc arrival {pin clock} {
 }
 
 proc walk {text} {
-  global items references slot arrivals
+  global items references slot arrivals walked
   foreach statement [statements $text] {
     lassign $statement kind body
     if {$kind ne "command"} {
@@ -138,6 +156,7 @@ proc walk {text} {
     if {$word eq "set"} {
       regexp {^\s*set\s+(\S+)} $body -> name
       uplevel #0 $body
+      dict set walked $name 1
       if {[string match {*\[at_mean_arrival *} $body]} {
         set value [set ::$name]
         set clock [lindex $value [expr {[lsearch -exact $value -clock] + 1}]]
@@ -149,14 +168,14 @@ proc walk {text} {
         lappend items [list reference $clock $name]
         lappend arrivals [join [list register $name $clock [get_full_name $pin] $early $late] \t]
       } else {
-        lappend items [list set $body $name]
+        lappend items [list set [literal $body] $name]
       }
       continue
     }
 
     # An SDC command: a reference becomes the plain clock, its delay a slot
     uplevel #0 $body
-    set text $body
+    set text [literal $body]
     dict for {name reference} $references {
       lassign $reference clock pin
       if {![regsub -all "\\{\\*\\}\\\$$name\\M" $text "-clock $clock" text]} continue
@@ -183,10 +202,14 @@ proc walk {text} {
   }
 }
 
+# The SDC finds the grade table beside itself through its script name
 set source [open $::env(FLOW_SDC)]
 set flow_text [read $source]
 close $source
+set own_script [info script]
+info script [file normalize $::env(FLOW_SDC)]
 walk $flow_text
+info script $own_script
 
 # The table is written only once the SDC has run, so that nothing the session
 # prints while it runs can reach the file
@@ -270,4 +293,4 @@ foreach section [lrange $sections 1 end] {
 set target [open $::env(TEMPLATE) w]
 puts $target [join $output \n\n]
 close $target
-puts "handoff sdc: $::env(CORNER): $slot port delays against [dict size $references] reference registers"
+puts "handoff sdc: grade $::env(SDC_GRADE) $::env(CORNER): $slot port delays against [dict size $references] reference registers"

@@ -2,7 +2,7 @@
 # sdc_check.tcl : hand-off SDC timed against the sign-off figures
 # ============================================================================
 
-foreach name {NETLIST LIB_FILES SPEF_FILE SDC_FILE DESIGN MODE CORNER SETUP_SLACK HOLD_SLACK TOLERANCE_PCT} {
+foreach name {NETLIST LIB_FILES SPEF_FILE SDC_FILE DESIGN GRADE GRADE_CLOCKS MODE CORNER SETUP_SLACK HOLD_SLACK TOLERANCE_PCT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "sdc check: FAIL $name is not set"
     exit 1
@@ -14,7 +14,7 @@ foreach file [concat $::env(LIB_FILES) [list $::env(NETLIST) $::env(SPEF_FILE) $
     exit 1
   }
 }
-set label "$::env(MODE) $::env(CORNER)"
+set label "grade $::env(GRADE) $::env(MODE) $::env(CORNER)"
 set failures 0
 
 # Spare prefix of the layout settings
@@ -66,6 +66,99 @@ quiet constraints { read_sdc $::env(SDC_FILE) }
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# ============================================================================
+# Clocks of the grade
+# ============================================================================
+
+# The constraints as the timer holds them, one statement a line
+set written [file tempfile written_file .sdc]
+close $written
+write_sdc -no_timestamp -digits 6 $written_file
+set channel [open $written_file]
+set written_text [read $channel]
+close $channel
+file delete $written_file
+set written_statements [split [regsub -all {\\\n\s*} $written_text " "] \n]
+
+# Setup uncertainty of each clock on its own
+set uncertainties {}
+foreach statement $written_statements {
+  if {[regexp {^set_clock_uncertainty(?:\s+-(setup|hold))?\s+(\S+)\s+(\w+)\s*$} $statement -> side value clock]
+      && $side ne "hold"} {
+    dict set uncertainties $clock $value
+  }
+}
+
+# Each clock of the mode in the grade's limits, with its period and setup
+# uncertainty, and no other clock on a port
+set listed {}
+foreach {name period uncertainty} $::env(GRADE_CLOCKS) {
+  dict set listed $name 1
+  set clock [get_clocks -quiet $name]
+  if {![llength $clock]} {
+    fail "clock $name of the grade is missing"
+    continue
+  }
+  set own_period [sta::time_sta_ui [$clock period]]
+  set own_uncertainty [expr {[dict exists $uncertainties $name] ? [dict get $uncertainties $name] : 0.0}]
+  if {abs($own_period - $period) > 1e-4} {
+    fail [format "clock %s: period %.4f ns, the grade's %.4f ns" $name $own_period $period]
+  } elseif {abs($own_uncertainty - $uncertainty) > 1e-4} {
+    fail [format "clock %s: setup uncertainty %.5f ns, the grade's %.5f ns" $name $own_uncertainty $uncertainty]
+  } else {
+    puts [format "sdc check: %s: clock %-9s %8.4f ns, setup uncertainty %.5f ns" $label $name $own_period $own_uncertainty]
+  }
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual] && ![dict exists $listed [get_name $clock]]} {
+    fail "clock [get_name $clock] is not a clock of the grade's mode"
+  }
+}
+
+# ============================================================================
+# Crossing bounds
+# ============================================================================
+
+# A path delay from one clock to another bounds a crossing, and must not
+# exceed the shorter period of the two, so that the bits of a Gray value
+# arrive within one cycle of the reading clock at this grade.
+proc clock_names {text} {
+  if {[regexp {get_(?:pins|ports|cells|nets)\M} $text]} { return {} }
+  concat {*}[lmap {- names} [regexp -all -inline {get_clocks \{([^\}]*)\}} $text] {set names}]
+}
+
+set crossings 0
+foreach statement $written_statements {
+  if {![regexp {^set_max_delay\s+(.*)\s+(\S+)$} $statement -> options bound]} continue
+  set ends {}
+  foreach part [split [regsub -all {(?:^|\s)-(?:rise_|fall_)?(from|through|to)\s} $options "\n\\1 "] \n] {
+    if {[regexp {^(from|to) (.*)$} $part -> side objects]} { dict set ends $side [clock_names $objects] }
+  }
+  if {![dict exists $ends from] || ![dict exists $ends to]} continue
+  set sources [dict get $ends from]
+  set targets [dict get $ends to]
+  if {![llength $sources] || ![llength $targets]} continue
+  foreach source $sources {
+    foreach target $targets {
+      incr crossings
+      set limit [sta::time_sta_ui [expr {min([[get_clocks $source] period], [[get_clocks $target] period])}]]
+      set line [format "crossing %s to %s: bound %.4f ns, shorter period %.4f ns" $source $target $bound $limit]
+      if {$bound > $limit + 1e-4} {
+        fail $line
+      } else {
+        puts "sdc check: $label: $line"
+      }
+    }
+  }
+}
+
+# A mode of several clocks has crossings to bound
+if {!$crossings && [dict size $listed] > 1} {
+  fail "no crossing bound between clocks"
+} elseif {!$crossings} {
+  puts "sdc check: $label: no crossing between clocks"
+}
 
 # ============================================================================
 # Unconstrained endpoints
