@@ -82,10 +82,10 @@ The table lists the findings of the first review.
      - Each event counted in its own domain, rx counts read through Gray synchronisers.
      - top bench ``test=limits``, ``test=stream``
    * - B1
-     - A falling-edge capture register at ss with 3 ns  h insertion and +0.4 ns skew misses setup.
-     - igh      C
-     - apture registers on their own spine, off the    ` chains, insertion at most 2.0 ns, data-to-clock skew between -0.4 and +0.15 ns.
-     - `scripts/capture_report.tcl`` at ss and ff
+     - A falling-edge capture register at ss with 3 ns insertion and +0.4 ns skew misses setup.
+     - high
+     - Capture registers on their own spine, off the chains, insertion at most 2.0 ns, data-to-clock skew between -0.4 and +0.15 ns.
+     - ``scripts/capture_report.tcl`` at ss and ff
    * - B2
      - The carrier loop needs 10 cycles with a separate remodulation stage.
      - medium
@@ -279,7 +279,9 @@ The plan of ECO 2 (release 2.2: a result without sum power is not offered
 on the error stream, made in metal alone on the routed layout of release
 2.1) was reviewed once before the change request was issued. Two serious
 and five minor findings were fixed in the plan. They are listed below with
-what covers each.
+what covers each. The ECO's configuration, scripts and make targets named
+below left the project when release 3.0 took the change into its sources,
+and they run from release 2.2's own commit (a0d3849).
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +327,64 @@ what covers each.
      - low
      - Fill is taken off and made again on met1 to met3 alone, the layers of the new wires, and met4 keeps the release's fill.
      - ``frozen`` of the ECO's sign-off (via3, met4, via4 and met5 unchanged); the layer-by-layer comparison of the two GDS files (``make eco2-masks``)
+
+8. Review of release 3.0
+========================
+
+The plan of release 3.0 (ECO 2 taken into the sources, and an 80 MHz speed
+grade signed off on the same layout as the specification's grade) was
+reviewed once before work started, with the sign-off timing of release 2.2
+beside it. Two serious and three minor findings were fixed in the plan.
+They are listed below with what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The sign-off command runs every bench run at the period of the design description's first clock, and the bench refuses a case made for another period. With the specification's description the grade's workload gives at most 60.0 MSps and its power comes from 75 MHz activity, so the 64 MSps and 127.45 mW goals would be judged without the grade. With a 12.5 ns description every locked case fails at its start.
+     - high
+     - The grade has a design description of its own with the grade's clocks, and a case set that the reference model makes at the grade's periods for every bench run, the 64 MSps workload included. Each grade case differs from its locked case only in its time fields, which a comparison shows and which fails on a changed expected value.
+     - the bench of ``carnlough_trk_80`` (design description ``design_80.json``, cases in ``tests/cases_80``) and its goals ``bench_input_msps`` (at least 64) and ``power_mw`` (at most 127.45); ``make grade-compare``, each grade case against its locked case; ``make grade-compare-bad``, a case with a changed expected value that must fail the comparison
+   * - V2
+     - ``s_axil_awready`` and ``s_axil_wready`` are combinational from ``s_axil_awvalid`` and ``s_axil_wvalid`` (Carnlough-TRK interface, section 2.4). That path takes 1.31 ns at ss and has +0.824 ns between two 12 ns budgets at 37.5 MHz. At 40 MHz the same budgets leave 0.5 ns, so -0.81 ns, and registering the readies would change the interface.
+     - high
+     - The port budgets of the grade keep the specification's share of the period: AXI4-Lite 45% of ``clk_cfg`` (11.25 ns) and the error stream 41.25% of ``clk_core`` (5.156 ns). The lane window stays in ns (Carnlough-TRK specification, section 2.1).
+     - the port budgets of ``carnlough_trk_80`` (``sdc``) and its setup at ss in func (``slack``); the worst port paths of each grade in the run 11 record (``s_axil_awvalid`` to ``s_axil_awready`` and ``s_axil_wready``, ``err_tready`` to the overrun counter)
+   * - V3
+     - The area headroom for the grade was taken from the floorplan bound (47.0%, about 54,000 um2), but the floorplan check also bounds the routed utilization at 50.0%. Release 2.1 reads 48.85% there, which leaves 1.15 points, about 48,000 um2.
+     - low
+     - The budget is about 48,000 um2 of added cell area for synthesis, upsizing and buffering together, read at each placed trial.
+     - project script ``utilization`` (floorplan check, 46% within one point at the floorplan and at most 50% routed) on every placed trial and on the release layout
+   * - V4
+     - The four zero-power runs were only in ECO 2's design description, which left the project with the ECO. Taking only the source folders into the sources drops them, and a netlist without the AND NOT zero term would then pass the bench of both grades.
+     - low
+     - ``design.json`` and the grade's design description both carry the four runs.
+     - the bench of both configurations, runs ``test=qpsk_level,then=zero_idle``, ``test=8psk_4sps,then=zero_offered``, ``test=32apsk_3sps,then=zero_waiting`` and ``test=skew_write,then=zero_taken`` in ``design.json`` and ``design_80.json``; sign-off ``mutants`` of both; release fault ``zero_offered`` (the stream's input valid without the zero-power term), which the bench must catch
+   * - V5
+     - Only one view set is written, with the specification's periods, and the constraints give a crossing bound as the literal 13.3333, so the grade's sign-off would accept a 12.8 ns Gray-pointer path into a 12.5 ns reading clock.
+     - low
+     - Every figure of the constraints that follows a period is derived from the grade's periods, in one table selected by ``SDC_GRADE`` with no default. One hand-off view set is written and checked for each grade.
+     - the grade table of the constraints (``flow/sdc/carnlough_trk_grade.tcl``), which stops on a missing or unknown grade; the hand-off SDC check of each grade, which holds every crossing bound to the shorter period of its clocks, and its bad inputs (``make views-bad``); the view checks of both sets (``make views``)
+
+The runs of release 3.0 (run 11 record) gave the following for each row.
+The 80 MHz configuration's bench passed its twelve runs on the grade's
+cases, with 64.0 MSps at the workload and 116.22 mW against its goal of
+127.45 mW (V1). The comparison found 14 of the 18 grade cases equal to
+their locked cases outside the time fields. The other four differ after one
+lane, because the specification's periods, written to 0.1 ps, drift against
+each other by 0.1 ps every four lanes and carry one ``rx_fclk`` edge across a
+``clk_core`` edge. They are accepted by a list that pins both files, and the
+comparison fails on a changed expected value. With the grade's budgets the
+AXI4-Lite port-to-port paths have +0.733 ns (``s_axil_awready``) and
++0.783 ns (``s_axil_wready``) at ss, and ``err_tready`` to the overrun
+counter has +1.345 ns (V2). The utilization is 45.80% at the floorplan and
+49.37% routed, from 21,875 um2 of added cell area (V3). The four zero-power
+runs pass in both benches (V4). Both view sets pass their checks, and the
+hand-off SDC check fails on a crossing bound of 13.3333 ns at grade 80
+(V5).

@@ -8,46 +8,68 @@ Carnlough-TRK integration notes
 ==================================
 
 Carnlough-TRK is one flat hard block of sky130hd with six SRAM macros inside.
-It has two modes, func (operation) and shift (scan shift), and is signed off
-at ss (100 C, 1.60 V) for setup and at ss and ff (-40 C, 1.95 V) for hold.
-The figures in these notes come from run 09, the sign-off of release 2.1,
+It has two modes, func (operation) and shift (scan shift), and one layout
+that is signed off in two speed grades, each at ss (100 C, 1.60 V) for setup
+and at ss and ff (-40 C, 1.95 V) for hold. The figures in these notes come
+from run 11, the sign-off of release 3.0 in both grades on its one layout,
 unless another run is named.
 
-1. Views
-========
+1. Speed grades and views
+=========================
+
+The specification's speed grade runs ``clk_core`` at 75 MHz, and the 80 MHz
+grade serves an ADC of up to 64 MSps at the same ratio of core clock to
+sample rate. Both have the same function cycle by cycle, and each has a
+sign-off configuration of its own (Carnlough-TRK specification, section
+2.1). The table gives the clocks of each grade and the folder of its
+constraints and timing models. The port timing of each grade is given in
+the Carnlough-TRK interface, section 2.5.
+
+========================  ==========  ==========  ==========  ====================  ======================
+Grade                     clk_core    clk_cfg     rx_fclk     Sign-off              Constraints and
+                                                  at most     configuration         timing models
+========================  ==========  ==========  ==========  ====================  ======================
+75 MHz (specification)    75 MHz      37.5 MHz    60 MHz      ``carnlough_trk``     ``grade_75``
+80 MHz                    80 MHz      40 MHz      64 MHz      ``carnlough_trk_80``  ``grade_80``
+========================  ==========  ==========  ==========  ====================  ======================
 
 ``make views`` builds the views below from the routed database and the
-sign-off run's layout and parasitics, and checks each one as it is written.
-The paths are relative to the build folder.
+sign-off runs' layout and parasitics, and checks each one as it is written.
+``make views-75`` and ``make views-80`` build the shared views and one
+grade. The layout, abstract, netlists and parasitics are shared, because
+both grades have one layout, and the netlist and parasitics are those of
+the specification's sign-off run. Each grade has its own constraints and
+timing models, in a folder of its own, and its constraints are checked
+against that grade's sign-off run. The paths are relative to
+``views/handoff`` in the build folder, and GRADE is 75 or 80.
 
-=====================  ================================================  ===========  ================  ============================================
-View                   File                                              Modes        Corners           Check
-=====================  ================================================  ===========  ================  ============================================
-Layout                 ``views/handoff/carnlough_trk.gds``               both         all               every pin shape also on the metal datatype
-Abstract               ``views/handoff/carnlough_trk.lef``               both         all               written from the routed database
-Netlist                ``views/handoff/carnlough_trk.v``                 both         all               reads with each SPEF without a warning
-Physical netlist       ``views/handoff/carnlough_trk_physical.v``        both         all               every placed cell, as often as in the DEF
-Parasitics             ``views/handoff/carnlough_trk_CORNER.spef``       both         one each          the sign-off extraction
-Timing models          ``views/handoff/carnlough_trk_func_CORNER.lib``   func         one each          lane window on every lane pin, both edges
-                       ``views/handoff/carnlough_trk_shift_CORNER.lib``  shift        one each          scan arcs against ``scan_clk``
-Constraints            ``views/handoff/carnlough_trk_func.sdc``,         one each     ss, tt, ff        sign-off's worst slacks within 2% of the
-                       ``views/handoff/carnlough_trk_shift.sdc``                                        period, no unconstrained endpoint
-Pin order              ``views/handoff/pin_order.rst``                   both         none              equal to the committed pin table
-Scan chains            ``views/handoff/scan_chains.rst``                 shift        none              traced through the routed netlist
-=====================  ================================================  ===========  ================  ============================================
+==================  ====================================================  =========  ===========  ==========================================
+View                File                                                  Modes      Corners      Check
+==================  ====================================================  =========  ===========  ==========================================
+Layout              ``carnlough_trk.gds``                                 both       all          every pin shape also on the metal datatype
+Abstract            ``carnlough_trk.lef``                                 both       all          written from the routed database
+Netlist             ``carnlough_trk.v``                                   both       all          reads with each SPEF without a warning
+Physical netlist    ``carnlough_trk_physical.v``                          both       all          every placed cell, as often as in the DEF
+Parasitics          ``carnlough_trk_CORNER.spef``                         both       one each     the sign-off extraction
+Timing models       ``grade_GRADE/carnlough_trk_GRADE_func_CORNER.lib``   func       one each     lane window on every lane pin, both edges
+                    ``grade_GRADE/carnlough_trk_GRADE_shift_CORNER.lib``  shift      one each     scan arcs against ``scan_clk``
+Constraints         ``grade_GRADE/carnlough_trk_GRADE_func.sdc``,         one each   ss, tt, ff   the clocks of the grade's limits, no
+                    ``grade_GRADE/carnlough_trk_GRADE_shift.sdc``                                 crossing bound beyond the shorter period
+                                                                                                  of its clocks, the grade's sign-off worst
+                                                                                                  slacks within 2% of the period, no
+                                                                                                  unconstrained endpoint
+Pin order           ``pin_order.rst``                                     both       none         equal to the committed pin table
+Scan chains         ``scan_chains.rst``                                   shift      none         traced through the routed netlist
+==================  ====================================================  =========  ===========  ==========================================
 
-``make views`` writes two view sets. ``views/handoff`` is release 2.1, the
-layout that ``make`` builds from the sources, with register map revision 1
-(``INFO[23:16]`` reads 1, with the read-only registers ``ERROR_I`` at 0x38
-and ``ERROR_Q`` at 0x3C; Carnlough-TRK interface, section 3).
-``views/handoff_eco2`` is release 2.2, ECO 2 made in metal alone on that
-layout, with register map revision 2 (a result without sum power is not
-offered on the stream, and ``INFO[23:16]`` reads 2). Both sets hold the
-files of the table, with the same names, and their pin tables both equal
-the committed one (section 2). A chip that takes release 2.2 uses the
-second set, and keeps the base-layer masks of release 2.1 (section 7).
-Release 1.1 handed off revision 1 as ECO 1 on the layout of release 1.0.1;
-its views are built from its own commit.
+A chip loads the constraints and timing models of the grade at which it
+runs the block, and the shared views with either. Both grades carry
+register map revision 2 (``INFO[23:16]`` reads 2, and a result without sum
+power is not offered on the stream; Carnlough-TRK interface, sections 2.3
+and 3.1). Release 3.0 is a new layout, so a chip that takes it needs every
+mask. Releases 1.1 and 2.2 were changes of an earlier layout (ECO 1 on
+release 1.0.1, ECO 2 in metal alone on release 2.1), and their views are
+built from their own commits, release 2.2's from a0d3849.
 
 CORNER is ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``. Each
 timing model is written in a session of its own, with that corner's cells
@@ -124,18 +146,18 @@ fill on met1 to met4 on the kit's fill layers. It has no fill on met5.
 The kit's density rules pass on the filled block. They take each layer with
 its fill over the whole die and require at least 40% of it to be clear,
 that is at most 60% metal. The table gives the density that the rules
-measured in the sign-off run of release 2.1 (run 09). The decap cells in
-the rows (Carnlough-TRK specification, section 7.7) raise li1 to half of
-its area.
+measured on the layout of release 3.0, which both grades share. The decap
+cells in the rows (Carnlough-TRK specification, section 7.7) raise li1 to
+about half of its area.
 
 =====  ==============  ===========
 Layer  Metal density   Clear area
 =====  ==============  ===========
-li1    52.3%           47.7%
+li1    52.1%           47.9%
 met1   23.0%           77.0%
-met2   17.4%           82.6%
-met3   15.4%           84.6%
-met4   22.2%           77.8%
+met2   17.5%           82.5%
+met3   15.3%           84.7%
+met4   21.9%           78.1%
 met5   11.5%           88.5%
 =====  ==============  ===========
 
@@ -143,22 +165,33 @@ The rules bound density over the die only. No windowed density check was
 run, so a chip that needs local density within windows must check it on
 its own layout.
 
-At the sustained workload (60 MSps, the bench run ``workload``) the block
-draws 109.3 mW, of which 41.0 mW is the six SRAMs at the 4 mW each that the
-specification assumes (release 2.0 drew 105.1 mW and release 1.0.1
-132.5 mW). The SRAMs have a
-typical view only, so this figure is an estimate. The static IR drop of the
-block alone, fed at its met5 pins, is 0.034% (0.61 mV). The chip's own drop
-down to those pins adds to it, and the sum must stay within 3% of each
-rail.
+The table gives the power of each grade at the sustained workload (the
+bench run ``workload``, at tt) and the static IR drop of VDD for the block
+alone, fed at its met5 pins.
+
+=======  ==========  ==========  ===========  =================
+Grade    Workload    Power (mW)  SRAMs (mW)   IR drop, VDD
+=======  ==========  ==========  ===========  =================
+75 MHz   60 MSps     108.9       41.0         0.034% (0.61 mV)
+80 MHz   64 MSps     116.2       43.7         0.036% (0.65 mV)
+=======  ==========  ==========  ===========  =================
+
+Both grades meet their power goals (Carnlough-TRK specification, section
+2.1). The SRAM figure is their Liberty power plus the 4 mW (75 MHz) or
+4.27 mW (80 MHz) for each SRAM that the specification assumes. The SRAMs
+have a typical view only, so power and IR drop are estimates. Release 2.2 drew
+109.3 mW at the specification's grade, and release 1.0.1 132.5 mW. The
+chip's own drop down to the block's pins adds to the IR drop, and the sum
+must stay within 3% of each rail.
 
 4. Clocks and resets
 ====================
 
-``clk_core`` and ``clk_cfg`` must come from one generator, 1:2, with rising
-edges aligned at the block's pins, because every path between them is timed
-as synchronous. The block balances its two trees against each other, so the
-chip must deliver both with the same latency. ``rx_fclk`` is forwarded with
+``clk_core`` and ``clk_cfg`` must come from one generator, 1:2 at the rates
+of one grade (section 1), with rising edges aligned at the block's pins,
+because every path between them is timed as synchronous. The block balances
+its two trees against each other, so the chip must deliver both with the
+same latency. ``rx_fclk`` is forwarded with
 the lanes and is asynchronous to both. ``scan_clk`` drives every register in
 shift mode through the clock multiplexers.
 
@@ -170,15 +203,16 @@ gates.
 
 The insertion delays from each clock pin to the block's registers, without
 derates, are given below for the chip's clock balancing (``make insertion``
-on the routed layout of run 09).
+on the routed layout and parasitics of run 11). The trees do not depend on
+the period, so the figures hold for both grades.
 
 ==========  ===========================  ===========================  ===========================
 Clock       ss 100 C 1.60 V (ns)         tt 25 C 1.80 V (ns)          ff -40 C 1.95 V (ns)
 ==========  ===========================  ===========================  ===========================
-clk_core    2.970 to 3.345               1.659 to 1.858               1.108 to 1.236
-clk_cfg     3.069 to 3.170               1.666 to 1.721               1.099 to 1.138
-rx_fclk     1.571 to 1.765               0.857 to 0.973               0.567 to 0.653
-scan_clk    3.014 to 4.093               1.667 to 2.278               1.106 to 1.518
+clk_core    2.841 to 3.249               1.567 to 1.799               1.048 to 1.202
+clk_cfg     2.967 to 3.072               1.619 to 1.676               1.066 to 1.105
+rx_fclk     1.561 to 1.753               0.852 to 0.954               0.564 to 0.638
+scan_clk    2.973 to 3.981               1.647 to 2.213               1.095 to 1.479
 ==========  ===========================  ===========================  ===========================
 
 After power-up ``rst_rx_n`` and ``rst_core_n`` must be low together at least
@@ -189,29 +223,79 @@ applied at any time.
 5. Timing at the ports
 ======================
 
-The block is constrained with the budgets below. Inputs are driven by
-``sky130_fd_sc_hd__buf_4`` and outputs load 10 fF.
+The budgets at the ports of each grade are given in the Carnlough-TRK
+interface, section 2.5, with the drivers and loads that they assume in
+section 2.1. The hand-off constraints of each grade carry them (section 1).
+The AXI4-Lite and stream budgets are a share of their clock's period, so
+they are shorter in the 80 MHz grade, while the lane window is the ADC's
+and is the same in ns in both grades.
 
-=====================  =================  ======================================
-Ports                  Clock              Budget outside the block
-=====================  =================  ======================================
-``s_axil_*``           clk_cfg            12 ns in, 12 ns out
-``err_*``              clk_core           5.5 ns in, 5.5 ns out
-``rx_d``, ``rx_v``     rx_fclk pin        valid from 1.3 ns before to 1.3 ns
-                                          after each edge, both edges
-``scan_in``,           scan_clk           10 ns in, 10 ns out (shift mode)
-``scan_out``
-=====================  =================  ======================================
+The lane window is defined at the block's pins, and the block meets it
+with slack of its own. The table gives the worst of the 42 lane edges at
+each corner, from the lane capture reports of each grade in run 11.
 
-The lane window is defined at the block's pins. The block meets it with
-slack of its own: the worst lane edge has +0.630 ns of setup and +0.983 ns of
-hold at ss, and +0.884 ns and +1.141 ns at ff (Carnlough-TRK lane capture
-report). That slack is the block's margin and is not given to the chip. The
-ADC's window at its pads must therefore arrive at the block's pins whole,
-so the chip's routes from the pads to ``rx_d``, ``rx_v`` and ``rx_fclk``
-must be matched in length, layer and buffering. Any mismatch between a
-lane's route and the clock's route must come out of a wider window at the
-pads.
+=======  ============  ===========  ============  ===========
+Grade    Setup, ss     Hold, ss     Setup, ff     Hold, ff
+=======  ============  ===========  ============  ===========
+75 MHz   +0.628 ns     +0.983 ns    +0.881 ns     +1.141 ns
+80 MHz   +0.649 ns     +0.983 ns    +0.902 ns     +1.141 ns
+=======  ============  ===========  ============  ===========
+
+Lane setup gains 0.021 ns in the 80 MHz grade from the smaller uncertainty
+of ``rx_fclk``, and lane hold does not depend on the period. That slack is
+the block's margin and is not given to the chip. The ADC's window at its
+pads must therefore arrive at the block's pins whole, so the chip's routes
+from the pads to ``rx_d``, ``rx_v`` and ``rx_fclk`` must be matched in
+length, layer and buffering. Any mismatch between a lane's route and the
+clock's route must come out of a wider window at the pads.
+
+5.1 Worst paths of each grade
+-----------------------------
+
+The table gives the worst paths of the two sign-off runs of release 3.0
+(run 11), which time the one layout at the clocks and port budgets of each
+grade.
+
+=====================================  =====  ======  ====================================================  =============  =============
+Kind                                   Mode   Corner  Path                                                  Grade 75 (ns)  Grade 80 (ns)
+=====================================  =====  ======  ====================================================  =============  =============
+Setup, lane input                      func   ss      ``rx_d[9]`` to ``u_capture.capture_rise[9]``          +0.628         +0.649
+Setup, clk_core register to register   func   ss      ``u_core.u_timing_recovery.u_symbol_i.y[0]`` to       +1.765         +0.948
+                                                      ``u_core.u_timing_recovery.u_detector.diff_i[15]``
+Hold, clk_cfg input to register        func   ss      ``s_axil_wdata[12]`` to ``u_cfg.cfg_carrier_ki[4]``   +0.587         +0.587
+Hold, clk_core register to register    func   ff      ``u_core.u_delay_line.window_2[17]`` to               +0.134         +0.134
+                                                      ``u_core.u_diff_align.u_interp_i.base_1[17]``
+Setup, reset recovery                  shift  ss      ``rst_core_n`` to                                     +5.384         +4.551
+                                                      ``u_core.u_carrier_recovery.theta[12]``
+Setup, reset recovery                  shift  ff      ``rst_core_n`` to                                     +10.503        +9.669
+                                                      ``u_core.u_carrier_recovery.theta[6]``
+Hold, scan input to register           shift  ss      ``scan_in[2]`` to                                     +0.445         +0.445
+                                                      ``u_core.u_carrier_recovery.u_slicer.m2[25]``
+Hold, scan register to register        shift  ff      ``u_core.u_correlator.m2_sum[8]`` to                  +0.115         +0.115
+                                                      ``u_core.u_correlator.m2_sum[13]``
+Setup, clk_cfg port to port            func   ss      ``s_axil_awvalid`` to ``s_axil_awready``              +0.867         +0.733
+Setup, clk_cfg port to port            func   ss      ``s_axil_awvalid`` to ``s_axil_wready``               +0.917         +0.783
+Setup, clk_core input to register      func   ss      ``err_tready`` to                                     +1.817         +1.345
+                                                      ``u_core.u_err_stream.overruns[15]``
+=====================================  =====  ======  ====================================================  =============  =============
+
+The worst setup path of both grades is a lane, whose window is fixed in ns.
+The clk_core register path loses 0.817 ns in the 80 MHz grade, the shorter
+period less the smaller uncertainty. Shift setup is worst on the recovery
+of ``rst_core_n``, which the constraints bound to one clk_core period, so
+it also follows the grade. Hold does not depend on the period, and the
+reset removal checks, left out of the table, are worst at +0.570 ns at ss
+and +0.185 ns at ff in both grades. ``s_axil_awready`` and
+``s_axil_wready`` rise in the same cycle as ``s_axil_awvalid`` and
+``s_axil_wvalid`` (Carnlough-TRK interface, section 2.4), so those two
+paths run from port to port through logic alone, between the AXI4-Lite
+input and output budgets of the grade.
+
+The sign-off path reports list the five worst paths of each path group, and
+the ``err_tready`` path is not among them at ss. Its figures are the slack
+at ``u_core.u_err_stream.overruns[15]`` in the same runs' table of the
+slack at every endpoint. The run 11 record (section 6) gives +1.343 ns for
+it at grade 80 with the flow's own extraction.
 
 6. Test
 =======
@@ -245,16 +329,18 @@ SRAMs are not selected (Carnlough-TRK interface, section 4).
 7. Metal-only changes
 =====================
 
-Release 2.1 is laid out so that a change of a few gates can be made after
-the masks of the base layers exist, in metal alone. The block carries 139
+The block is laid out so that a change of a few gates can be made after the
+masks of the base layers exist, in metal alone, as it has been from release
+2.1 on. It carries 139
 groups of spare cells and its register map revision on eight tie cells of
 its own (Carnlough-TRK specification, sections 7.5 and 7.6).
 
 The spare groups stand on a grid of at most 150 um over the standard-cell
 area, 100 in the west area and 33 above the SRAM block, and six small groups
 in the middle SRAM channel, one beside the read registers of each SRAM. Every
-placed logic cell outside the SRAM block lies within 150 um of a group by
-Manhattan distance. The names are listed below.
+placed logic cell outside the SRAM block lies within 139.4 um of a group by
+Manhattan distance, and every SRAM read register within 101.2 um of a
+group. The names are listed below.
 
 =========================================  ==============================================
 Object                                     Names
@@ -293,52 +379,25 @@ left the base layers in place.
 7.1 ECO 2, the worked example
 -----------------------------
 
-Release 2.2 (ECO 2) keeps a result without sum power off the error stream
-and sets the revision to 2, in metal alone on release 2.1's routed database
-(run 10 record). Its new logic is valid AND NOT zero, made of three spare
-cells of the group ``spare_g111`` at (1442.6, 1240.3) um, 95.5 um from the
-valid's seven functional loads in the stream unit. The table gives the
-cells and the nets that each pin is on.
+Release 2.2 (ECO 2) was made this way on release 2.1's routed database (run
+10 record). It kept a result without sum power off the error stream and set
+the revision to 2. Three spare cells of the group ``spare_g111``, 95.5 um
+from the loads, made valid AND NOT zero (``spare_g111_inv0``,
+``spare_g111_nor0`` and the group's buffer ``spare_g111_buf``, which drove
+the seven functional loads of the stream's valid), and the straps of
+revision bits 16 and 17 changed between the HI and LO outputs of their tie
+cells. The valid register kept the scan input of the next register of its
+chain as its one load, so every chain kept its order. Ten nets were routed
+again on met1 to met3, and no cell was added, removed, moved or resized. A
+layer-by-layer XOR of the GDS files of the two releases (KLayout's strmxor)
+found differences in mcon, met1, via, met2, via2 and met3 alone, so release
+2.2 is made with the base-layer masks of release 2.1 and six new masks.
 
-====================  ======  =====  =====================================================
-Cell                  Kind    Pin    Net
-====================  ======  =====  =====================================================
-``spare_g111_inv0``   inv_2   A      ``_1089_``, the valid register's output
-\                             Y      ``eco2_valid_n``
-``spare_g111_nor0``   nor2_2  A      ``eco2_valid_n``
-\                             B      ``_1091_``, the zero-power register's output
-\                             Y      ``eco2_offered``
-``spare_g111_buf``    buf_4   A      ``eco2_offered``
-\                             X      ``eco2_offered_buf``, the seven moved loads
-====================  ======  =====  =====================================================
-
-The valid register keeps one load, the scan input of the next register of
-its chain, so every chain keeps its order. Revision bit 16 moved from the HI
-output of ``u_cfg.u_revision.g_bit[0].u_tie`` to its LO output, and bit 17
-from the LO output of ``g_bit[1].u_tie`` to its HI output. Ten nets were
-routed again on met1 to met3: the five above, the group's tie net
-``spare_g111_lo`` and the four revision nets. No cell was added, removed,
-moved or resized, and no diode was needed.
-
-The masks that the change needs are those whose layers differ between the
-GDS files of the two releases, in a layer-by-layer XOR (KLayout's strmxor).
-The table gives the shapes that differ, fill included.
-
-=====  ===================  ======
-Mask   GDS layers           Shapes
-=====  ===================  ======
-mcon   67/44                19
-met1   68/20                228
-via    68/44                49
-met2   69/20, fill 41/28    419
-via2   69/44                34
-met3   70/20, fill 34/28    78
-=====  ===================  ======
-
-The wells, diffusion, poly, implants, licon and li1, and via3, met4, via4
-and met5 show no difference, so release 2.2 is made with the base-layer
-masks of release 2.1 and new masks of mcon to met3. ``make eco2-masks``
-repeats the comparison.
+Release 3.0 takes the change into its sources as register map revision 2,
+and synthesis straps the revision from the RTL's constant. The ECO's
+patches, scripts, sign-off configuration, view set and make targets are no
+longer part of the project, and release 2.2 with its views and mask
+comparison is built from its own commit (a0d3849).
 
 8. Not checked
 ==============

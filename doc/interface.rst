@@ -27,12 +27,12 @@ unless the integration notes say otherwise.
 =========================  =====  ======  ==========  ===================================
 Port                       Dir    Width   Clock       Function
 =========================  =====  ======  ==========  ===================================
-``clk_core``               in     1                   core clock, 75 MHz
-``clk_cfg``                in     1                   configuration clock, 37.5 MHz
+``clk_core``               in     1                   core clock, 75 or 80 MHz
+``clk_cfg``                in     1                   configuration clock, half of clk_core
 ``rst_core_n``             in     1       clk_core    core reset, active low
 ``rst_cfg_n``              in     1       clk_cfg     configuration reset, active low
 ``rst_rx_n``               in     1       rx_fclk     capture reset, active low
-``rx_fclk``                in     1                   forwarded lane clock, 60 MHz
+``rx_fclk``                in     1                   forwarded lane clock, 60 or 64 MHz
 ``rx_d``                   in     20      rx_fclk     DDR lanes, sum and difference I/Q
 ``rx_v``                   in     1       rx_fclk     DDR valid lane
 ``s_axil_awaddr``          in     8       clk_cfg     write address
@@ -79,7 +79,8 @@ sample is valid when ``rx_v`` is 1 in both halves of one rx_fclk cycle (rising
 edge, then falling edge). A cycle whose halves differ is a framing error: the
 sample is dropped, ``FRAMING_ERRORS`` counts it, and the next sample delivered
 to the core carries the gap flag. The ADC sends at most one sample per rx_fclk
-cycle, 60 MSps at most.
+cycle, at most 60 MSps in the specification's speed grade and 64 MSps in the
+80 MHz grade (section 2.5).
 
 2.3 Error stream
 ----------------
@@ -119,6 +120,50 @@ the reset is taken at the fourth clk_cfg rising edge after ``rst_cfg_n``
 rises. ``err_tvalid`` is likewise 0 while
 ``rst_core_n`` is low.
 
+2.5 Timing
+----------
+
+The block is delivered in two speed grades on one layout: the
+specification's, with ``clk_core`` at 75 MHz, and an 80 MHz grade. Every
+port behaves the same in both, cycle by cycle, and the grades differ only
+in their clock rates and in the port budgets that follow from them
+(Carnlough-TRK specification, section 2.1). In both, ``clk_cfg`` runs at
+half the rate of ``clk_core`` with rising edges aligned, and ``rx_fclk`` is
+asynchronous to both.
+
+A budget is the delay that the chip takes outside the block against the
+port's clock. An input may change up to that delay after the clock edge,
+and an output must be stable that long before the next edge. Each budget
+has a minimum of 0 ns, so an input may change at the edge and an output
+holds until it. The table gives the clocks and the port timing of each
+grade.
+
+=======================================  =========================  =========================
+Item                                     75 MHz grade               80 MHz grade
+=======================================  =========================  =========================
+``clk_core``                             75 MHz (13.3333 ns)        80 MHz (12.5 ns)
+``clk_cfg``                              37.5 MHz (26.6666 ns)      40 MHz (25.0 ns)
+``rx_fclk``, at most                     60 MHz (16.6666 ns)        64 MHz (15.625 ns)
+``scan_clk``, at most (shift)            25 MHz (40 ns)             25 MHz (40 ns)
+``rx_d``, ``rx_v`` change after an edge  1.3 ns at the earliest,    1.3 ns at the earliest,
+                                         7.0333 ns at the latest    6.5125 ns at the latest
+``s_axil_*`` budget, in and out          12 ns                      11.25 ns
+``err_*`` budget, in and out             5.5 ns                     5.156 ns
+``scan_in``, ``scan_out`` budget         10 ns                      10 ns
+Sustained sample rate, no sample lost    60 MSps                    64 MSps
+=======================================  =========================  =========================
+
+The lane window and duty cycle of section 2.2 are the ADC's and hold in ns
+in both grades, so a lane bit changes at the latest 1.3 ns before the next
+edge, half a period less 1.3 ns after its own. The AXI4-Lite and stream
+budgets are the same share of their clock's period in both grades, 45% of
+``clk_cfg`` and 41.25% of ``clk_core``. Because ``s_axil_awready`` and
+``s_axil_wready`` follow ``s_axil_awvalid`` and ``s_axil_wvalid`` in the
+same cycle (section 2.4), the chip's delay to those inputs, the block's path
+between them and the chip's delay from those outputs all fall within one
+``clk_cfg`` cycle. The scan ports are timed in shift mode against
+``scan_clk``.
+
 3. Registers
 ============
 
@@ -128,7 +173,8 @@ rises. ``err_tvalid`` is likewise 0 while
 The register map has three revisions, which ``INFO.REVISION`` tells apart.
 The table gives the release that introduced each revision and what it
 changes. A later release keeps the revision of the release before it, so
-release 1.0.1 has revision 0 and releases 2.0 and 2.1 have revision 1.
+release 1.0.1 has revision 0, releases 2.0 and 2.1 have revision 1 and
+releases 2.2 and 3.0 have revision 2.
 
 ========  =======  ======================================================
 Revision  Release  Change

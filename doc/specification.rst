@@ -24,7 +24,9 @@ one revision only, the text names it.
 
 The block is one flat level, ``carnlough_trk``, in sky130hd with six
 ``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros. Its sign-off timing modes are
-``func`` and ``shift``.
+``func`` and ``shift``. One layout is signed off in two speed grades, with
+``clk_core`` at 75 MHz or 80 MHz, which have the same function cycle by
+cycle (section 2.1).
 
 The ports and registers are specified in the interface specification
 (Carnlough-TRK interface, sections 2 and 3). This document gives the data
@@ -63,7 +65,9 @@ Parameter                 Value   Meaning
 ===================
 
 Every clock enters on its own port and passes a clock multiplexer that selects
-``scan_clk`` while ``scan_mode`` is 1. The table lists the clocks.
+``scan_clk`` while ``scan_mode`` is 1. The table lists the clocks of the
+specification's speed grade. The 80 MHz grade of section 2.1 has the same
+clocks and relations, with ``clk_core``, ``clk_cfg`` and ``rx_fclk`` faster.
 
 =============  ==========  ===========  ==========================================
 Clock          Frequency   Period (ns)  Relation
@@ -85,6 +89,93 @@ FIFO (section 3.3) and the event counters (section 3.4).
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0 and the three functional
 clocks run. In ``shift`` mode both are 1 and ``scan_clk`` clocks every
 register through the multiplexers.
+
+2.1 Speed grades
+----------------
+
+One layout is signed off in two speed grades: the specification's, with
+``clk_core`` at 75 MHz, and an 80 MHz grade that serves an ADC of up to
+64 MSps at the same ratio of core clock to sample rate. The targets of the
+specification's grade stand as they are. The function is the same in both
+grades, because every register holds the same value in every cycle. The
+latencies of section 4.13, the resets' minimum lengths and the bench's checks
+are therefore counted in the same cycles, and only the clock periods and the
+figures derived from them differ. The layout is closed at the 80 MHz grade,
+and the specification's grade is signed off on the same layout.
+
+The table gives both grades. Setup is signed off at ss (1.60 V, 100 C) and
+hold at ss and ff.
+
+=========================================  =======================  =======================
+Item                                       75 MHz (specification)   80 MHz
+=========================================  =======================  =======================
+``clk_core`` period, setup uncertainty     13.3333 ns, 0.26667 ns   12.5 ns, 0.25 ns
+``clk_cfg`` period, setup uncertainty      26.6666 ns, 0.53333 ns   25.0 ns, 0.5 ns
+``rx_fclk`` period, setup uncertainty      16.6666 ns, 0.33333 ns   15.625 ns, 0.3125 ns
+ADC sample rate, at most                   60 MSps                  64 MSps
+Duty term, rx_fclk half-cycle paths        0.83333 ns               0.78125 ns
+``scan_clk`` period, setup uncertainty     40 ns, 0.8 ns            40 ns, 0.8 ns
+Hold uncertainty                           0.05 ns                  0.05 ns
+Lane input delay at the pin, both edges    1.3 to 7.0333 ns         1.3 to 6.5125 ns
+AXI4-Lite budget, input and output         12 ns                    11.25 ns
+Error stream budget, input and output      5.5 ns                   5.156 ns
+Scan budget, input and output (shift)      10 ns                    10 ns
+Crossing bound, rx_fclk and clk_core       13.3333 ns               12.5 ns
+Crossing bound, rx_fclk to clk_cfg         16.6666 ns               15.625 ns
+Sustained input (``FIGURE input_msps``)    at least 60 MSps         at least 64 MSps
+SRAM power at full rate, each              4 mW                     4.27 mW
+Power at the workload (8PSK, 2 sps)        at most 119.48 mW        at most 127.45 mW
+                                           at 60 MSps               at 64 MSps
+Static IR drop per rail                    3%                       3%
+Lane skew, clock skew and insertion        section 8                the same in ns
+Outline, utilization, layers, cells        section 7, 80,000 cells  the same
+=========================================  =======================  =======================
+
+Each figure of the 80 MHz grade follows from the periods by the rules that
+give the specification's figures at 75 MHz:
+
+- Setup uncertainty is 2% of each period.
+- Paths between the rising and falling halves of ``rx_fclk`` lose a further
+  5% of its period, because the ADC's duty cycle may be 45%.
+- The lane window is the ADC's, 1.3 ns on either side of each ``rx_fclk``
+  edge at the pins, and stays in ns. A lane bit changes 1.3 ns after an edge
+  at the earliest and 1.3 ns before the next edge at the latest, so its
+  latest change is half a period less 1.3 ns after the edge.
+- The AXI4-Lite budget is 45% of the ``clk_cfg`` period, the error stream's
+  41.25% of the ``clk_core`` period and the scan ports' 25% of the
+  ``scan_clk`` period, on each side.
+- Each direction of a crossing between ``rx_fclk`` and ``clk_core`` or
+  ``clk_cfg`` is bounded to the shorter period of its two clocks, so that the
+  bits of a Gray value arrive within one cycle of each other. Each reset
+  port is bounded to one period of its own domain, and the paths into the
+  scan data pins in operation to one ``clk_core`` period.
+- The SRAM power scales with the clock, 4 mW x 80/75 = 4.27 mW, and so does
+  the power goal at the workload, 119.48 mW x 80/75 = 127.45 mW.
+
+The constraints of both modes take these figures from one table of the
+grades' periods, selected by the variable ``SDC_GRADE`` (75 or 80). The
+variable has no default, and an unknown grade is an error.
+
+The port budgets of the 80 MHz grade keep the specification's share of
+their clock's period, not its ns. ``s_axil_awready`` and ``s_axil_wready``
+are combinational from ``s_axil_awvalid`` and ``s_axil_wvalid``
+(Carnlough-TRK interface, section 2.4), so that path runs from port to port
+within one ``clk_cfg`` cycle. It has what the two budgets and the 2%
+uncertainty leave of the period, which with 45% on each side is 8% of the
+period: 2.13 ns at 37.5 MHz and 2.0 ns at 40 MHz. Two budgets of 12 ns
+would leave it 0.5 ns at 40 MHz. The error stream's budget follows the same
+rule. The lane window is the ADC's and does not scale.
+
+Each grade has a sign-off configuration of its own with limits from the
+table. The bench runs at the periods of its grade, and the 80 MHz grade's
+cases are made by the reference model at that grade's periods. The ratio of
+``rx_fclk`` to ``clk_core`` is 0.8 in both grades, so most of those cases
+differ from the specification's only in their time fields. The
+specification's periods are written to 0.1 ps (13.3333 and 16.6666 ns, a
+ratio of 0.8000012), so its ``rx_fclk`` edges drift against ``clk_core`` by
+0.1 ps every four lanes. Where that drift carries an ``rx_fclk`` edge across
+a ``clk_core`` edge, one sample in four reaches the core one cycle earlier
+from then on than in the 80 MHz case, and the results that follow differ.
 
 3. Front end
 ============
@@ -754,7 +845,9 @@ Each bit of ``INFO.REVISION`` comes from a tie cell of its own
 ``i`` of the revision is the cell's HI or LO output, and the other output is
 open, so a later revision is a change of the metal that joins each bit. The
 read value is the register map revision of the release (Carnlough-TRK
-interface, section 3.1). Synthesis would fold a constant into the read
+interface, section 3.1). The RTL gives it as a constant of the register
+file, 2 from release 3.0 on, and synthesis joins each bit to the output of
+its value. Synthesis would fold a constant into the read
 multiplexer and remove the cell, so the eight cells and their nets are kept
 in synthesis and marked don't-touch in the layout. The cells are fixed after
 global placement at the middle of the cells that read them, with a free site
@@ -791,7 +884,8 @@ that the data-to-clock skew at its capture registers stays between -0.4 ns and
 +0.15 ns (data early) at both corners.
 
 The lane window leaves little setup margin at ss: 1.3 ns, less 0.333 ns of
-uncertainty and about 0.36 ns of falling-edge register setup, leaves about
+uncertainty (0.3125 ns in the 80 MHz grade) and about 0.36 ns of
+falling-edge register setup, leaves about
 0.6 ns for skew and the 5% derates of both paths, so the spine's insertion is
 kept short and the data paths are matched to it.
 
@@ -860,7 +954,7 @@ behind them. In clk_cfg the settings, coefficient and stored-Q enables come
 from the AXI4-Lite handshake and address, because registering the write
 strobe would move each write's effect one clk_cfg cycle later than the
 interface specifies. The 12 ns input budget leaves about 10 ns for that logic
-at the gate.
+at the gate, and the 11.25 ns budget of the 80 MHz grade about 0.9 ns less.
 
 The gate's latch is open while the clock is low and holds the enable while it
 is high, so an enable that settles late in the cycle cannot cut a clock
