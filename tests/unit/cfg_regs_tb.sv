@@ -7,7 +7,7 @@
 module cfg_regs_tb;
 
   localparam int TAPS     = trk_pkg::MF_TAPS;
-  localparam int REVISION = 1;
+  localparam int REVISION = 2;
 
   localparam int INDEX_ERROR_I = 14;
   localparam int INDEX_ERROR_Q = 15;
