@@ -10,8 +10,9 @@ BUILD_DIR ?= build
 # line is ignored, so that every rebuild repeats the recorded layout.
 override NUM_CORES := 4
 # Speed grade at which synthesis and layout close, from the layout settings.
-# The project's own checks and views take GRADE (75 or 80) on the command
-# line, by default the layout's; both SDC files read it as SDC_GRADE.
+# The project's own checks take GRADE (75 or 80) on the command line, by
+# default the layout's; both SDC files read it as SDC_GRADE. make views
+# builds both grades' views whatever GRADE is.
 FLOW_GRADE := $(shell sed -n 's/^export SDC_GRADE *= *//p' flow/config.mk)
 GRADE      ?= $(FLOW_GRADE)
 export SDC_GRADE := $(GRADE)
@@ -214,5 +215,6 @@ $(PICTURE): $(DEF) flow/scripts/picture.tcl
 clean:
 	rm -rf $(SYNTH_DIR) $(VIEWS_DIR) $(BUILD_DIR)/flow $(DEF) $(PICTURE) $(BUILD_DIR)/*.log
 
+include tests/grade/grade.mk
 include signoff.mk
 include ci.mk

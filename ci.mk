@@ -7,9 +7,10 @@ CI_DEF := $(CI_DIR)/$(DESIGN)_placed.def
 comma  := ,
 
 # Steps, in the order in which they run
-CI_STEPS := tables unit-loops unit-datapath unit-periphery core signoff-function \
-            flow flow-checks flow-checks-bad flow-checks-revision-bad equivalence signoff-early \
-            floorplan floorplan-bad revision revision-bad
+CI_STEPS := tables unit-loops unit-datapath unit-periphery core \
+            signoff-function grade-cases grade-compare grade-compare-bad signoff-function-80 \
+            flow flow-checks flow-checks-bad flow-checks-revision-bad equivalence \
+            signoff-early signoff-early-80 floorplan floorplan-bad revision revision-bad
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -77,30 +78,55 @@ ci-core:
 # list, and gives its verdict on the last line.
 # Each step has its own report folder, since a run empties its folder first
 # and the full sign-off run's folder holds the parasitics that the views and
-# the project's scripts read.
-signoff_verdict = status=0; signoff run signoff/$(DESIGN).toml --out $(CI_DIR)/$(2) $(1) || status=$$?; \
+# the project's scripts read. $(3) names the configuration.
+signoff_verdict = status=0; signoff run signoff/$(3).toml --out $(CI_DIR)/$(2) $(1) || status=$$?; \
                   test $$status -eq 0 || { echo "sign-off exit $$status"; exit 1; }
 
 ci-signoff-function:
 	@$(call ci_require,signoff)
-	@$(call signoff_verdict,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,signoff_function)
+	@$(call signoff_verdict,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,signoff_function,$(SIGNOFF_CONFIG_75))
+
+# The grade's bench runs the same runs on cases that differ from the locked
+# ones in their time fields, and in four cases in results after one lane
+# (the comparison steps). The full sign-off run of the grade runs coverage
+# and mutants; CI leaves them to the specification's grade for its time.
+ci-signoff-function-80:
+	@$(call ci_require,signoff)
+	@$(call signoff_verdict,--only lock$(comma)design$(comma)bench,signoff_function_80,$(SIGNOFF_CONFIG_80))
+
+# ----------------------------------------------------------------------------
+# Cases of the 80 MHz grade
+# ----------------------------------------------------------------------------
+ci-grade-cases:
+	@$(call ci_require,python3)
+	$(MAKE) --no-print-directory grade-cases
+
+ci-grade-compare:
+	@$(call ci_require,python3)
+	$(MAKE) --no-print-directory grade-compare
+
+ci-grade-compare-bad:
+	@$(call ci_require,python3)
+	$(MAKE) --no-print-directory grade-compare-bad
 
 # ----------------------------------------------------------------------------
 # Layout to placement
 # ----------------------------------------------------------------------------
+# Synthesis and placement close at the layout's grade (FLOW_GRADE), whatever
+# GRADE is
 ci-flow:
 	@$(call ci_require,$(firstword $(SYNTHESIS)) $(firstword $(LAYOUT)) python3)
 	$(MAKE) --no-print-directory clean
 	rm -f $(CI_DEF)
 	$(MAKE) --no-print-directory synth floorplan global_place place
 
-# The flow's SDC, read as the flow reads it, with scan_clk beside the
-# functional clocks
+# The flow's SDC, read as the flow reads it (at the layout's grade), with
+# scan_clk beside the functional clocks
 ci-flow-checks:
 	@$(call ci_require,$(firstword $(LAYOUT)))
 	@$(call ci_need,$(RESULTS)/3_3_place_gp.odb $(SYNTH_LIBS))
-	DATABASE=$(RESULTS)/3_3_place_gp.odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(FLOW_SDC) SDC_SCAN_FREE=1 \
-	$(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl
+	DATABASE=$(RESULTS)/3_3_place_gp.odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(FLOW_SDC) SDC_GRADE=$(FLOW_GRADE) \
+	SDC_SCAN_FREE=1 $(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl
 
 ci-equivalence:
 	@$(call ci_require,$(EQUIVALENCE_TOOLS))
@@ -116,7 +142,12 @@ $(CI_DEF):
 ci-signoff-early:
 	@$(call ci_require,signoff $(firstword $(LAYOUT)))
 	@$(MAKE) --no-print-directory $(CI_DEF)
-	@$(call signoff_verdict,--early $(CI_DEF),signoff_early)
+	@$(call signoff_verdict,--early $(CI_DEF),signoff_early,$(SIGNOFF_CONFIG_75))
+
+ci-signoff-early-80:
+	@$(call ci_require,signoff $(firstword $(LAYOUT)))
+	@$(MAKE) --no-print-directory $(CI_DEF)
+	@$(call signoff_verdict,--early $(CI_DEF),signoff_early_80,$(SIGNOFF_CONFIG_80))
 
 ci-floorplan:
 	@$(call ci_require,openroad $(firstword $(LAYOUT)))
@@ -139,13 +170,13 @@ ci-flow-checks-bad:
 	@$(call ci_need,$(RESULTS)/3_3_place_gp.odb $(SYNTH_LIBS))
 	mkdir -p $(CI_DIR)/bad
 	DATABASE=$(RESULTS)/3_3_place_gp.odb BAD_DATABASE=$(CI_DIR)/bad/placed.odb \
-	SDC_FILE=$(FLOW_SDC) BAD_SDC_FILE=$(CI_DIR)/bad/constraints.sdc \
+	SDC_FILE=$(FLOW_SDC) BAD_SDC_FILE=$(CI_DIR)/bad/constraints.sdc SDC_GRADE=$(FLOW_GRADE) \
 	$(LAYOUT) -exit -no_init tests/ci/make_bad_inputs.tcl > $(CI_DIR)/bad/make_bad_inputs.log 2>&1 \
 	|| { tail -20 $(CI_DIR)/bad/make_bad_inputs.log; exit 1; }
 	grep '^make_bad_inputs:' $(CI_DIR)/bad/make_bad_inputs.log
 	@status=0; \
 	DATABASE=$(CI_DIR)/bad/placed.odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(CI_DIR)/bad/constraints.sdc \
-	SDC_SCAN_FREE=1 $(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl > $(CI_DIR)/bad/checks.log 2>&1 \
+	SDC_GRADE=$(FLOW_GRADE) SDC_SCAN_FREE=1 $(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl > $(CI_DIR)/bad/checks.log 2>&1 \
 	|| status=$$?; \
 	grep -E '^(ci_checks| {4})' $(CI_DIR)/bad/checks.log; \
 	for rule in sdc constrained unconstrained_paths macros supplies; do \
@@ -160,15 +191,16 @@ ci-flow-checks-bad:
 	echo "the checks failed the bad input on every planted fault (exit $$status)"
 
 # Gate inputs held by tie cells outside the revision pattern, which the
-# exemption of revision-blocked ends must refuse. A copy with release 2.2's
-# straps (bit 16 on LO, bit 17 on HI) must still pass, because the exemption
-# takes whatever level each revision cell gives.
+# exemption of revision-blocked ends must refuse. A copy with bits 16 and 17
+# on the other output of their tie cells must still pass, because the
+# exemption takes whatever level each revision cell gives.
 revision_copy = CHANGE=$(1) DATABASE=$(RESULTS)/3_3_place_gp.odb COPY=$(CI_DIR)/bad/revision_$(1).odb \
                 $(LAYOUT) -exit -no_init tests/ci/revision_ties.tcl > $(CI_DIR)/bad/revision_$(1)_plant.log 2>&1 \
                 || { tail -20 $(CI_DIR)/bad/revision_$(1)_plant.log; exit 1; }; \
                 grep '^revision_ties:' $(CI_DIR)/bad/revision_$(1)_plant.log; \
                 status=0; \
-                DATABASE=$(CI_DIR)/bad/revision_$(1).odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(FLOW_SDC) SDC_SCAN_FREE=1 \
+                DATABASE=$(CI_DIR)/bad/revision_$(1).odb LIB_FILES="$(SYNTH_LIBS)" SDC_FILE=$(FLOW_SDC) \
+                SDC_GRADE=$(FLOW_GRADE) SDC_SCAN_FREE=1 \
                 $(LAYOUT) -exit -no_init flow/scripts/ci_checks.tcl > $(CI_DIR)/bad/revision_$(1).log 2>&1 \
                 || status=$$?; \
                 grep -E '^ci_checks: (FAIL|note unconstrained_paths|all rules)|^ {4}' $(CI_DIR)/bad/revision_$(1).log
@@ -188,8 +220,8 @@ ci-flow-checks-revision-bad:
 	done; \
 	echo "foreign: the checks failed the bad input on both planted ends (exit $$status)"
 	@$(call revision_copy,restrapped); \
-	test $$status -eq 0 || { echo "restrapped: the checks failed release 2.2's straps (exit $$status)"; exit 1; }; \
-	echo "restrapped: the checks passed release 2.2's straps"
+	test $$status -eq 0 || { echo "restrapped: the checks failed the other straps (exit $$status)"; exit 1; }; \
+	echo "restrapped: the checks passed the other straps"
 
 # A copy of the placed DEF with one fault, which the check must fail with
 # the given message: $(1) the script that plants it, $(2) the fault, $(3) the
@@ -219,4 +251,4 @@ ci-revision-bad:
 	@$(call ci_require,openroad)
 	@$(MAKE) --no-print-directory $(CI_DEF)
 	@$(call bad_def,tests/ci/fold_revision.tcl,folded,scripts/revision_check.tcl,FAIL 0 tie cells match)
-	@$(call bad_def,tests/ci/fold_revision.tcl,crossed,scripts/revision_check.tcl,g_bit[0].u_tie/HI does not reach)
+	@$(call bad_def,tests/ci/fold_revision.tcl,crossed,scripts/revision_check.tcl,g_bit[0].u_tie/LO does not reach)

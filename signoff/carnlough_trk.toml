@@ -201,14 +201,15 @@ reason = "every response is OKAY (interface specification, section 2.4)"
 # ============================================================================
 
 # The sign-off command's copies of the project lack its run folder, so the
-# clock and capture scripts of these faults read the flow's parasitics and a
-# database of the routed DEF instead (tests/faults/flow_parasitics.sh).
+# clock and capture scripts of these faults read the flow's parasitics, the
+# routed DEF and a database of it from a folder of their own instead
+# (tests/faults/flow_parasitics.sh). Every project script runs at grade 75.
 
 # Late clk_core branch, ten slow buffers ahead of one cluster
 [[fault]]
 name    = "late_branch"
 build   = "tests/faults/plant.sh late_branch"
-command = "tests/faults/flow_parasitics.sh build/faults/signoff && make clocks SIGNOFF_OUT=build/faults/signoff"
+command = "tests/faults/flow_parasitics.sh build/faults/carnlough_trk && make clocks GRADE=75 SIGNOFF_OUT=build/faults/carnlough_trk"
 says    = "clock_report: FAIL, 2 group(s) over their limits"
 needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
 release = true
@@ -217,7 +218,7 @@ release = true
 [[fault]]
 name    = "bare_lane"
 build   = "tests/faults/plant.sh bare_lane"
-command = "tests/faults/flow_parasitics.sh build/faults/signoff && make clocks SIGNOFF_OUT=build/faults/signoff"
+command = "tests/faults/flow_parasitics.sh build/faults/carnlough_trk && make clocks GRADE=75 SIGNOFF_OUT=build/faults/carnlough_trk"
 says    = "FAIL (skew below"
 needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
 release = true
@@ -226,7 +227,7 @@ release = true
 [[fault]]
 name    = "tight_slew"
 build   = "tests/faults/plant.sh tight_slew"
-command = "tests/faults/flow_parasitics.sh build/faults/signoff && make clocks SIGNOFF_OUT=build/faults/signoff"
+command = "tests/faults/flow_parasitics.sh build/faults/carnlough_trk && make clocks GRADE=75 SIGNOFF_OUT=build/faults/carnlough_trk"
 says    = "clock_slew: FAIL, "
 needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
 release = true
@@ -235,7 +236,7 @@ release = true
 [[fault]]
 name    = "tight_hold"
 build   = "tests/faults/plant.sh tight_hold"
-command = "tests/faults/flow_parasitics.sh build/faults/signoff && make capture-hold SIGNOFF_OUT=build/faults/signoff"
+command = "tests/faults/flow_parasitics.sh build/faults/carnlough_trk && make capture-hold GRADE=75 SIGNOFF_OUT=build/faults/carnlough_trk"
 says    = "worst hold slack -"
 needs   = ["build/carnlough_trk.def", "build/flow/results/sky130hd/carnlough_trk/base/6_final.spef"]
 release = true
@@ -244,7 +245,7 @@ release = true
 [[fault]]
 name    = "swapped_lanes"
 build   = "tests/faults/plant.sh swapped_lanes"
-command = "make utilization"
+command = "make utilization GRADE=75"
 says    = "check_floorplan: FAIL lanes: rx_d"
 needs   = ["build/carnlough_trk.def"]
 release = true
@@ -253,7 +254,7 @@ release = true
 [[fault]]
 name    = "outline"
 build   = "tests/faults/plant.sh outline"
-command = "make utilization"
+command = "make utilization GRADE=75"
 says    = "check_floorplan: FAIL outline: DIE_AREA is"
 needs   = ["build/carnlough_trk.def"]
 release = true
@@ -262,7 +263,7 @@ release = true
 [[fault]]
 name    = "swapped_links"
 build   = "tests/faults/plant.sh swapped_links"
-command = "make scan_shift SCAN_DB=build/flow/results/sky130hd/carnlough_trk/base/6_final.odb"
+command = "make scan_shift GRADE=75 SCAN_DB=build/flow/results/sky130hd/carnlough_trk/base/6_final.odb"
 says    = "scan_shift: mismatch chain"
 needs   = ["build/flow/results/sky130hd/carnlough_trk/base/6_final.odb"]
 release = true
@@ -271,7 +272,7 @@ release = true
 [[fault]]
 name    = "lost_reset"
 build   = "tests/faults/plant.sh lost_reset"
-command = "make fourstate_netlist"
+command = "make fourstate_netlist GRADE=75"
 says    = "fourstate: unknown s_axil_bvalid"
 needs   = ["build/synth/carnlough_trk.v"]
 
@@ -279,7 +280,7 @@ needs   = ["build/synth/carnlough_trk.v"]
 [[fault]]
 name    = "changed_gate"
 build   = "tests/faults/plant.sh changed_gate"
-command = "make equivalence"
+command = "make equivalence GRADE=75"
 says    = "placed exit 1"
 needs   = ["build/synth/carnlough_trk.v", "build/synth/stages/*",
            "build/flow/results/sky130hd/carnlough_trk/base/1_2_yosys.v",
@@ -293,7 +294,7 @@ needs   = ["build/synth/carnlough_trk.v", "build/synth/stages/*",
 [[fault]]
 name    = "moved_select"
 build   = "tests/faults/plant.sh moved_select"
-command = "make scan-enable"
+command = "make scan-enable GRADE=75"
 says    = "scan_enable_check: FAIL, 1 of"
 needs   = ["build/carnlough_trk.def"]
 release = true
@@ -320,7 +321,7 @@ release = true
 [[fault]]
 name    = "folded_revision"
 build   = "tests/faults/plant.sh folded_revision"
-command = "make revision"
+command = "make revision GRADE=75"
 says    = "revision_check: FAIL 0 tie cells match"
 needs   = ["build/carnlough_trk.def"]
 release = true
@@ -329,7 +330,7 @@ release = true
 [[fault]]
 name    = "missing_spare_group"
 build   = "tests/faults/plant.sh missing_spare_group"
-command = "make utilization"
+command = "make utilization GRADE=75"
 says    = "check_floorplan: FAIL spares: group spare_g050 is missing"
 needs   = ["build/carnlough_trk.def"]
 release = true

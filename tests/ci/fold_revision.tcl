@@ -8,7 +8,7 @@
 # folded:  each revision tie cell is removed and a new tie cell of another
 #          name drives its readers, as synthesis leaves a folded constant
 # crossed: the read nets of bits 0 and 1 trade drivers, so that INFO reads
-#          revision 2
+#          revision 1 where the sources give 2
 
 set repo [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set rule "print-%:\n\t@echo \$(\$*)\n"
@@ -50,15 +50,29 @@ switch $::env(FAULT) {
     }
   }
   crossed {
-    set first  [[dict get $ties 0] findITerm HI]
-    set second [[dict get $ties 1] findITerm LO]
+    # Each bit's read pin is the tie output whose net has readers
+    set read_pins {}
+    foreach bit {0 1} {
+      foreach pin {HI LO} {
+        set iterm [[dict get $ties $bit] findITerm $pin]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+          lappend read_pins $iterm
+        }
+      }
+    }
+    if {[llength $read_pins] != 2} {
+      error "fold_revision: bits 0 and 1 have [llength $read_pins] read pins, expected 2"
+    }
+    lassign $read_pins first second
     set first_net  [$first getNet]
     set second_net [$second getNet]
     $first disconnect
     $second disconnect
     $first connect $second_net
     $second connect $first_net
-    puts "fold_revision: bit 0 HI drives [$second_net getName], bit 1 LO drives [$first_net getName]"
+    puts "fold_revision: bit 0 [[$first getMTerm] getName] drives [$second_net getName],\
+          bit 1 [[$second getMTerm] getName] drives [$first_net getName]"
   }
   default {
     error "fold_revision: unknown FAULT $::env(FAULT), expected folded or crossed"

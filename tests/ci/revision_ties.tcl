@@ -1,5 +1,5 @@
 # ============================================================================
-# revision_ties.tcl : foreign ties or release 2.2 straps in a copy
+# revision_ties.tcl : foreign ties or other revision straps in a copy
 # ============================================================================
 #
 # Usage: CHANGE=foreign|restrapped DATABASE=in.odb COPY=out.odb \
@@ -8,8 +8,8 @@
 # foreign:    the first gate that a revision bit holds low gets its other
 #             AND pair tied low by a new tie cell, and the next such bit's
 #             tie cell is renamed out of the revision pattern
-# restrapped: bit 16 moves from the tie cell's HI to its LO output and bit
-#             17 from LO to HI, so that INFO reads revision 2
+# restrapped: bits 16 and 17 move to the other output of their tie cells,
+#             so that INFO reads revision 1 where the sources give 2
 
 set repo [file dirname [file dirname [file dirname [file normalize [info script]]]]]
 set rule "print-%:\n\t@echo \$(\$*)\n"
@@ -105,17 +105,16 @@ switch $::env(CHANGE) {
     }
   }
   restrapped {
-    # Release 2.2 straps
+    # Other straps of bits 16 and 17
     # The read net keeps its name and loads and only changes the tie output
     # that drives it, as a metal change would. Cells and nets are
     # don't-touch, so the mark is cleared for the edit and set again.
-    foreach {bit from to} {0 HI LO 1 LO HI} {
+    foreach bit {0 1} {
       set inst [dict get $ties $bit]
-      set from_pin [$inst findITerm $from]
-      set to_pin   [$inst findITerm $to]
-      if {[read_pin $inst] ne $from_pin} {
-        error "revision_ties: bit $bit is not on $from"
-      }
+      set from_pin [read_pin $inst]
+      set from [[$from_pin getMTerm] getName]
+      set to [expr {$from eq "HI" ? "LO" : "HI"}]
+      set to_pin [$inst findITerm $to]
       set read_net  [$from_pin getNet]
       set spare_net [$to_pin getNet]
       foreach object [list $inst $read_net $spare_net] {

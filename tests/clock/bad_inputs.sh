@@ -4,7 +4,7 @@
 # ============================================================================
 #
 # Usage: DEF=cts.def LEF_FILES="..." LIB_FILES="..." SDC_FILE=func.sdc \
-#        RC_FILE=setRC.tcl tests/clock/bad_inputs.sh [WORK_DIR]
+#        SDC_GRADE=80 RC_FILE=setRC.tcl tests/clock/bad_inputs.sh [WORK_DIR]
 
 set -euo pipefail
 
@@ -12,7 +12,8 @@ repo=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -m "${1:-build/clock_bad_inputs}")
 mkdir -p "$work"
 : "${DEF:?DEF is not set}" "${LEF_FILES:?}" "${LIB_FILES:?}" "${SDC_FILE:?}" "${RC_FILE:?}"
-export SDC_SCAN_FREE=0 TMPDIR=${TMPDIR:-/tmp}
+: "${SDC_GRADE:?SDC_GRADE is not set; it names the speed grade of the SDC}"
+export SDC_GRADE SDC_SCAN_FREE=0 TMPDIR=${TMPDIR:-/tmp}
 
 BAD_DIR="$work" openroad -exit -no_init -no_splash "$repo/tests/clock/make_bad_inputs.tcl" \
   > "$work/make_bad_inputs.log" 2>&1 || { tail -20 "$work/make_bad_inputs.log"; exit 1; }

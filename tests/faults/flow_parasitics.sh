@@ -5,10 +5,10 @@
 #
 # Usage: tests/faults/flow_parasitics.sh OUTPUT_DIR
 #
-# The clock and capture scripts read the database and parasitics of the
+# The clock and capture scripts read the layout and parasitics of the
 # sign-off run's folder, which the sign-off command leaves out of its copies
 # of the project. OUTPUT_DIR takes their place, with the flow's parasitics
-# for both corners and a database written from the routed DEF.
+# for both corners, the routed DEF and a database written from it.
 
 set -euo pipefail
 
@@ -32,7 +32,8 @@ for corner in ss_100C_1v60 ff_n40C_1v95; do
   ln -sfn "$(realpath $results/6_final.spef)" "$output/parasitics/$corner.spef"
 done
 
-# Database
+# Layout
+ln -sfn "$(realpath build/carnlough_trk.def)" "$output/layout/final.def"
 LEF_FILES="$lefs" DEF=build/carnlough_trk.def DATABASE="$output/layout/final.odb" \
   openroad -exit -no_init -no_splash tests/faults/write_database.tcl > "$output/layout/write.log" 2>&1 \
   || { tail -20 "$output/layout/write.log" >&2; exit 1; }

@@ -41,6 +41,48 @@ replace() {
   echo "plant: $2 replaced"
 }
 
+# swap_cells DEF OUTPUT "INSTANCE FROM TO ...": each instance of the DEF
+# takes another master, and each must be found exactly once with its old one
+swap_cells() {
+  awk -v swaps="$3" '
+    BEGIN {
+      count = split(swaps, word, " ")
+      for (first = 1; first < count; first += 3) {
+        from[word[first]] = word[first + 1]
+        to[word[first]] = word[first + 2]
+      }
+    }
+    $1 == "-" && ($2 in from) && $3 == from[$2] {
+      sub(" " from[$2] " ", " " to[$2] " ")
+      found[$2]++
+    }
+    { print }
+    END {
+      for (name in from) {
+        if (found[name] == 1) {
+          printf "plant: %s %s -> %s\n", name, from[name], to[name] > "/dev/stderr"
+        } else {
+          printf "plant: %s %s found %d times, not once\n", name, from[name], found[name] > "/dev/stderr"
+          failed = 1
+        }
+      }
+      exit failed
+    }' "$1" > "$2"
+}
+
+# add_wire DEF OUTPUT NET ROUTE: one more routed shape on a net of the DEF
+add_wire() {
+  awk -v net="$3" -v route="$4" '
+    /^NETS / { nets = 1 }
+    nets && $1 == "-" { current = $2 }
+    nets && current == net && /;[ \t]*$/ { sub(/;[ \t]*$/, ""); print; print "      NEW " route " ;"; added++; current = ""; next }
+    { print }
+    END {
+      if (added != 1) { printf "plant: net %s found %d times, not once\n", net, added > "/dev/stderr"; exit 1 }
+      printf "plant: %s takes %s\n", net, route > "/dev/stderr"
+    }' "$1" > "$2"
+}
+
 case $fault in
   late_branch)
     clock_inputs
@@ -162,10 +204,25 @@ case $fault in
     fi
     replace "$work/trk_core.sv" rtl/trk_core.sv
     ;;
+  slow_product)
+    # Two cells of the path from core_coef[49] to u_sum_q.products[4][19] of
+    # the matched filter take slow cells of their footprint and pins, in the
+    # DEF that sign-off times: a delay buffer for rebuffer1463 and the weakest
+    # inverter for rebuffer12635. At sign-off the path keeps 0.424 ns of
+    # setup slack at ss at grade 75 and misses by 0.392 ns at grade 80.
+    swap_cells $results/6_final.def "$work/swapped.def" \
+      "rebuffer1463 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkdlybuf4s50_2
+       rebuffer12635 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_1"
+    # The router reached the buffer's A pin 0.2 um from the delay buffer's,
+    # which the extraction would leave open, so a li1 stub joins the two.
+    add_wire "$work/swapped.def" "$work/slow_product.def" net15117 "li1 ( 699430 825690 ) ( 699720 * )"
+    rm "$work/swapped.def"
+    replace "$work/slow_product.def" $results/6_final.def
+    ;;
   *)
     echo "plant: unknown fault $fault, expected late_branch, bare_lane, tight_slew, tight_hold," \
          "swapped_lanes, outline, swapped_links, lost_reset, changed_gate, moved_select, live_q, sums_clear," \
-         "idle_write, folded_revision, missing_spare_group or zero_offered" >&2
+         "idle_write, folded_revision, missing_spare_group, zero_offered or slow_product" >&2
     exit 2
     ;;
 esac
