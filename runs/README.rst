@@ -37,6 +37,12 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 10     ECO 2 script, metal only                                          0      72,976
 10     ECO 2 sign-off, --record    +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
 10     release, SIGNOFF PASS       +0.502    0       +0.116             0      72,976      782,239 um2, 48.85%
+11     synthesis at 12.5 ns        -3.05     -1789                             59,667      1,802,443 um2
+11     tree stage, grade 80        +0.441    0       +0.150                                45.80% floorplan
+11     global route, grade 80      +0.423            +0.150  41 edges
+11     GDS, repair stage, 80       +0.381    0       +0.099  0          0                  49.37%
+11     sign-off, grade 75          +0.628    0       +0.115             0      76,906      804,114 um2, 49.37%
+11     sign-off, grade 80          +0.649    0       +0.115             0      76,906      804,114 um2, 49.37%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
@@ -58,7 +64,12 @@ cells and decap fill, the placed trials of the clock tree with the spare
 grid and the sign-off against release 2.0) and Run 10 (ECO 2, release 2.2:
 a result without sum power off the stream and revision 2, in metal alone
 on the routed layout of release 2.1; three spare cells used and ten nets
-routed again, no cell added, removed, moved or resized). The run 09
+routed again, no cell added, removed, moved or resized) and Run 11
+(release 3.0: revision 2 in the sources, synthesis and layout at an 80 MHz
+speed grade, the placed trial, the closure by class against release 2.2's
+layout, and the sign-off of both grades on one layout; its global-route
+row counts the gcell edges left one or two tracks over, which detailed
+routing cleared). The run 09
 tree-stage row is
 the kept trial, with clusters over 1.2 times their size split. The run 08
 trial row is the tree stage's own

@@ -6,138 +6,118 @@ source-synchronous DDR lanes, demodulates the sum channel without a beacon
 (QPSK, 8PSK, 16APSK, 32APSK at 2 to 4 samples per symbol), remodulates each
 decision, correlates it with the difference channel and sends the pointing
 error, normalized by the sum power, on a 40-bit valid/ready stream. It is one
-flat block in sky130hd at 75 MHz with six 1024x8 SRAMs and an AXI4-Lite
-register file. Release 2.1 is release 2.0 (clock gating, register map
-revision 1) laid out again for metal-only changes: 139 groups of spare
-cells, the revision bits on tie cells of their own, and decap fill.
+flat block in sky130hd with six 1024x8 SRAMs and an AXI4-Lite register
+file.
 
-Release 2.2 is ECO 2 on release 2.1, made in metal alone: a result whose
-sum power is zero (the sum channel empty for a whole integration) is no
-longer offered on the error stream, where the servo block would read it as
-a full-scale pointing error, and `INFO.REVISION` reads 2 (register map
-revision 2, Carnlough-TRK interface, sections 2.3 and 3.1). Three spare
-cells of one group and the straps of two revision tie cells make the
-change. Every cell of release 2.1 stays in place, and only the masks of
-mcon, met1, via, met2, via2 and met3 change. The sources of release 2.1
-stay as they are, so `make` builds release 2.1, and the ECO's patches,
-script and sign-off configuration build release 2.2 on it
-([eco/README.rst](eco/README.rst)).
+Release 3.0 is the block laid out again from synthesis so that one layout
+is signed off in two speed grades: the specification's, with clk_core at
+75 MHz and the ADC at up to 60 MSps, and an 80 MHz grade (clk_cfg 40 MHz,
+the ADC at up to 64 MSps) for a faster product. The function is that of
+release 2.2, register map revision 2 (a result without sum power is not
+offered on the error stream, and `INFO.REVISION` reads 2), now in the
+sources: every register holds the same value in every cycle in both
+grades. The outline, pins, SRAM placement, power grid, clock trees, spare
+cells and revision tie cells are those of release 2.1. The speed grades are
+defined in the Carnlough-TRK specification, section 2.1, and their port
+timing in the Carnlough-TRK interface, section 2.5.
 
-![Routed layout of release 2.1](runs/r09_layout.png)
+![Routed layout of release 3.0](runs/r11_layout.png)
 
-The picture shows the routed block of release 2.1 (2,928 x 1,464 um): the
-SRAM block in the south-east, the clock lines of clk_core rising from the
-south pins along the west side of the SRAM block, and the lanes at the
-north centre. Release 2.2 changes a region of 212 x 73 um in the middle of
-the block, shown in the [run 10 record](runs/r10_eco2.rst).
+The picture shows the routed block (2,928 x 1,464 um): the SRAM block in
+the south-east, the clock lines of clk_core rising from the south pins
+along the west side of the SRAM block, and the lanes at the north centre.
 
 ## Targets and results
 
-The figures come from run 10, the sign-off of release 2.2 (ECO 2) built
-from a clean clone of the release commit (see Release below), unless
-another run is named. Every figure of the table
-equals release 2.1's (run 09, commit 76e1747, read again from that run's
-reports), since the changed paths keep over 6 ns of setup slack and the
-metal change moves no cell. Slacks are the sign-off figures of each mode
-and corner, which include the recovery and removal checks of the resets.
+The figures come from run 11, the sign-off of release 3.0 (see Release
+below), on one layout: the specification's configuration
+`signoff/carnlough_trk.toml` (75 MHz) and the 80 MHz grade's
+`signoff/carnlough_trk_80.toml`. Slacks are the sign-off figures of each
+mode and corner, which include the recovery and removal checks of the
+resets. The targets are the customer's at 75 MHz; the 80 MHz column holds
+the same target scaled to the grade, as the specification's grade table
+gives it.
 
-| Target (customer's requirements) | Measured | Source |
-|---|---|---|
-| clk_core 75 MHz, clk_cfg 37.5 MHz, rx_fclk 60 MHz, setup at ss with 2% uncertainty and 5% OCV | +0.502 ns worst setup slack (func, ss) | sign-off, run 10 |
-| scan_clk 25 MHz, shift mode | +5.511 ns setup at ss (reset recovery), +0.116 ns hold at ff | sign-off, run 10 |
-| Hold at ss and ff, 50 ps uncertainty | +0.116 ns (func, ff), +0.116 ns (shift, ff) | sign-off, run 10 |
-| Lane window 1.3 ns around each edge, both corners | setup +0.627 to +0.941 ns, hold +0.981 to +1.186 ns over 42 lane edges | lane capture report, run 10 |
-| Per-lane data-to-clock skew within 0.4 ns | -0.207 to -0.019 ns at ss, -0.094 to -0.008 ns at ff | lane capture report, run 10 |
-| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.194 ns, 1.765 ns at ss (1.757 ns at the capture registers) | clock report, run 10 |
-| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.375 ns, 3.345 ns at ss (release 2.0: 0.329 ns, 3.316 ns) | clock report, run 10 |
-| Clock gating setup and hold at every gate, both modes, ss and ff | met (within the slacks above) | sign-off, run 10 |
-| AXI4-Lite budgets 12 ns, stream 5.5 ns | met | sign-off, run 10 |
-| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | sign-off goal, run 10 |
-| Utilization 46% | 45.7% at the floorplan with the spare cells, 48.85% on the routed layout (logic, spare cells, taps and SRAMs) | floorplan and utilization check, run 10 |
-| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | sign-off routing check, run 10 |
-| Static IR drop within 3% per rail, 4 mW per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | sign-off, run 10 |
-| Power at the workload at most 119.48 mW (release 2.0 goal) | 109.3 mW (release 2.0: 105.1 mW) | sign-off goal, run 10 |
-| About 40,000 cells | 57,730 at MF_TAPS 7, the lowest accepted, without the 2,043 spare cells; the layout of release 2.2 holds the same cells, and its patched RTL synthesizes to 58,801 for the equivalence check | synthesis, runs 09 and 10 |
-| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | bench run workload, run 10 |
-| Decision latency at most 12 core cycles | 10 | core bench FIGURE decision_latency, CI, run 09 (core unchanged by ECO 2) |
-| Carrier loop at most 9 core cycles | 8 | core bench FIGURE carrier_loop_latency, CI, run 09 (core unchanged by ECO 2) |
+| Target (customer's requirements) | 75 MHz grade | 80 MHz grade | Source |
+|---|---|---|---|
+| clk_core 75 MHz (80 MHz), clk_cfg half, rx_fclk 60 MHz (64 MHz), setup at ss with 2% uncertainty and 5% OCV | +0.628 ns worst setup slack (a lane), +1.765 ns worst clk_core register path (func, ss) | +0.649 ns (a lane), +0.948 ns worst clk_core register path (func, ss) | sign-off, run 11 |
+| scan_clk 25 MHz, shift mode | +5.384 ns setup at ss (reset recovery), +0.115 ns hold at ff | +4.551 ns setup at ss, +0.115 ns hold at ff | sign-off, run 11 |
+| Hold at ss and ff, 50 ps uncertainty | +0.134 ns (func, ff), +0.115 ns (shift, ff) | the same | sign-off, run 11 |
+| Lane window 1.3 ns around each edge, both corners | setup +0.628 to +0.939 ns, hold +0.983 to +1.188 ns over 42 lane edges | setup +0.649 to +0.960 ns, hold +0.983 to +1.188 ns | lane capture report, run 11 |
+| Per-lane data-to-clock skew within 0.4 ns | -0.205 to -0.017 ns at ss, -0.092 to -0.007 ns at ff | the same | lane capture report, run 11 |
+| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.192 ns, 1.753 ns at ss | the same | clock report, run 11 |
+| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.408 ns, 3.249 ns at ss (release 2.2: 0.375 ns, 3.345 ns) | the same | clock report, run 11 |
+| Clock gating setup and hold at every gate, both modes, ss and ff | met | met | sign-off, run 11 |
+| AXI4-Lite budgets 12 ns (11.25 ns), stream 5.5 ns (5.156 ns) | met; `s_axil_awvalid` to `s_axil_awready` +0.867 ns, to `s_axil_wready` +0.917 ns | met; +0.733 ns, +0.783 ns | sign-off, run 11 |
+| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | the same layout | sign-off goal, run 11 |
+| Utilization 46% | 45.80% at the floorplan with the spare cells, 49.37% on the routed layout (logic, spare cells, taps and SRAMs; at most 50%) | the same layout | floorplan and utilization check, run 11 |
+| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | the same layout | sign-off routing check, run 11 |
+| Static IR drop within 3% per rail, 4 mW (4.27 mW) per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | 0.036% | sign-off, run 11 |
+| Power at the workload at most 119.48 mW at 60 MSps (127.45 mW at 64 MSps) | 108.94 mW | 116.22 mW | sign-off goal, run 11 |
+| About 40,000 cells | 59,661 after synthesis (sign-off count) at MF_TAPS 7, the lowest accepted, without the 2,043 spare cells; 59,080 logic cells placed | the same netlist | synthesis and sign-off, run 11 |
+| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | 64.0 MSps | bench run workload, run 11 |
+| Decision latency at most 12 core cycles | 10 | 10 | core bench FIGURE decision_latency, CI |
+| Carrier loop at most 9 core cycles | 8 | 8 | core bench FIGURE carrier_loop_latency, CI |
 
 Beyond the targets, sign-off found 0 DRC markers, a clean LVS with the
-decap cells, 0 router and antenna violations, and coverage of 99.36% of
-lines and 95.86% of branches. The power figure rests on the SRAMs' typical
-view and is an estimate. The scan shift simulation passed through all
-eight chains, and the four-state reset simulation found no control output,
-clock gate enable or INFO bit unknown after reset. The per-lane capture
-report is in [runs/capture_report.rst](runs/capture_report.rst).
+decap cells, 0 router and antenna violations, and coverage of 99.35% of
+lines and 95.86% of branches, in both configurations. The power figures
+rest on the SRAMs' typical view and are estimates. The per-lane capture
+report is in [runs/capture_report.rst](runs/capture_report.rst) (release
+2.1's layout). The closure at 80 MHz, with the placed trial and the paths
+of release 2.2's layout against this one, is in the
+[run 11 record](runs/r11_release_3_0.rst).
 
 ## Status
 
-Closed: release 2.2 (ECO 2, run 10) is signed off. A clean clone of commit
-3a34cda (the release commit a0d3849 without a fix of one fault's
-planting script), built into an empty folder, gave with `make
-signoff` SIGNOFF PASS for release 2.1 and for the ECO's own configuration
-`signoff/carnlough_trk_eco2.toml`, with the project's eight scripts passed
-on each layout; `signoff run --release` passed on both configurations with
-every registered fault caught, and `make views` built and checked both view
-sets (Release, below). Release 2.1 is signed off (run 09) and stays the base of release
-2.2; `make` builds it with the same final DEF. The pending list holds no
-item. The change is described in the Carnlough-TRK interface, sections
-2.3, 3.1 and 3.3, and the specification, sections 4.10 and 4.11, its
-layout in the Carnlough-TRK integration notes, section 7.1, and the
-estimate, script and result in the [run 10 record](runs/r10_eco2.rst).
+Closed: release 3.0 is laid out at the 80 MHz grade, and the working copy's
+sign-off runs on its layout gave SIGNOFF PASS for the 80 MHz configuration
+and passed every check of the specification's configuration (run 11); the
+release runs of a clean clone are in the Release section below. The
+pending list holds no item. Release 2.2 (ECO 2 on release 2.1) is built
+from its own commit, a0d3849, and release 2.1 from 76e1747.
 
 Open points, written down but not blocking sign-off:
 
-- ECO 2: the sign-off's `nets_rerouted` reads 11 where the script routed
-  ten nets and the two DEFs differ in ten NETS entries; the check does not
-  name its nets, and the eleventh was not identified (run 10 record,
-  section 3). The zero-power flag's register drives a 157 um net after the
-  ECO, with a slew of 0.652 ns at ss against the 0.75 ns limit.
-- ECO 2: the four-state run on the ECO's routed netlist leaves `scan_out`
-  out, since each chain ends on a data register without a reset; the scan
-  shift run checks it. The mutant proofs' flag models are release 2.1's and
-  were run on the patched copy without a model of the new term.
-- ECO 2: the sign-off's comparison of the ECO's netlist with the patched
-  RTL leaves 2,063 of 28,048 compare points to random cycles, as for
-  release 2.1 (the point on its comparison below).
-
-- The cell count is 57,730 against the planned 40,000, with MF_TAPS at
+- Four of the 18 cases of the 80 MHz grade differ from their locked cases
+  beyond the time fields (`make grade-compare` accepts them by a list that
+  pins both files): the specification's periods are written to 0.1 ps, so
+  its rx_fclk edges drift against clk_core and one edge crosses a clk_core
+  edge in each of these cases (run 11 record, section 3). CI runs coverage
+  and mutants at the specification's grade only; the full sign-off run of
+  the 80 MHz configuration runs both.
+- The locked bench drives the test-mode part of its reset runs with an
+  rx_fclk of 16.6666 ns in both grades.
+- The grade's fault `slow_product` names two cells of this layout; a new
+  layout needs the cells chosen again, and the fault's plant fails until
+  then. A crossing bound written as a literal 13.3333 ns is caught by the
+  hand-off SDC check (`make views-bad`) and by the sign-off record, but by
+  no check that sign-off can take as a fault.
+- The trial report's AXI4-Lite port-to-port figures read about 0.3 ns below
+  the sign-off's on the same layout; its register figures agree (run 11
+  record, section 8).
+- The cell count is 59,661 against the planned 40,000, with MF_TAPS at
   the lowest accepted value; run 01 gives the count per unit and the cause.
 - Power, IR drop and paths through the SRAMs rest on their typical-only
   view and are estimates. The IR drop is the block's own, from its met5
   pins; the chip's drop to those pins adds to it.
-- The sign-off mutants check draws the same mutants as in release 2.0, and
-  seven survive its benches' first pass. Survivor 103 (the settings write
-  of AMP_CTRL from idle AXI lines) is now caught by the bench runs
-  `idle_cfg` and `idle_both`. Survivors 92, 95, 7, 105, 110 and 116 are
-  proved to change no output (`make mutant-proofs`), 95 by one unbounded
-  proof and the others by chains of unbounded proofs and one k-induction
-  over flag models of the units between the changed bank and the outputs.
-  The flag models' lists of which bank reads which are taken from the RTL
-  by hand, and the chain is joined by the stated assumption of each step,
-  not by one run (run 09 record, section 4).
-- The sign-off comparison of the final netlist with the RTL passes with
-  the note that 2,052 of its 28,048 compare points rest on 64 random runs
-  of 20,000 cycles, not on a proof. All are register next states: four
-  bits of the register file's read data register (`s_axil_rdata[0]`, `[2]`,
-  `[4]`, `[6]`) and 2,048 bits of arithmetic registers (products, partial
-  products, squares, interpolator stages and filter outputs) in the
-  matched filter, timing and carrier recovery, aligner and correlator. The project's equivalence run
-  (`make equivalence`, in CI) proves the placed netlist equal to the RTL
-  at its 82 compared outputs and 204 SRAM inputs, with registers not
-  paired, so it covers what these points do at the outputs. That netlist
-  precedes the clock tree and repair, though, and the sign-off
-  equivalence check joins the final netlist only to the synthesized one,
-  so on the signed-off netlist the points still rest on the random runs
-  and the gate-level bench. The formal tasks of `make mutant-proofs` read
-  only the RTL and cover none of them (run 09 record, section 6).
-- 410 buffers, inverters, tie cells and diodes that repair and the repair
-  stage put in the SRAM channels lie outside the spare grid's reach, up to
-  757 um from a group; a metal-only change there must use the nearest
-  group over a longer wire, through its buffer.
-- Power rose by 4.2 mW against release 2.0, mostly in the clock lines: the
-  trunk now splits oversized clusters, which adds 18 lines (run 09 record,
-  section 3).
+- The sign-off mutants check leaves survivors 7, 93, 96, 106 and 111 of
+  its draw, which `make mutant-proofs` proves to change no output, by
+  chains of unbounded proofs and one k-induction over flag models of the
+  units between the changed bank and the outputs. The flag models' lists
+  of which bank reads which are taken from the RTL by hand, and were not
+  extended to the zero-power term of revision 2 (run 09 record, section 4).
+- The sign-off comparison of the final netlist with the RTL passes with the
+  note that 2,063 of its 28,048 compare points rest on 64 random runs of
+  20,000 cycles, not on a proof: register next states of the register
+  file's read data and of arithmetic registers. The project's equivalence
+  run (`make equivalence`, in CI) proves the placed netlist equal to the
+  RTL at its 82 outputs and 204 SRAM inputs, with registers not paired,
+  which covers what these points do at the outputs, on a netlist that
+  precedes the clock tree and repair (run 09 record, section 6).
+- Buffers and diodes that repair puts in the SRAM channels lie outside the
+  spare grid's reach; a metal-only change there must use the nearest group
+  over a longer wire.
 - Crosstalk and electromigration were not checked (Carnlough-TRK
   integration notes, section 8). Metal density is checked over the whole
   die only.
@@ -157,38 +137,48 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the unit, core-level and top-level benches, the top-level bench of
-ECO 2 on its patched copy with its zero-power runs failing on release 2.1's
-RTL, the sign-off command's function checks (which run the top-level bench
-and the mutants), the flow to placement with its constraint checks, the
-equivalence check, the early sign-off run, the floorplan check with the
-spare grid and the revision check, and a bad input for each of these
-layout checks, which must fail: seventeen steps, in about 13 minutes.
+It runs the unit, core-level and top-level benches, the sign-off command's
+function checks of the specification's configuration (the top-level bench,
+coverage and the mutants) and the bench of the 80 MHz configuration, the
+generation of the grade's cases and their comparison with the locked cases
+with a bad input, the flow to placement at the 80 MHz grade with its
+constraint checks, the equivalence check, the early sign-off run of both
+configurations, the floorplan check with the spare grid and the revision
+check, and a bad input for each of these layout checks, which must fail:
+21 steps, in about 15 minutes.
 
-`make signoff` rebuilds release 2.1 from a clean checkout to GDS, including
-the repair stage on the routed layout, and runs the sign-off command and
-the project's own scripts on it, then makes ECO 2 on its database and runs
-the ECO's sign-off command and the same scripts on the ECO (about 110
-minutes). Run one sign-off at a time on a machine of 48 GB: an earlier
-pair side by side ran out of memory, though the pairs of run 10 fitted in
-24 GB. `make views` then writes and
-checks the hand-off views of both releases (about 4 minutes with
-`make -j4 views`). The stages are also targets:
+`make signoff` rebuilds the layout from a clean checkout to GDS, including
+the repair stage on the routed layout, at the 80 MHz grade, then runs the
+sign-off command of the specification's configuration and the project's
+own scripts at grade 75, then the 80 MHz configuration and the scripts
+whose figures depend on the period at grade 80, one sign-off run at a
+time. `make -j4 views` then writes and checks the hand-off views: one set
+of constraints and timing models for each grade, beside the shared
+layout, abstract, netlists and parasitics. The stages are also targets:
 `make synth floorplan global_place place cts global_route eco route gds def
-picture`. Every stage runs on 4 threads, which the make file fixes.
-`build/` may be a link to a cache folder; it is not part of the
-repository.
+picture`, and `make trial-report STAGE=4_cts GRADE=80` reads a stage's
+slack by unit and its port paths. Every stage runs on 4 threads, which the
+make file fixes. `build/` may be a link to a cache folder; it is not part
+of the repository.
 
 ## Release
 
+### Release 3.0
+
+Release 3.0 is the block laid out again from synthesis at the 80 MHz
+grade, with register map revision 2 in the sources, and signed off in the
+specification's grade and the 80 MHz grade on one layout (run 11).
+
 ### Release 2.2
 
-Release 2.2 is ECO 2 on the routed layout of release 2.1, in metal alone:
-the patches in `eco/` make a copy of the sources with register map
-revision 2, and `flow/scripts/eco2/` makes the change on release 2.1's
-final database with three spare cells and two revision straps (run 10).
-`make signoff` builds and signs off release 2.1, then ECO 2, and `make
-views` writes both view sets. Release 2.2 is commit a0d3849. A clean clone
+Release 2.2 is commit a0d3849 and is built from its own commit; the main
+branch no longer carries its patches, scripts or configuration. It is ECO 2
+on the routed layout of release 2.1, in metal alone: its patches in `eco/`
+make a copy of the sources with register map revision 2, and its
+`flow/scripts/eco2/` makes the change on release 2.1's final database with
+three spare cells and two revision straps (run 10). There, `make signoff`
+builds and signs off release 2.1, then ECO 2, and `make views` writes both
+view sets. A clean clone
 of commit 3a34cda was built into an empty build folder (run 10,
 2026-12-26) and ran the steps below; the ECO's release run of 3a34cda
 failed one fault's planting (`eco2_moved_decap`: the DEF edit did not find
