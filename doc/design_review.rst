@@ -387,4 +387,7 @@ counter has +1.345 ns (V2). The utilization is 45.80% at the floorplan and
 49.37% routed, from 21,875 um2 of added cell area (V3). The four zero-power
 runs pass in both benches (V4). Both view sets pass their checks, and the
 hand-off SDC check fails on a crossing bound of 13.3333 ns at grade 80
-(V5).
+(V5). In the release runs of a clean clone, the release fault
+``zero_offered`` (the stream's valid without the zero-power term) was
+caught by the bench of both configurations (V4), and both configurations
+gave SIGNOFF PASS with their release bars.

@@ -43,6 +43,8 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 11     GDS, repair stage, 80       +0.381    0       +0.099  0          0                  49.37%
 11     sign-off, grade 75          +0.628    0       +0.115             0      76,906      804,114 um2, 49.37%
 11     sign-off, grade 80          +0.649    0       +0.115             0      76,906      804,114 um2, 49.37%
+11     release 75, SIGNOFF PASS    +0.628    0       +0.115             0      76,906      804,114 um2, 49.37%
+11     release 80, SIGNOFF PASS    +0.649    0       +0.115             0      76,906      804,114 um2, 49.37%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as

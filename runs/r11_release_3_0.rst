@@ -220,7 +220,33 @@ ns of the plan. Hold does not depend on the period. Power rises with the
 clock: clock buffers 25.49 to 27.19 mW, the SRAMs' fixed figure 24.00 to
 25.62 mW.
 
-8. What failed or went unchecked
+8. Release runs
+===============
+
+Clean clones of the release commit fde8e78 were built into empty build
+folders, one clone for each task; each gave the working copy's final DEF.
+The verdict lines:
+
+=======================================================  ==============================================================  ========
+Step                                                     Verdict                                                         Time
+=======================================================  ==============================================================  ========
+``make signoff``, specification's configuration          ``SIGNOFF PASS carnlough_trk: 31 passed``                       129 min
+``make signoff``, project scripts at grade 75            ``grade 75: 8 passed, 0 failed``                                in all
+``make signoff``, 80 MHz configuration                   ``SIGNOFF PASS carnlough_trk_80: 31 passed``
+``make signoff``, project scripts at grade 80            ``grade 80: 8 passed, 0 failed``
+``signoff run signoff/carnlough_trk.toml --release``     ``SIGNOFF PASS carnlough_trk: 31 passed``, 16 faults caught     64 min
+``signoff run signoff/carnlough_trk_80.toml --release``  ``SIGNOFF PASS carnlough_trk_80: 31 passed``, 17 faults caught  66 min
+``make -j4 views``, ``make views-bad``                   twelve SDC checks passed, every planted fault caught            8 min
+``.ci/run``, empty HOME                                  ``21 passed, 0 failed``                                         14.4 min
+=======================================================  ==============================================================  ========
+
+The release fault ``zero_offered`` was caught by the bench in both
+configurations (``BENCH FAIL zero_waiting: read 5 of 0x28 at cfg edge
+54``), and the grade's fault ``slow_product`` by setup at func ss at grade
+80 (-0.392 ns, from ``core_coef[49]`` to ``u_sum_q.products[4][19]``); on a
+planted copy the specification's configuration met that path by +0.424 ns.
+
+9. What failed or went unchecked
 ================================
 
 - The specification's configuration's first full run reported

@@ -29,7 +29,8 @@ along the west side of the SRAM block, and the lanes at the north centre.
 
 ## Targets and results
 
-The figures come from run 11, the sign-off of release 3.0 (see Release
+The figures come from run 11, the sign-off of release 3.0 (commit
+fde8e78, whose clean clone's runs gave the same figures; see Release
 below), on one layout: the specification's configuration
 `signoff/carnlough_trk.toml` (75 MHz) and the 80 MHz grade's
 `signoff/carnlough_trk_80.toml`. Slacks are the sign-off figures of each
@@ -70,10 +71,13 @@ of release 2.2's layout against this one, is in the
 
 ## Status
 
-Closed: release 3.0 is laid out at the 80 MHz grade, and the working copy's
-sign-off runs on its layout gave SIGNOFF PASS for the 80 MHz configuration
-and passed every check of the specification's configuration (run 11); the
-release runs of a clean clone are in the Release section below. The
+Closed: release 3.0 is signed off in both grades. A clean clone of commit
+fde8e78, built into an empty folder, gave with `make signoff` SIGNOFF PASS
+for the specification's configuration and for the 80 MHz configuration on
+the same layout, with the project's eight scripts passed for each grade;
+`signoff run --release` passed on both configurations with every
+registered fault caught, `make views` built and checked both grades' view
+sets, and CI passed on a clean clone in 14.4 minutes (Release, below). The
 pending list holds no item. Release 2.2 (ECO 2 on release 2.1) is built
 from its own commit, a0d3849, and release 2.1 from 76e1747.
 
@@ -167,7 +171,29 @@ of the repository.
 
 Release 3.0 is the block laid out again from synthesis at the 80 MHz
 grade, with register map revision 2 in the sources, and signed off in the
-specification's grade and the 80 MHz grade on one layout (run 11).
+specification's grade and the 80 MHz grade on one layout (run 11). Release
+3.0 is commit fde8e78. Clean clones of it were built into empty build
+folders (run 11, 2026-12-26), one clone for each row below; the records
+are in the commit after it. Every clone's final DEF equals the working
+copy's (MD5 11824c03...).
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff` | synthesis to GDS at the 80 MHz grade with the repair stage; `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels`; project scripts at grade 75 `8 passed, 0 failed`; `SIGNOFF PASS carnlough_trk_80: 31 passed; not applicable: lock, frozen, levels`; project scripts at grade 80 `8 passed, 0 failed` (the clock and lane capture reports run at grade 80, the six others taken from their run at grade 75, as their figures do not depend on the period) | 129 min, beside the release runs below |
+| `signoff run signoff/carnlough_trk.toml --release`, after `make gds def pin-table` | `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels`, faults 16 of 16 caught (the fifteen of release 2.1 and `zero_offered`) | 64 min, and 4 min of layout |
+| `signoff run signoff/carnlough_trk_80.toml --release`, in the same clone | `SIGNOFF PASS carnlough_trk_80: 31 passed; not applicable: lock, frozen, levels`, faults 17 of 17 caught (the sixteen of the specification's configuration at grade 80 and the grade's own `slow_product`, which fails setup at func ss) | 66 min |
+| `make -j4 views`, then `make views-bad`, in the clone of `make signoff` | both view sets built and checked: twelve SDC checks passed, the physical netlist holds all 303,065 placed instances, the pin table equal to the specification's; every planted fault of `views-bad` caught, the crossing bound of 13.3333 ns at grade 80 among them | 3.7 min and 4.2 min |
+| `.ci/run` (`make ci`), separate clean clone, empty HOME, beside the grade 80 release run | 21 passed, 0 failed | 14.4 min |
+
+Lock is not applicable in a clone that has no locked limits beside it;
+`signoff lock` in the working copy gives `LOCK PASS`. A first CI clone of
+the same commit, run beside `make signoff` and the specification's
+release run, also passed 21 of 21 but took 28.5 minutes; the run above,
+beside one sign-off run, is the one within the 20 minutes of the release.
+The DRC check was the last to end in each run, 47 to 54 minutes after
+the run's start, with two sign-off runs side by side. Two sign-off runs went
+side by side in every hour of these runs, at up to 31 GB in use; `make
+signoff` keeps its own two in sequence.
 
 ### Release 2.2
 
