@@ -363,7 +363,7 @@ QPSK         4 at K = 6 + 12j                             8191
 The ring ratios are 2.75 for 16APSK, and 2.84 and 5.27 for 32APSK. The unit
 point of ring radius R at angle index K is
 ``(round(R*cos(K*pi/24)), round(R*sin(K*pi/24)))``, rounded half away from
-zero, and the direction ``D[K]`` is the point of radius 8191.
+zero.
 
 Stage 1 (end of t+2 for a symbol derotated in cycle t, z from t+1):
 
@@ -387,26 +387,55 @@ QPSK, any 4-point inner ring        6
 =================================  ===========================
 
 then ``a1 = sw ? 12 - fo : fo`` and ``K = a1`` (sI 0, sQ 0), ``24 - a1`` (1, 0),
-``24 + a1`` (1, 1) or ``(48 - a1) mod 48`` (0, 1). The stage registers ``K``,
-the ring, the unit point ``(pI, pQ)``, ``D[K]``, ``z`` and ``m2``. The
+``24 + a1`` (1, 1) or ``(48 - a1) mod 48`` (0, 1). The stage registers the
+unit point ``(pI, pQ)`` of the ring at index ``K``, with ``z`` and ``m2``. The
 decision leaves in cycle t + 4, which is cycle 10 of the newest sample, within
 the 12-cycle budget.
 
 4.5 Amplitude tracker and ring thresholds
 -----------------------------------------
 
-``amp`` (16 bits unsigned) tracks the amplitude of an outer-ring point. It is
-loaded with ``AMP_CTRL.INIT`` by a clear. For a decision leaving the slicer
-in cycle d:
+``amp`` (16 bits unsigned) is the amplitude of an outer-ring point at the
+slicer. It is the square root of ``S`` (32 bits unsigned), an average of the
+outer ring's square, which the tracker takes from the symbol energy ``m2``
+and the known mean energy of the constellation. For a decision leaving the
+slicer in cycle d:
 
-    products zI*DI, zQ*DQ                                      (end of d)
-    u = usat16(max(0, (zI*DI + zQ*DQ) >>> 13))                 (end of d+1)
-    a = usat16((u * G) >>> 12)                                 (end of d+2)
-    amp <- amp + ((a - amp) >>> AMP_CTRL.SHIFT)                (end of d+3)
+    s = usat32((m2 * C) >> 14)                                 (end of d)
+    S <- usat32(S + ((s - S) >>> AMP_CTRL.SHIFT))              (end of d+1)
 
-with G = 4096 for an outer ring, 11264 for the 16APSK inner ring, 7601 for
-the 32APSK middle ring and 21586 for the 32APSK inner ring. The thresholds are
-recomputed every cycle:
+with ``s - S`` a signed difference. C is the outer ring's square over the
+mean of ``|p|^2`` over every point of the constellation, taken as equally
+likely, in Q14: ``C = round(2^14 * 8191^2 / mean |p|^2)`` with the unit points
+of section 4.4. The table gives C for each modulation.
+
+===========  =======
+Modulation   C
+===========  =======
+QPSK         16384
+8PSK         16384
+16APSK       20923
+32APSK       26711
+===========  =======
+
+Neither ``s`` nor ``S`` depends on the ring decision, so the estimate and the
+slicer do not feed each other, and ``S`` settles at the outer ring's square
+from every start value and signal level.
+
+A restoring square-root unit computes ``amp = floor(sqrt(S))`` one result bit
+per cycle, in rounds of 16 cycles counted by a round counter (0 to 15) that
+advances in every cycle. At the end of a cycle in which the counter is 15,
+``amp`` takes the root of the round and the unit latches ``S`` of that cycle
+for the next round. ``amp`` in a cycle is therefore the root of ``S`` as it
+was 17 to 32 cycles before.
+
+A clear in cycle x, and the first cycle after a core reset, load ``amp`` with
+``AMP_CTRL.INIT``, ``S`` and the latched value with ``INIT^2`` and the round
+counter with 0. The round that ends in cycle x + 16 gives ``amp = INIT`` again,
+and the round that ends in cycle x + 32 gives the root of ``S`` of cycle
+x + 16.
+
+The ring thresholds are recomputed every cycle:
 
     B_x = (amp * t_x) >>> 12                                   (one stage)
     TH_x = B_x^2                                               (two stages)
@@ -528,7 +557,8 @@ While ``CTRL.ENABLE`` is 0 the core is held in its cleared state: every valid
 bit after the matched filter is 0, the sample index restarts at 0, ``r`` and
 ``k`` are 0, the timing window registers, the stored symbol and mid-point,
 ``integ`` and ``v`` are 0, ``theta`` and ``f`` are 0, ``amp`` holds
-``AMP_CTRL.INIT``, the decision queue is empty, and the fill counter and
+``AMP_CTRL.INIT``, ``S`` holds its square and the round counter of the square
+root is 0 (section 4.5), the decision queue is empty, and the fill counter and
 correlator are zero. The matched-filter tap lines keep shifting on every valid
 word and are cleared only by reset. A result already in the normalizer or the
 result stream is still delivered, so a disable never breaks the stream

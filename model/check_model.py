@@ -10,7 +10,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import gen_cases
-from trk_core_model import CoreModel, TABLE, DIRECTION, POINTS, RADIUS, signed
+from trk_core_model import CoreModel, TABLE, POINTS, RADIUS, signed
 from trk_top_model import TopModel
 
 failures = []
@@ -29,7 +29,7 @@ for a in range(1024):
 for (modulation, ring), radius in RADIUS.items():
     for k, point in enumerate(POINTS[(modulation, ring)]):
         check(abs(math.hypot(*point) - radius) < 1.0, "point %d of ring %s off its radius" % (k, (modulation, ring)))
-check(DIRECTION[4] == (7094, 4096), "direction 4 not rounded half away from zero")
+check(POINTS[(0, 0)][4] == (7094, 4096), "point 4 of the outer ring not rounded half away from zero")
 
 # Top level against the core level: the FIFO output and the configuration of
 # every cycle, replayed into a second core model, give the same results

@@ -4,6 +4,7 @@
 
 import math
 from collections import deque
+from fractions import Fraction
 
 MF_TAPS = 9
 LAG = 16
@@ -90,8 +91,6 @@ def unit_point(radius, k):
     return (round_half_away(radius * math.cos(angle)), round_half_away(radius * math.sin(angle)))
 
 
-DIRECTION = [unit_point(8191, k) for k in range(48)]
-
 THRESHOLD_TAN = (13036, 27146, 37837, 43790)   # 11.25, 22.5, 30, 33.75 degrees
 RING_T = (2793, 1492, 3152)
 
@@ -102,12 +101,26 @@ RADIUS = {
     (2, 0): 8191, (2, 2): 2979,
     (3, 0): 8191, (3, 1): 4414, (3, 2): 1554,
 }
-GAIN = {
-    (0, 0): 4096, (1, 0): 4096,
-    (2, 0): 4096, (2, 2): 11264,
-    (3, 0): 4096, (3, 1): 7601, (3, 2): 21586,
-}
 POINTS = {key: [unit_point(radius, k) for k in range(48)] for key, radius in RADIUS.items()}
+
+# Angle indices of each ring's points, by modulation and ring code
+ANGLES = {
+    (0, 0): [6 + 12 * j for j in range(4)],
+    (1, 0): [6 * j for j in range(8)],
+    (2, 0): [2 + 4 * j for j in range(12)], (2, 2): [6 + 12 * j for j in range(4)],
+    (3, 0): [3 * j for j in range(16)], (3, 1): [2 + 4 * j for j in range(12)], (3, 2): [6 + 12 * j for j in range(4)],
+}
+
+
+def energy_scale(modulation):
+    """Outer-ring square over the mean energy of equiprobable points, Q14."""
+    energies = [x * x + y * y for key, angles in ANGLES.items() if key[0] == modulation
+                for x, y in (POINTS[key][k] for k in angles)]
+    ratio = Fraction(16384 * 8191 ** 2 * len(energies), sum(energies))
+    return int(math.floor(ratio + Fraction(1, 2)))
+
+
+ENERGY_SCALE = [energy_scale(modulation) for modulation in range(4)]
 
 
 def slicer_stage1(z_i, z_q):
@@ -240,6 +253,9 @@ class CoreModel:
         self.table = TABLE[0]
         self.amp = amp_init
         self.amp_history = deque([amp_init] * 4, maxlen=4)
+        self.ring_square = amp_init * amp_init
+        self.root_radicand = amp_init * amp_init
+        self.root_phase = 0
         self.queue = deque()
         self.memory = [None] * 1024
         self.epoch = 0
@@ -400,9 +416,17 @@ class CoreModel:
             ep = item[1]
             self.theta = (theta_now + self.f + (ep >> cfg["carrier_kp"])) % (1 << 24)
             self.f = sat(self.f + (ep >> cfg["carrier_ki"]), 24)
+        # Outer-ring square, and its root in rounds of 16 cycles
+        square_now = self.ring_square
         for item in by_kind.get("amp", ()):
-            a = item[1]
-            self.amp = amp_now + ((a - amp_now) >> cfg["amp_shift"])
+            s = item[1]
+            self.ring_square = usat(square_now + ((s - square_now) >> cfg["amp_shift"]), 32)
+        if self.root_phase == 15:
+            self.amp = math.isqrt(self.root_radicand)
+            self.root_radicand = square_now
+            self.root_phase = 0
+        else:
+            self.root_phase += 1
         for item in by_kind.get("accumulate", ()):
             if not clear:
                 self.accumulate(c, item, cfg)
@@ -523,17 +547,15 @@ class CoreModel:
         modulation = cfg["modulation"]
         k, ring = slicer_stage2(modulation, stage1, thresholds)
         p = POINTS[(modulation, ring)][k]
-        self.schedule(c + 1, ("decision", base, mu, cos_v, sin_v, z_i, z_q, stage1[4], p,
-                              DIRECTION[k], GAIN[(modulation, ring)]))
+        self.schedule(c + 1, ("decision", base, mu, cos_v, sin_v, z_i, z_q, stage1[4], p, modulation))
 
     def decision(self, d, item, out, amp_now):
-        _, base, mu, cos_v, sin_v, z_i, z_q, m2, p, direction, gain = item
+        _, base, mu, cos_v, sin_v, z_i, z_q, m2, p, modulation = item
         out.dec = base
         q_i = (amp_now * p[0]) >> 13
         q_q = (amp_now * p[1]) >> 13
-        u = usat(max(0, (z_i * direction[0] + z_q * direction[1]) >> 13), 16)
-        a = usat((u * gain) >> 12, 16)
-        self.schedule(d + 3, ("amp", a))
+        s = usat((m2 * ENERGY_SCALE[modulation]) >> 14, 32)
+        self.schedule(d + 1, ("amp", s))
         ep = z_q * p[0] - z_i * p[1]
         self.schedule(d + 2, ("phase", ep))
         entry = (base, mu, cos_v, sin_v, q_i, q_q, m2)

@@ -12,12 +12,9 @@ module amp_tracker
   input  logic               clear,
   input  logic        [15:0] amp_init,
   input  logic        [3:0]  amp_shift,
+  input  logic        [1:0]  modulation,
   input  logic               in_valid,
-  input  logic        [1:0]  in_ring,
-  input  logic signed [15:0] z_i,
-  input  logic signed [15:0] z_q,
-  input  logic signed [13:0] direction_i,
-  input  logic signed [13:0] direction_q,
+  input  logic        [30:0] in_m2,
   output logic        [15:0] amp,
   output logic        [33:0] threshold_apsk16,
   output logic        [33:0] threshold_apsk32_inner,
@@ -25,24 +22,26 @@ module amp_tracker
 );
 
   logic               load_pending;
-  logic        [2:0]  valid_pipe;
-  logic signed [29:0] product_i;
-  logic signed [29:0] product_q;
-  logic        [1:0]  ring_1;
-  logic        [1:0]  ring_2;
-  logic signed [30:0] projection;
-  logic signed [17:0] projection_scaled;
-  logic        [15:0] projection_limited;
-  logic        [15:0] radial;
-  logic        [30:0] gained_outer;
-  logic        [30:0] gained_apsk16_inner;
-  logic        [30:0] gained_apsk32_middle;
-  logic        [30:0] gained_apsk32_inner;
-  logic        [30:0] gained;
-  logic        [18:0] gained_scaled;
-  logic        [15:0] target;
-  logic signed [16:0] error;
-  logic signed [16:0] error_scaled;
+  logic               restart;
+  logic        [46:0] scaled [4];
+  logic        [32:0] scaled_limited;
+  logic        [31:0] sample;
+  logic               sample_valid;
+  logic        [31:0] init_square;
+  logic        [31:0] ring_square;
+  logic signed [32:0] square_error;
+  logic signed [32:0] square_step;
+  logic signed [33:0] square_sum;
+  logic        [3:0]  round_phase;
+  logic               round_end;
+  logic        [31:0] radicand;
+  logic        [1:0]  radicand_pair;
+  logic        [16:0] remainder;
+  logic        [15:0] root;
+  logic        [18:0] remainder_shifted;
+  logic        [17:0] subtrahend;
+  logic               root_bit;
+  logic        [16:0] remainder_next;
   logic        [27:0] bound_product_apsk16;
   logic        [27:0] bound_product_apsk32_inner;
   logic        [27:0] bound_product_apsk32_outer;
@@ -54,100 +53,15 @@ module amp_tracker
   logic signed [33:0] square_apsk32_outer;
   logic               amp_load;
   logic        [2:0]  amp_moved;
-  logic               projection_clock_enable;
-  logic               projection_clk;
-  logic               radial_clock_enable;
-  logic               radial_clk;
-  logic               target_clock_enable;
-  logic               target_clk;
+  logic               sample_clock_enable;
+  logic               sample_clk;
+  logic               square_load;
+  logic               square_clock_enable;
+  logic               square_clk;
   logic               amp_clock_enable;
   logic               amp_clk;
   logic               bound_clock_enable;
   logic               bound_clk;
-
-  // ==========================================================================
-  // Amplitude update
-  // ==========================================================================
-
-  // Stage clocks
-  // Each stage loads in the cycle in which its input holds a decision, and
-  // is read only behind the valid bits.
-  assign projection_clock_enable = in_valid | in_reset;
-  assign radial_clock_enable     = valid_pipe[0] | in_reset;
-  assign target_clock_enable     = valid_pipe[1] | in_reset;
-
-  clock_gate u_projection_gate (
-    .clk         (clk),
-    .enable      (projection_clock_enable),
-    .scan_enable (scan_en),
-    .clk_gated   (projection_clk)
-  );
-
-  clock_gate u_radial_gate (
-    .clk         (clk),
-    .enable      (radial_clock_enable),
-    .scan_enable (scan_en),
-    .clk_gated   (radial_clk)
-  );
-
-  clock_gate u_target_gate (
-    .clk         (clk),
-    .enable      (target_clock_enable),
-    .scan_enable (scan_en),
-    .clk_gated   (target_clk)
-  );
-
-  // Projection on the decided direction
-  always_ff @(posedge projection_clk) begin
-    product_i <= z_i * direction_i;
-    product_q <= z_q * direction_q;
-    ring_1    <= in_ring;
-  end
-
-  assign projection        = 31'(product_i) + 31'(product_q);
-  assign projection_scaled = 18'(projection >>> 13);
-  assign projection_limited = projection_scaled[17] ? 16'd0 :
-                              (projection_scaled[16] ? 16'hFFFF : projection_scaled[15:0]);
-
-  always_ff @(posedge radial_clk) begin
-    radial <= projection_limited;
-    ring_2 <= ring_1;
-  end
-
-  // Ring gain, products by each constant in parallel
-  assign gained_outer         = 31'(radial) * 31'(RING_GAIN[RING_OUTER]);
-  assign gained_apsk16_inner  = 31'(radial) * 31'(RING_GAIN[RING_APSK16_INNER]);
-  assign gained_apsk32_middle = 31'(radial) * 31'(RING_GAIN[RING_APSK32_MIDDLE]);
-  assign gained_apsk32_inner  = 31'(radial) * 31'(RING_GAIN[RING_APSK32_INNER]);
-
-  always_comb begin
-    case (ring_2)
-      RING_OUTER:         gained = gained_outer;
-      RING_APSK16_INNER:  gained = gained_apsk16_inner;
-      RING_APSK32_MIDDLE: gained = gained_apsk32_middle;
-      default:            gained = gained_apsk32_inner;
-    endcase
-  end
-
-  assign gained_scaled = 19'(gained >> 12);
-
-  always_ff @(posedge target_clk) begin
-    target <= (gained_scaled > 19'd65535) ? 16'hFFFF : 16'(gained_scaled);
-  end
-
-  // First-order tracking
-  assign error        = signed'({1'b0, target}) - signed'({1'b0, amp});
-  assign error_scaled = error >>> amp_shift;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_pipe <= '0;
-    end else if (clear) begin
-      valid_pipe <= '0;
-    end else begin
-      valid_pipe <= {valid_pipe[1:0], in_valid};
-    end
-  end
 
   // A reset is followed by one clear cycle, so that amp takes the
   // programmed start value even when the receiver stays enabled.
@@ -159,9 +73,107 @@ module amp_tracker
     end
   end
 
-  // The update keeps its own condition, because the gate also opens in the
-  // first cycle after reset.
-  assign amp_load         = clear | load_pending | valid_pipe[2];
+  assign restart     = clear | load_pending;
+  assign init_square = amp_init * amp_init;
+
+  // ==========================================================================
+  // Outer-ring square from the symbol energy
+  // ==========================================================================
+
+  // Energy scaled by the constellation's outer square over its mean energy
+  for (genvar k = 0; k < 4; k++) begin : g_scale
+    assign scaled[k] = 47'(in_m2) * 47'(ENERGY_SCALE[k]);
+  end
+
+  assign scaled_limited = 33'(scaled[modulation] >> 14);
+
+  assign sample_clock_enable = in_valid | in_reset;
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample <= scaled_limited[32] ? 32'hFFFF_FFFF : scaled_limited[31:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+    end else if (clear) begin
+      sample_valid <= 1'b0;
+    end else begin
+      sample_valid <= in_valid;
+    end
+  end
+
+  // First-order average
+  // The sum lies between the old square and the sample, so it never leaves
+  // the 32-bit range. The limit only guards the arithmetic.
+  assign square_error = signed'({1'b0, sample}) - signed'({1'b0, ring_square});
+  assign square_step  = square_error >>> amp_shift;
+  assign square_sum   = signed'({2'b0, ring_square}) + 34'(square_step);
+
+  assign square_load         = restart | sample_valid;
+  assign square_clock_enable = square_load | in_reset;
+
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (square_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_square <= '0;
+    end else if (restart) begin
+      ring_square <= init_square;
+    end else if (sample_valid) begin
+      ring_square <= square_sum[33] ? 32'd0 : (square_sum[32] ? 32'hFFFF_FFFF : square_sum[31:0]);
+    end
+  end
+
+  // ==========================================================================
+  // Square root, one bit per cycle in rounds of 16 cycles
+  // ==========================================================================
+
+  // A clear starts a round with the square of the start value, so the first
+  // round after it gives amp = AMP_CTRL.INIT again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_phase <= '0;
+    end else if (restart) begin
+      round_phase <= '0;
+    end else begin
+      round_phase <= round_phase + 4'd1;
+    end
+  end
+
+  assign round_end = (round_phase == 4'd15);
+
+  // Restoring step on the next two radicand bits
+  assign radicand_pair     = radicand[5'(30 - 2 * round_phase) +: 2];
+  assign remainder_shifted = {remainder, radicand_pair};
+  assign subtrahend        = {root, 2'b01};
+  assign root_bit          = remainder_shifted >= 19'(subtrahend);
+  assign remainder_next    = root_bit ? 17'(remainder_shifted - 19'(subtrahend)) : 17'(remainder_shifted);
+
+  always_ff @(posedge clk) begin
+    if (restart || round_end) begin
+      remainder <= '0;
+      root      <= '0;
+    end else begin
+      remainder <= remainder_next;
+      root      <= {root[14:0], root_bit};
+    end
+  end
+
+  // amp and the next radicand load together at the end of a round
+  assign amp_load         = restart | round_end;
   assign amp_clock_enable = amp_load | in_reset;
 
   clock_gate u_amp_gate (
@@ -173,11 +185,14 @@ module amp_tracker
 
   always_ff @(posedge amp_clk or negedge rst_n) begin
     if (!rst_n) begin
-      amp <= '0;
-    end else if (clear || load_pending) begin
-      amp <= amp_init;
-    end else if (valid_pipe[2]) begin
-      amp <= 16'(signed'({1'b0, amp}) + error_scaled);
+      amp      <= '0;
+      radicand <= '0;
+    end else if (restart) begin
+      amp      <= amp_init;
+      radicand <= init_square;
+    end else if (round_end) begin
+      amp      <= {root[14:0], root_bit};
+      radicand <= ring_square;
     end
   end
 

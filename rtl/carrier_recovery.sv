@@ -47,11 +47,8 @@ module carrier_recovery (
   logic signed        [15:0] rotated_i;
   logic signed        [15:0] rotated_q;
   logic                      decision_valid;
-  logic               [1:0]  decision_ring;
   logic signed        [13:0] point_i;
   logic signed        [13:0] point_q;
-  logic signed        [13:0] direction_i;
-  logic signed        [13:0] direction_q;
   logic signed        [15:0] decision_z_i;
   logic signed        [15:0] decision_z_q;
   logic               [30:0] decision_m2;
@@ -177,11 +174,8 @@ module carrier_recovery (
     .entry_valid            (entry_valid),
     .fold_valid             (fold_valid),
     .out_valid              (decision_valid),
-    .out_ring               (decision_ring),
     .point_i                (point_i),
     .point_q                (point_q),
-    .direction_i            (direction_i),
-    .direction_q            (direction_q),
     .z_i                    (decision_z_i),
     .z_q                    (decision_z_q),
     .m2                     (decision_m2)
@@ -195,12 +189,9 @@ module carrier_recovery (
     .clear                  (clear),
     .amp_init               (amp_init),
     .amp_shift              (amp_shift),
+    .modulation             (modulation),
     .in_valid               (decision_valid),
-    .in_ring                (decision_ring),
-    .z_i                    (decision_z_i),
-    .z_q                    (decision_z_q),
-    .direction_i            (direction_i),
-    .direction_q            (direction_q),
+    .in_m2                  (decision_m2),
     .amp                    (amp),
     .threshold_apsk16       (threshold_apsk16),
     .threshold_apsk32_inner (threshold_apsk32_inner),

@@ -20,11 +20,8 @@ module slicer
   output logic               entry_valid,
   output logic               fold_valid,
   output logic               out_valid,
-  output logic        [1:0]  out_ring,
   output logic signed [13:0] point_i,
   output logic signed [13:0] point_q,
-  output logic signed [13:0] direction_i,
-  output logic signed [13:0] direction_q,
   output logic signed [15:0] z_i,
   output logic signed [15:0] z_q,
   output logic        [30:0] m2
@@ -63,8 +60,6 @@ module slicer
   // Stage 2
   logic        [12:0] quadrant_i [4][16];
   logic        [12:0] quadrant_q [4][16];
-  logic        [12:0] direction_quadrant_i [16];
-  logic        [12:0] direction_quadrant_q [16];
   logic               beyond_apsk16;
   logic               beyond_apsk32_inner;
   logic               beyond_apsk32_outer;
@@ -76,8 +71,6 @@ module slicer
   logic        [1:0]  inner_ring;
   logic        [12:0] point_abs_i;
   logic        [12:0] point_abs_q;
-  logic        [12:0] direction_abs_i;
-  logic        [12:0] direction_abs_q;
 
   // ==========================================================================
   // Stage clocks
@@ -175,8 +168,6 @@ module slicer
       assign quadrant_i[r][a] = (a < 13) ? UNIT_I[r][a][12:0] : 13'd0;
       assign quadrant_q[r][a] = (a < 13) ? UNIT_Q[r][a][12:0] : 13'd0;
     end
-    assign direction_quadrant_i[a] = (a < 13) ? DIRECTION_I[a][12:0] : 13'd0;
-    assign direction_quadrant_q[a] = (a < 13) ? DIRECTION_Q[a][12:0] : 13'd0;
   end
 
   // Ring against the amplitude thresholds
@@ -219,22 +210,16 @@ module slicer
   always_comb begin
     case (ring)
       RING_OUTER: begin
-        point_abs_i     = quadrant_i[RING_OUTER][outer_angle];
-        point_abs_q     = quadrant_q[RING_OUTER][outer_angle];
-        direction_abs_i = direction_quadrant_i[outer_angle];
-        direction_abs_q = direction_quadrant_q[outer_angle];
+        point_abs_i = quadrant_i[RING_OUTER][outer_angle];
+        point_abs_q = quadrant_q[RING_OUTER][outer_angle];
       end
       RING_APSK32_MIDDLE: begin
-        point_abs_i     = quadrant_i[RING_APSK32_MIDDLE][middle_angle];
-        point_abs_q     = quadrant_q[RING_APSK32_MIDDLE][middle_angle];
-        direction_abs_i = direction_quadrant_i[middle_angle];
-        direction_abs_q = direction_quadrant_q[middle_angle];
+        point_abs_i = quadrant_i[RING_APSK32_MIDDLE][middle_angle];
+        point_abs_q = quadrant_q[RING_APSK32_MIDDLE][middle_angle];
       end
       default: begin
-        point_abs_i     = quadrant_i[inner_ring][6];
-        point_abs_q     = quadrant_q[inner_ring][6];
-        direction_abs_i = direction_quadrant_i[6];
-        direction_abs_q = direction_quadrant_q[6];
+        point_abs_i = quadrant_i[inner_ring][6];
+        point_abs_q = quadrant_q[inner_ring][6];
       end
     endcase
   end
@@ -250,14 +235,11 @@ module slicer
   end
 
   always_ff @(posedge point_clk) begin
-    out_ring    <= ring;
-    point_i     <= apply_sign(point_abs_i, fold_i[15]);
-    point_q     <= apply_sign(point_abs_q, fold_q[15]);
-    direction_i <= apply_sign(direction_abs_i, fold_i[15]);
-    direction_q <= apply_sign(direction_abs_q, fold_q[15]);
-    z_i         <= fold_i;
-    z_q         <= fold_q;
-    m2          <= fold_m2;
+    point_i <= apply_sign(point_abs_i, fold_i[15]);
+    point_q <= apply_sign(point_abs_q, fold_q[15]);
+    z_i     <= fold_i;
+    z_q     <= fold_q;
+    m2      <= fold_m2;
   end
 
   // ==========================================================================

@@ -12,8 +12,8 @@ package trk_tables_pkg;
   localparam logic [1:0] RING_APSK32_MIDDLE   = 2'd2;
   localparam logic [1:0] RING_APSK32_INNER    = 2'd3;
 
-  // Amplitude gain G by ring code
-  localparam int RING_GAIN [4] = '{4096, 11264, 7601, 21586};
+  // Outer-ring square over mean symbol energy by modulation, Q14
+  localparam int ENERGY_SCALE [4] = '{16384, 16384, 20923, 26711};
 
   // Ring boundaries
   localparam int BOUNDARY_APSK16       = 2793;
@@ -103,22 +103,6 @@ package trk_tables_pkg;
            0,   -203,   -402,   -595,   -777,   -946,  -1099,  -1233,  -1346,  -1436,  -1501,  -1541,
        -1554,  -1541,  -1501,  -1436,  -1346,  -1233,  -1099,   -946,   -777,   -595,   -402,   -203
     }
-  };
-
-  // Directions D[K], I component
-  localparam logic signed [13:0] DIRECTION_I [48] = '{
-      8191,   8121,   7912,   7567,   7094,   6498,   5792,   4986,   4096,   3135,   2120,   1069,
-         0,  -1069,  -2120,  -3135,  -4096,  -4986,  -5792,  -6498,  -7094,  -7567,  -7912,  -8121,
-     -8191,  -8121,  -7912,  -7567,  -7094,  -6498,  -5792,  -4986,  -4096,  -3135,  -2120,  -1069,
-         0,   1069,   2120,   3135,   4096,   4986,   5792,   6498,   7094,   7567,   7912,   8121
-  };
-
-  // Directions D[K], Q component
-  localparam logic signed [13:0] DIRECTION_Q [48] = '{
-         0,   1069,   2120,   3135,   4096,   4986,   5792,   6498,   7094,   7567,   7912,   8121,
-      8191,   8121,   7912,   7567,   7094,   6498,   5792,   4986,   4096,   3135,   2120,   1069,
-         0,  -1069,  -2120,  -3135,  -4096,  -4986,  -5792,  -6498,  -7094,  -7567,  -7912,  -8121,
-     -8191,  -8121,  -7912,  -7567,  -7094,  -6498,  -5792,  -4986,  -4096,  -3135,  -2120,  -1069
   };
 
 endpackage

@@ -9,6 +9,7 @@ the exit code is 1 if they differ.
 """
 
 import argparse
+import fractions
 import math
 import pathlib
 import sys
@@ -16,12 +17,20 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 PACKAGE = ROOT / "rtl" / "trk_tables_pkg.sv"
 
-# Ring codes, radii and amplitude gains G
+# Ring codes and radii
 RINGS = [
-    ("RING_OUTER", 8191, 4096),
-    ("RING_APSK16_INNER", 2979, 11264),
-    ("RING_APSK32_MIDDLE", 4414, 7601),
-    ("RING_APSK32_INNER", 1554, 21586),
+    ("RING_OUTER", 8191),
+    ("RING_APSK16_INNER", 2979),
+    ("RING_APSK32_MIDDLE", 4414),
+    ("RING_APSK32_INNER", 1554),
+]
+
+# Points of each modulation as (ring code, angle indices)
+CONSTELLATIONS = [
+    [(0, [6 + 12 * j for j in range(4)])],
+    [(0, [6 * j for j in range(8)])],
+    [(1, [6 + 12 * j for j in range(4)]), (0, [2 + 4 * j for j in range(12)])],
+    [(3, [6 + 12 * j for j in range(4)]), (2, [2 + 4 * j for j in range(12)]), (0, [3 * j for j in range(16)])],
 ]
 
 # Ring boundaries t, in units of 1/4096 of the outer amplitude
@@ -83,6 +92,16 @@ def check_quadrants(points):
                 raise SystemExit(f"unit point {k} is not the mirror of {a1}")
 
 
+def energy_scales(points):
+    """Outer-ring square over the mean point energy, in Q14, by modulation."""
+    scales = []
+    for rings in CONSTELLATIONS:
+        energies = [x * x + y * y for code, angles in rings for x, y in (points[code][k] for k in angles)]
+        ratio = fractions.Fraction(16384 * 8191 ** 2 * len(energies), sum(energies))
+        scales.append(math.floor(ratio + fractions.Fraction(1, 2)))
+    return scales
+
+
 def format_list(values, per_line, indent):
     lines = []
     for start in range(0, len(values), per_line):
@@ -94,7 +113,7 @@ def format_list(values, per_line, indent):
 def render():
     quarter = sine_quarter()
     thresholds = angle_thresholds()
-    points = [[unit_point(radius, k) for k in range(ANGLE_COUNT)] for _, radius, _ in RINGS]
+    points = [[unit_point(radius, k) for k in range(ANGLE_COUNT)] for _, radius in RINGS]
     for ring in points:
         check_quadrants(ring)
 
@@ -108,12 +127,12 @@ def render():
     out.append("package trk_tables_pkg;")
     out.append("")
     out.append("  // Ring codes")
-    for code, (name, _, _) in enumerate(RINGS):
+    for code, (name, _) in enumerate(RINGS):
         out.append(f"  localparam logic [1:0] {name:<20} = 2'd{code};")
     out.append("")
-    out.append("  // Amplitude gain G by ring code")
-    gains = ", ".join(str(g) for _, _, g in RINGS)
-    out.append(f"  localparam int RING_GAIN [4] = '{{{gains}}};")
+    out.append("  // Outer-ring square over mean symbol energy by modulation, Q14")
+    scales = ", ".join(str(s) for s in energy_scales(points))
+    out.append(f"  localparam int ENERGY_SCALE [4] = '{{{scales}}};")
     out.append("")
     out.append("  // Ring boundaries")
     for name, value in BOUNDARIES:
@@ -135,13 +154,6 @@ def render():
             values = [p[index] for p in ring]
             rows.append("    '{\n" + format_list(values, 12, "      ") + "\n    }")
         out.append(",\n".join(rows))
-        out.append("  };")
-    for axis, index in (("I", 0), ("Q", 1)):
-        out.append("")
-        out.append(f"  // Directions D[K], {axis} component")
-        values = [p[index] for p in points[0]]
-        out.append(f"  localparam logic signed [13:0] DIRECTION_{axis} [{ANGLE_COUNT}] = '{{")
-        out.append(format_list(values, 12, "    "))
         out.append("  };")
     out.append("")
     out.append("endpackage")

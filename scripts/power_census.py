@@ -1094,7 +1094,7 @@ RTL_CONDITIONS = [
     ("timing_recovery", r"u_detector\.last_", "clear or symbol_valid"),
     ("timing_recovery", r"u_detector\.stored_mid_", "clear or mid_valid"),
     ("carrier_recovery", r"(theta|frequency)\[", "clear or phase_error_valid"),
-    ("carrier_recovery", r"u_amp\.amp\[", "clear, load_pending or valid_pipe[2]"),
+    ("carrier_recovery", r"u_amp\.amp\[", "clear, load_pending or round_end"),
     ("delay_line", r"window_[123]\[", "window_valid"),
     ("decision_queue", r"entries\[", "push_stored at write_pointer k, one net per entry"),
     ("correlator", r"^(corr_[iq]|power|count)\[", "clear or sum_valid"),

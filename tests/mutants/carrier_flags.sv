@@ -5,11 +5,11 @@
 // One carrier loop with every input free, and a flag beside each bank of
 // data registers. A flag is set while its bank may hold a value that differs
 // between the RTL and the mutant selected below. Control registers (valid
-// bits, load_pending, theta_moved, amp_moved) read no data register, so both
-// designs load every bank at the same edges, except the bank that the mutant
-// changes. A bank that both designs load takes the flags of what it reads,
-// and a bank that only one design loads is flagged. Unflagged registers are
-// equal in the two designs.
+// bits, load_pending, round_phase, theta_moved, amp_moved) read no data
+// register, so both designs load every bank at the same edges, except the
+// bank that the mutant changes. A bank that both designs load takes the flags
+// of what it reads, and a bank that only one design loads is flagged.
+// Unflagged registers are equal in the two designs.
 //
 // M7    slicer fold_clock_enable without in_reset
 // M110  derotator_clock_enable stuck at 1
@@ -64,9 +64,10 @@ module carrier_flags (
   logic slicer_entry_flag = 1'b0;
   logic fold_flag = 1'b0;
   logic point_flag = 1'b0;
-  logic projection_flag = 1'b0;
-  logic radial_flag = 1'b0;
-  logic target_flag = 1'b0;
+  logic sample_flag = 1'b0;
+  logic ring_square_flag = 1'b0;
+  logic radicand_flag = 1'b0;
+  logic root_flag = 1'b0;
   logic amp_flag = 1'b0;
   logic bound_flag = 1'b0;
   logic square_part_flag = 1'b0;
@@ -130,14 +131,30 @@ module carrier_flags (
   always_ff @(posedge u_carrier.u_slicer.point_clk) point_flag <= fold_flag || square_flag;
 
   // Amplitude tracker
-  always_ff @(posedge u_carrier.u_amp.projection_clk) projection_flag <= point_flag;
-  always_ff @(posedge u_carrier.u_amp.radial_clk) radial_flag <= projection_flag;
-  always_ff @(posedge u_carrier.u_amp.target_clk) target_flag <= radial_flag;
+  always_ff @(posedge u_carrier.u_amp.sample_clk) sample_flag <= point_flag;
+
+  always_ff @(posedge u_carrier.u_amp.square_clk or negedge rst_n) begin
+    if (!rst_n) ring_square_flag <= 1'b0;
+    else if (u_carrier.u_amp.restart) ring_square_flag <= 1'b0;
+    else if (u_carrier.u_amp.sample_valid) ring_square_flag <= ring_square_flag || sample_flag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (u_carrier.u_amp.restart || u_carrier.u_amp.round_end) root_flag <= 1'b0;
+    else root_flag <= root_flag || radicand_flag;
+  end
 
   always_ff @(posedge u_carrier.u_amp.amp_clk or negedge rst_n) begin
-    if (!rst_n) amp_flag <= 1'b0;
-    else if (clear || u_carrier.u_amp.load_pending) amp_flag <= 1'b0;
-    else if (u_carrier.u_amp.valid_pipe[2]) amp_flag <= amp_flag || target_flag;
+    if (!rst_n) begin
+      amp_flag      <= 1'b0;
+      radicand_flag <= 1'b0;
+    end else if (u_carrier.u_amp.restart) begin
+      amp_flag      <= 1'b0;
+      radicand_flag <= 1'b0;
+    end else if (u_carrier.u_amp.round_end) begin
+      amp_flag      <= root_flag || radicand_flag;
+      radicand_flag <= ring_square_flag;
+    end
   end
 
   always_ff @(posedge u_carrier.u_amp.bound_clk) bound_flag <= amp_flag;
@@ -178,7 +195,8 @@ module carrier_flags (
 
   always_comb begin
     if (!started) assume (!rst_n);
-    assert (!loop_flag && !table_flag && !amp_flag && !bound_flag && !square_part_flag && !square_flag);
+    assert (!loop_flag && !table_flag && !ring_square_flag && !radicand_flag && !root_flag && !amp_flag &&
+            !bound_flag && !square_part_flag && !square_flag);
 `ifdef ALWAYS
     assert (!entry_flag);
 `else

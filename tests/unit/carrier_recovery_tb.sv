@@ -20,8 +20,8 @@ module carrier_recovery_tb;
 
   typedef struct {
     int     cycle;
-    longint amp;
-  } amp_entry_t;
+    longint square;
+  } square_entry_t;
 
   typedef struct {
     longint base;
@@ -59,7 +59,9 @@ module carrier_recovery_tb;
 
   int                 cycle;
   nco_entry_t         nco_log [$];
-  amp_entry_t         amp_log [$];
+  square_entry_t      square_log [$];
+  int                 last_clear;
+  longint             clear_init;
   entry_t             expected_entry [int];
   longint             expected_probe [int];
   int                 errors;
@@ -142,13 +144,24 @@ module carrier_recovery_tb;
     endcase
   endfunction
 
-  function automatic longint gain(input int ring);
-    case (ring)
-      0:       return 4096;
-      1:       return 11264;
-      2:       return 7601;
-      default: return 21586;
+  function automatic longint energy_scale(input int mode);
+    case (mode)
+      2:       return 20923;
+      3:       return 26711;
+      default: return 16384;
     endcase
+  endfunction
+
+  function automatic longint root_of(input longint value);
+    longint root;
+    root = longint'($sqrt(real'(value)));
+    while (root * root > value) begin
+      root--;
+    end
+    while ((root + 1) * (root + 1) <= value) begin
+      root++;
+    end
+    return root;
   endfunction
 
   function automatic longint unit_i(input int r, input int k);
@@ -221,20 +234,33 @@ module carrier_recovery_tb;
     return found;
   endfunction
 
-  function automatic longint amp_at(input int at);
+  function automatic longint square_at(input int at);
     longint found;
-    found = amp_log[0].amp;
-    foreach (amp_log[i]) begin
-      if (amp_log[i].cycle <= at) begin
-        found = amp_log[i].amp;
+    found = square_log[0].square;
+    foreach (square_log[i]) begin
+      if (square_log[i].cycle <= at) begin
+        found = square_log[i].square;
       end
     end
     return found;
   endfunction
 
+  // Rounds of 16 cycles from the last clear x. The round ending in cycle
+  // x + 16k loads amp from the square of cycle x + 16(k - 1), and the first
+  // two rounds give INIT.
+  function automatic longint amp_at(input int at);
+    int round;
+    round = (at - last_clear - 1) / 16;
+    if (at <= last_clear || round < 2) begin
+      return clear_init;
+    end
+    return root_of(square_at(last_clear + 16 * (round - 1)));
+  endfunction
+
   // One symbol entering the derotator in cycle t, by the timeline of the
   // loop: table of cycle t from theta of t - 1, thresholds of t + 3 from amp
-  // of t, q from amp of t + 4, theta and f new from t + 7, amp from t + 8.
+  // of t, q from amp of t + 4, theta and f new from t + 7, the outer-ring
+  // square from t + 6.
   task automatic model_symbol(input int t, input longint yi, input longint yq, input longint mu,
                               input longint base);
     nco_entry_t now;
@@ -248,13 +274,10 @@ module carrier_recovery_tb;
     longint     m2;
     longint     pi_;
     longint     pq;
-    longint     di;
-    longint     dq;
     longint     amp_q;
     longint     ep;
-    longint     amp_last;
-    longint     radial;
-    longint     target;
+    longint     square_last;
+    longint     sample;
     entry_t     entry;
     int         a;
 
@@ -262,8 +285,8 @@ module carrier_recovery_tb;
     while (nco_log.size() > 1 && nco_log[1].cycle <= t - 1) begin
       void'(nco_log.pop_front());
     end
-    while (amp_log.size() > 1 && amp_log[1].cycle <= t) begin
-      void'(amp_log.pop_front());
+    while (square_log.size() > 1 && square_log[1].cycle <= t - 40) begin
+      void'(square_log.pop_front());
     end
 
     now = nco_at(t - 1);
@@ -277,8 +300,6 @@ module carrier_recovery_tb;
     ring_count[ring]++;
     pi_ = unit_i(radius(ring), angle);
     pq  = unit_q(radius(ring), angle);
-    di  = unit_i(8191, angle);
-    dq  = unit_q(8191, angle);
 
     amp_q           = amp_at(t + 4);
     entry.base      = base;
@@ -302,20 +323,21 @@ module carrier_recovery_tb;
     end
     nco_log.push_back(last);
 
-    // Amplitude tracker
-    radial   = (zi * di + zq * dq) >>> 13;
-    radial   = (radial < 0) ? 0 : ((radial > 65535) ? 65535 : radial);
-    target   = (radial * gain(ring)) >>> 12;
-    target   = (target > 65535) ? 65535 : target;
-    amp_last = amp_log[$].amp;
-    amp_log.push_back('{cycle: t + 8, amp: amp_last + ((target - amp_last) >>> int'(amp_shift))});
+    // Outer-ring square
+    sample      = (m2 * energy_scale(int'(modulation))) >>> 14;
+    sample      = (sample > 64'hFFFF_FFFF) ? 64'hFFFF_FFFF : sample;
+    square_last = square_log[$].square;
+    square_log.push_back('{cycle: t + 6, square: square_last + ((sample - square_last) >>> int'(amp_shift))});
   endtask
 
-  // Clear in cycle x: zero phase and frequency, amp from INIT, from x + 1.
+  // Clear in cycle x: zero phase and frequency, amp from INIT and the square
+  // from INIT squared, from x + 1.
   // The bench lets the pipeline drain first, so the logs stay in order.
   task automatic model_clear(input int x);
     nco_log.push_back('{cycle: x + 1, theta: 0, frequency: 0});
-    amp_log.push_back('{cycle: x + 1, amp: longint'(amp_init)});
+    square_log.push_back('{cycle: x + 1, square: longint'(amp_init) * longint'(amp_init)});
+    last_clear = x;
+    clear_init = longint'(amp_init);
   endtask
 
   // ==========================================================================

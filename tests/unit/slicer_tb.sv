@@ -21,8 +21,6 @@ module slicer_tb;
     int     ring;
     longint p_i;
     longint p_q;
-    longint d_i;
-    longint d_q;
     longint m2;
   } decision_t;
 
@@ -37,11 +35,8 @@ module slicer_tb;
   logic        [33:0] threshold_apsk32_inner;
   logic        [33:0] threshold_apsk32_outer;
   logic               out_valid;
-  logic        [1:0]  out_ring;
   logic signed [13:0] point_i;
   logic signed [13:0] point_q;
-  logic signed [13:0] direction_i;
-  logic signed [13:0] direction_q;
   logic signed [15:0] z_i;
   logic signed [15:0] z_q;
   logic        [30:0] m2;
@@ -72,11 +67,8 @@ module slicer_tb;
     .threshold_apsk32_inner (threshold_apsk32_inner),
     .threshold_apsk32_outer (threshold_apsk32_outer),
     .out_valid              (out_valid),
-    .out_ring               (out_ring),
     .point_i                (point_i),
     .point_q                (point_q),
-    .direction_i            (direction_i),
-    .direction_q            (direction_q),
     .z_i                    (z_i),
     .z_q                    (z_q),
     .m2                     (m2)
@@ -166,8 +158,6 @@ module slicer_tb;
 
     result.p_i = unit_i(radius(result.ring), angle);
     result.p_q = unit_q(radius(result.ring), angle);
-    result.d_i = unit_i(8191, angle);
-    result.d_q = unit_q(8191, angle);
     return result;
   endfunction
 
@@ -286,16 +276,13 @@ module slicer_tb;
         sample = history[history.size() - LATENCY];
         if (sample.valid) begin
           due = expected.pop_front();
-          if (!out_valid || int'(out_ring) != due.ring || longint'(point_i) != due.p_i ||
-              longint'(point_q) != due.p_q || longint'(direction_i) != due.d_i ||
-              longint'(direction_q) != due.d_q || longint'(m2) != due.m2 ||
-              longint'(z_i) != sample.z_i || longint'(z_q) != sample.z_q) begin
+          if (!out_valid || longint'(point_i) != due.p_i || longint'(point_q) != due.p_q ||
+              longint'(m2) != due.m2 || longint'(z_i) != sample.z_i || longint'(z_q) != sample.z_q) begin
             errors++;
             if (errors <= 10) begin
-              $display("ERROR cycle %0d z (%0d,%0d) mod %0d: ring %0d p (%0d,%0d) d (%0d,%0d) m2 %0d, expected ring %0d p (%0d,%0d) d (%0d,%0d) m2 %0d",
-                       cycle, sample.z_i, sample.z_q, modulation, out_ring, point_i, point_q,
-                       direction_i, direction_q, m2, due.ring, due.p_i, due.p_q, due.d_i, due.d_q,
-                       due.m2);
+              $display("ERROR cycle %0d z (%0d,%0d) mod %0d: p (%0d,%0d) m2 %0d, expected ring %0d p (%0d,%0d) m2 %0d",
+                       cycle, sample.z_i, sample.z_q, modulation, point_i, point_q, m2, due.ring,
+                       due.p_i, due.p_q, due.m2);
             end
           end
           decisions++;
