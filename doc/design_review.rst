@@ -115,7 +115,7 @@ outcome in this design are listed below.
    * - R1
      - A framing error drops a sample without a gap flag, so at skew 1,000 half an integration is correlated half a symbol early.
      - high
-     - The gap flag is set on the first word written after any dropped sample, framing errors included.
+     - The gap flag is set on the first word written after any dropped sample, framing errors included. After a gap word no decision is marked until ``SETTLE_DECISIONS`` decisions have left the slicer, by which time the loops have settled.
      - top bench ``test=skew1000``
    * - R2
      - A skew write in traffic skips the window base that the head waits for; the queue stays out of step until a reset.

@@ -59,6 +59,7 @@ Parameter                 Value   Meaning
 ``LAG``                   16      delay-line read lag, samples
 ``QUEUE_DEPTH``           16      decision queue entries
 ``FILL_MARGIN``           48      fill count above the skew before correlation
+``SETTLE_DECISIONS``      16384   decisions after a gap word before correlation
 ========================  ======  ==============================================
 
 2. Clocks and modes
@@ -480,17 +481,30 @@ of the queue is compared with ``b`` as a 16-bit signed difference
 At most one decision fires or is discarded per cycle. The skew changes only
 the read address, so the tags stay in sequence after a skew write.
 
-4.8 Fill counter
-----------------
+4.8 Fill and settle counters
+----------------------------
 
 The fill counter counts difference samples written since the last clear and
-saturates at 2047. A word with the gap flag clears it in the word's cycle 0.
-A fired decision is marked for accumulation when the fill count in its firing
-cycle is at least ``SKEW + FILL_MARGIN``. A clear happens on reset, while the
-core's copy of ``CTRL.ENABLE`` is 0, on a word with the gap flag, and in the
-two core cycles of the restart pulse that follows a write to ``CTRL``,
-``SKEW``, ``INT_LEN`` or a coefficient (section 2). A clear also zeroes the correlator and discards every decision in
-the alignment and correlation pipeline, so every integration uses one setting.
+saturates at 2047. A clear happens on reset, while the core's copy of
+``CTRL.ENABLE`` is 0, on a word with the gap flag in the word's cycle 0, and
+in the two core cycles of the restart pulse that follows a write to ``CTRL``,
+``SKEW``, ``INT_LEN`` or a coefficient (section 2). A clear also zeroes the
+correlator and discards every decision in the alignment and correlation
+pipeline, so every integration uses one setting.
+
+The settle counter counts decisions leaving the slicer and saturates at
+``SETTLE_DECISIONS``. A word with the gap flag clears it in the word's cycle
+0. Reset and a disable set it to ``SETTLE_DECISIONS``, and a restart leaves it
+as it is. A fired decision is marked for accumulation when, in its firing
+cycle, the fill count is at least ``SKEW + FILL_MARGIN`` and the settle count
+is ``SETTLE_DECISIONS``.
+
+A dropped sample moves the sum channel by one sample against the loops, half
+a symbol at 2 samples per symbol, which is the null of the Gardner detector.
+With the reset loop gains the loops decide every symbol correctly again within
+2,000 symbols of the gap word, and bring the timing error back within 0.1
+sample within 4,600. ``SETTLE_DECISIONS`` is the next power of two above twice
+that, so no result takes a decision made while the loops recover.
 
 4.9 Alignment of the difference channel
 ---------------------------------------
@@ -558,8 +572,8 @@ bit after the matched filter is 0, the sample index restarts at 0, ``r`` and
 ``k`` are 0, the timing window registers, the stored symbol and mid-point,
 ``integ`` and ``v`` are 0, ``theta`` and ``f`` are 0, ``amp`` holds
 ``AMP_CTRL.INIT``, ``S`` holds its square and the round counter of the square
-root is 0 (section 4.5), the decision queue is empty, and the fill counter and
-correlator are zero. The matched-filter tap lines keep shifting on every valid
+root is 0 (section 4.5), the decision queue is empty, the fill counter and
+correlator are zero and the settle counter holds ``SETTLE_DECISIONS``. The matched-filter tap lines keep shifting on every valid
 word and are cleared only by reset. A result already in the normalizer or the
 result stream is still delivered, so a disable never breaks the stream
 handshake.

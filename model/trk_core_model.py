@@ -10,6 +10,7 @@ MF_TAPS = 9
 LAG = 16
 QUEUE_DEPTH = 16
 FILL_MARGIN = 48
+SETTLE_DECISIONS = 16384
 SKEW_MAX = 1000
 
 # Interpolant step limits, 0.5 to 2.5 samples. The upper limit follows the
@@ -261,6 +262,7 @@ class CoreModel:
         self.epoch = 0
         self.window = [None, None, None]
         self.fill = 0
+        self.settle = SETTLE_DECISIONS
         self.corr_i = 0
         self.corr_q = 0
         self.power = 0
@@ -283,8 +285,11 @@ class CoreModel:
     def status(self, cfg):
         if self.registered is not None:
             cfg = self.registered[0]
-        filled = 1 if self.fill >= cfg["skew"] + self.fill_margin else 0
+        filled = 1 if self.marking(cfg) else 0
         return filled | (self.zero_power << 1) | (self.stream_valid << 2) | (self.slot_valid << 3)
+
+    def marking(self, cfg):
+        return self.fill >= cfg["skew"] + self.fill_margin and self.settle >= SETTLE_DECISIONS
 
     # ------------------------------------------------------------------
     # One core cycle: inputs during the cycle, registers updated at its end
@@ -382,7 +387,7 @@ class CoreModel:
         amp_now = self.amp
         theta_now = self.theta
         v_now = self.v
-        fill_now = self.fill
+        marking_now = self.marking(cfg)
         self.amp_history.append(amp_now)
         amp_old = self.amp_history[0]
         thresholds = tuple(((amp_old * t) >> 12) ** 2 for t in RING_T)
@@ -411,7 +416,7 @@ class CoreModel:
         for item in by_kind.get("queue", ()):
             self.queue_push(c, item)
         for item in by_kind.get("window", ()):
-            self.window_cycle(c, item, cfg, fill_now)
+            self.window_cycle(c, item, marking_now)
         for item in by_kind.get("phase", ()):
             ep = item[1]
             self.theta = (theta_now + self.f + (ep >> cfg["carrier_kp"])) % (1 << 24)
@@ -436,6 +441,12 @@ class CoreModel:
 
         if in_valid:
             self.mf_input(c, in_word)
+
+        # Decisions since the last gap word
+        if gap:
+            self.settle = 0
+        elif by_kind.get("decision"):
+            self.settle = min(self.settle + 1, SETTLE_DECISIONS)
 
         if clear:
             self.fill = 0
@@ -576,7 +587,7 @@ class CoreModel:
     def visible_queue(self, c):
         return [entry for when, entry in self.queue if when <= c]
 
-    def window_cycle(self, y, item, cfg, fill_now):
+    def window_cycle(self, y, item, marking_now):
         word, tag = item[1], item[2]
         w3, w2, w1 = self.window
         self.window = [w2, w1, word]
@@ -591,7 +602,7 @@ class CoreModel:
         if delta < 0:
             self.align_drops = min(self.align_drops + 1, 0xFFFF)
             return
-        if fill_now < cfg["skew"] + self.fill_margin:
+        if not marking_now:
             return
         window = (w3, w2, w1, word)
         for sample in window:

@@ -45,6 +45,9 @@ module trk_core (
   output logic signed [13:0]                   probe_queue_sin
 );
 
+  // Decisions counted after a gap word, a power of two
+  localparam int SETTLE_BITS = $clog2(trk_pkg::SETTLE_DECISIONS) + 1;
+
   logic                                 core_active;
   logic                                 in_reset;
   logic                                 core_enable;
@@ -92,6 +95,13 @@ module trk_core (
   logic signed [23:0] x_next_q;
   logic signed [23:0] x_next2_q;
   logic               filled;
+  logic               gap_word;
+  logic        [SETTLE_BITS-1:0] settle_count;
+  logic               settled;
+  logic               settle_load;
+  logic               settle_clock_enable;
+  logic               settle_clk;
+  logic               marking;
   logic               fire;
   logic        [9:0]  head_mu;
   logic signed [13:0] head_cos;
@@ -158,7 +168,8 @@ module trk_core (
   // is disabled. The fill counter and the correlator also clear on a gap word
   // and for the two core cycles of a restart.
   assign unit_clear = !core_enable;
-  assign fill_clear = !core_enable || (in_valid && in_word[40]) || core_restart;
+  assign gap_word   = in_valid && in_word[40];
+  assign fill_clear = !core_enable || gap_word || core_restart;
 
   // Samples received, whatever the enable
   always_ff @(posedge clk or negedge rst_n) begin
@@ -262,6 +273,36 @@ module trk_core (
     .filled       (filled)
   );
 
+  // Decisions since the last gap word
+  // A dropped sample moves the sum channel against the loops, so decisions
+  // are marked again only after the counter saturates. A disable or reset
+  // leaves it saturated, and a restart leaves it as it is.
+  assign settled     = settle_count[SETTLE_BITS-1];
+  assign settle_load = unit_clear || gap_word || (probe_dec_valid && !settled);
+
+  assign settle_clock_enable = settle_load || in_reset;
+
+  clock_gate u_settle_gate (
+    .clk         (clk),
+    .enable      (settle_clock_enable),
+    .scan_enable (scan_en),
+    .clk_gated   (settle_clk)
+  );
+
+  always_ff @(posedge settle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= SETTLE_BITS'(trk_pkg::SETTLE_DECISIONS);
+    end else if (unit_clear) begin
+      settle_count <= SETTLE_BITS'(trk_pkg::SETTLE_DECISIONS);
+    end else if (gap_word) begin
+      settle_count <= '0;
+    end else if (probe_dec_valid && !settled) begin
+      settle_count <= settle_count + SETTLE_BITS'(1);
+    end
+  end
+
+  assign marking = filled && settled;
+
   decision_queue u_decision_queue (
     .clk          (clk),
     .scan_en      (scan_en),
@@ -295,7 +336,7 @@ module trk_core (
     .rst_n     (rst_n),
     .clear     (fill_clear),
     .fire      (fire),
-    .mark      (filled),
+    .mark      (marking),
     .mu        (head_mu),
     .cos_value (head_cos),
     .sin_value (head_sin),
@@ -376,7 +417,7 @@ module trk_core (
   assign result_q = error_q;
 
   // Status and probes
-  assign status_filled     = filled;
+  assign status_filled     = marking;
   assign status_offered    = err_tvalid;
   assign probe_sym_valid   = sym_valid;
   assign probe_sym_base    = sym_base;

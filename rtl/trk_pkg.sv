@@ -9,6 +9,7 @@ package trk_pkg;
   localparam int LAG         = 16;
   localparam int QUEUE_DEPTH = 16;
   localparam int FILL_MARGIN = 48;
+  localparam int SETTLE_DECISIONS = 16384;
 
   // Register limits
   localparam int SKEW_MAX    = 1000;
