@@ -455,7 +455,7 @@ class CoreModel:
             self.power = 0
             self.count = 0
             self.epoch += 1
-            for later in range(c + 1, c + 8):
+            for later in range(c + 1, c + 9):
                 items_later = self.events.get(later)
                 if items_later:
                     self.events[later] = [item for item in items_later if item[0] != "accumulate"]
