@@ -87,7 +87,7 @@ ci-signoff-function:
 	@$(call signoff_verdict,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants,signoff_function,$(SIGNOFF_CONFIG_75))
 
 # The grade's bench runs the same runs on cases that differ from the locked
-# ones in their time fields, and in four cases in results after one lane
+# ones in their time fields, and in eight cases in results after one lane
 # (the comparison steps). The full sign-off run of the grade runs coverage
 # and mutants; CI leaves them to the specification's grade for its time.
 ci-signoff-function-80:

@@ -55,6 +55,8 @@
       "+test=workload",
       "+test=32apsk_3sps +then=zero_waiting",
       "+test=8psk_4sps +then=zero_offered",
+      "+test=apsk16_fade +then=apsk16_weak",
+      "+test=apsk32_fade",
       "+test=limits +then=idle_cfg",
       "+test=qpsk_level +then=zero_idle",
       "+test=reset_cfg",
@@ -63,6 +65,7 @@
       "+test=reset_rx",
       "+test=skew1000 +then=idle_both",
       "+test=skew_write +then=zero_taken",
+      "+test=slip_skew1000 +then=slip_skew0",
       "+test=stream +then=error_stream"
     ]
   },

@@ -4,15 +4,18 @@
 # ============================================================================
 
 import argparse
+import cmath
+import math
 import multiprocessing
 import os
+import random
 import re
 import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from stimulus import make_samples, mf_coefficients, mf_gain, pack_word
+from stimulus import make_samples, mf_coefficients, mf_gain, pack_word, rrc
 from trk_core_model import MF_TAPS, signed
 from trk_cases import (CoreCase, TopCase, mid, error_events, CORE, CFG, RX, NORM_MAX, AT_COMPLETION,
                        AFTER_COMPLETION, PAIR_ACROSS, READ_BETWEEN, Q_BEFORE_I, Q_KEPT, I_KEPT, GRADES, SPEC_GRADE)
@@ -867,9 +870,215 @@ def top_zero_taken():
     return case
 
 
+# ----------------------------------------------------------------------------
+# Pointing error against the signal
+# ----------------------------------------------------------------------------
+
+NOISE_FREE = float("inf")
+POINTING = 0.5
+INTEGRATION = 2048
+FADE_HOLD = 4000
+FADE_RAMP = 20000
+
+
+def peak_taps(sps, peak=1500):
+    centre = (TAPS - 1) / 2
+    return [int(math.floor(peak * rrc((k - centre) / sps) / rrc(0.0) + 0.5)) for k in range(TAPS)]
+
+
+def outer_level(counts):
+    """Signal level whose outer ring reads counts at the symbol instant after shaping."""
+    return counts / rrc(0.0)
+
+
+def fade(start, depth):
+    """Both channels at depth for FADE_HOLD samples from start, then a linear return over FADE_RAMP."""
+    def gain(n):
+        if n < start or n >= start + FADE_HOLD + FADE_RAMP:
+            return 1.0
+        if n < start + FADE_HOLD:
+            return depth
+        return depth + (1.0 - depth) * (n - start - FADE_HOLD) / FADE_RAMP
+    return gain
+
+
+def restart_receiver(case, modulation):
+    case.idle(200)
+    disable(case, modulation)
+    case.idle(60)
+    clean_enable(case, modulation)
+
+
+def check_pointing(case, error, acquisition=1):
+    """Every result is held to the signal's pointing error, except the
+    first after each enable, which holds the loops' acquisition."""
+    results = case.model.core.results
+    accumulated = [results[index][0] for index in case.model.taken_results]
+    starts = sorted(case.enable_cycles) + [case.end_cycle]
+    for begin, end in zip(starts, starts[1:]):
+        beats = [index for index, cycle in enumerate(accumulated) if begin < cycle < end][acquisition:]
+        if not beats:
+            raise ValueError("%s: no result to check after the enable in cycle %d" % (case.name, begin))
+        case.pointing.append((beats[0], beats[-1], error))
+    return case
+
+
+def drop_sample(case, sample, first_half):
+    """One lane of the signal with rx_v in one half only, so its sample is lost."""
+    sum_i, sum_q, diff_i, diff_q = sample
+    case.lanes.append((int(first_half), int(not first_half), sum_i & 0x3FF, sum_q & 0x3FF, diff_i & 0x3FF,
+                       diff_q & 0x3FF))
+
+
+def top_apsk16_fade():
+    """16APSK through a fade to half amplitude and its whole return."""
+    case = top_case("apsk16_fade", 2719)
+    coef = peak_taps(2)
+    level = outer_level(480)
+    init = int(round(level * mf_gain(2, coef)))
+    standard_start(case, 2, 2, coef, amp=(init, 6))
+    start = 48 + 2 * INTEGRATION + 300
+    count = start + FADE_HOLD + FADE_RAMP + 2 * INTEGRATION + 600
+    case.samples(signal(2, 2, count, 231, level, eps=POINTING, snr_db=NOISE_FREE, timing=0.3, phase=0.2,
+                        envelope=fade(start, 0.5)))
+    final_reads(case)
+    case.run()
+    return check_pointing(case, POINTING)
+
+
+def weak_start_phases(index):
+    """Symbol timing and carrier phase of each start, spread over a symbol and a quarter turn."""
+    return index / 3.0, index * math.pi / 12 + 0.1
+
+
+# At 40% of full scale the timing loop at its reset gains pulls in over
+# about five integrations from a start near the mid-symbol point
+WEAK_ACQUISITION = 5
+
+
+def top_apsk16_weak():
+    """16APSK at 40% of full scale from AMP_CTRL at its reset value, six starts."""
+    case = top_case("apsk16_weak", 6089)
+    coef = peak_taps(2)
+    level = outer_level(200)
+    standard_start(case, 2, 2, coef, amp=(8192, 6))
+    for index in range(6):
+        if index:
+            restart_receiver(case, 2)
+        timing, phase = weak_start_phases(index)
+        case.samples(signal(2, 2, 48 + (WEAK_ACQUISITION + 2) * INTEGRATION + 300, 241 + index, level,
+                            eps=POINTING, snr_db=NOISE_FREE, timing=timing, phase=phase))
+    final_reads(case)
+    case.run()
+    return check_pointing(case, POINTING, WEAK_ACQUISITION)
+
+
+def top_apsk32_fade():
+    """32APSK through a fade to 0.3 of the amplitude, six starts, each with
+    two results before the fade and three from its start."""
+    case = top_case("apsk32_fade", 4441)
+    coef = peak_taps(2)
+    level = outer_level(480)
+    init = int(round(level * mf_gain(2, coef)))
+    standard_start(case, 3, 2, coef, amp=(init, 6))
+    start = 48 + 2 * INTEGRATION + 300
+    for index in range(6):
+        if index:
+            restart_receiver(case, 3)
+        timing, phase = weak_start_phases(index)
+        case.samples(signal(2, 3, start + 3 * INTEGRATION, 251 + index, level, eps=POINTING, snr_db=NOISE_FREE,
+                            timing=timing, phase=phase, envelope=fade(start, 0.3)))
+    final_reads(case)
+    case.run()
+    return check_pointing(case, POINTING)
+
+
+SLIP_ERROR = POINTING * cmath.exp(-1.18j)
+SLIP_ERRORS = 6
+SLIP_RESULTS = 3
+SLIP_TRIAL = 60000
+
+
+def lane_before(case, cycle):
+    """First lane whose rising edge comes at or after core cycle cycle."""
+    low, high = 0, len(case.lanes) + 1
+    while low < high:
+        middle = (low + high) // 2
+        if case.rx_time(middle) < case.core_time(cycle):
+            low = middle + 1
+        else:
+            high = middle
+    return low
+
+
+def slip_lanes(case, begin, data, positions):
+    del case.lanes[begin:]
+    previous = 0
+    for index, position in enumerate(positions):
+        case.samples(data[previous:position])
+        drop_sample(case, data[position], index % 2 == 0)
+        previous = position + 1
+    case.samples(data[previous:])
+
+
+def results_between(case, begin, positions):
+    """Results accumulated before the first error, between errors and after the last."""
+    edges = [begin + position for position in positions] + [len(case.lanes)]
+    counts = [0] * len(edges)
+    for cycle in accumulations(case):
+        lane = lane_before(case, cycle)
+        counts[next(index for index, edge in enumerate(edges) if lane <= edge or index == len(edges) - 1)] += 1
+    return counts
+
+
+def slip_case(name, rx_start_ps, skew, seed):
+    """QPSK in which a framing error loses one sample at a random point of
+    an integration, each time SLIP_RESULTS results after the last. A first
+    pass with one error finds how many lanes those results take."""
+    case = top_case(name, rx_start_ps)
+    coef = peak_taps(2)
+    standard_start(case, 0, 2, coef, skew=skew, amp=(8192, 6))
+    begin = case.now
+    rng = random.Random(seed)
+    points = [rng.uniform(0.1, 0.9) for _ in range(SLIP_ERRORS)]
+
+    def samples(count):
+        return signal(2, 0, count, seed, outer_level(300), eps=SLIP_ERROR, skew=skew, snr_db=NOISE_FREE, timing=0.7,
+                      phase=0.9)
+
+    first = skew + 48 + SLIP_RESULTS * INTEGRATION + int(points[0] * INTEGRATION)
+    slip_lanes(case, begin, samples(first + SLIP_TRIAL), [first])
+    rerun(case)
+    after = [lane_before(case, cycle) - begin for cycle in accumulations(case)]
+    after = [lane for lane in after if lane > first]
+    if len(after) < SLIP_RESULTS:
+        raise ValueError("%s: %d results within %d samples after a framing error" % (name, len(after), SLIP_TRIAL))
+    span = after[SLIP_RESULTS - 1] - first
+
+    positions = [first]
+    for point in points[1:]:
+        positions.append(positions[-1] + span + int(point * INTEGRATION))
+    slip_lanes(case, begin, samples(positions[-1] + span + 300), positions)
+    final_reads(case)
+    rerun(case)
+    counts = results_between(case, begin, positions)
+    if counts != [SLIP_RESULTS] * (SLIP_ERRORS + 1):
+        raise ValueError("%s: results before, between and after the framing errors %s" % (name, counts))
+    return check_pointing(case, SLIP_ERROR)
+
+
+def top_slip_skew1000():
+    return slip_case("slip_skew1000", 8363, 1000, 261)
+
+
+def top_slip_skew0():
+    return slip_case("slip_skew0", 5557, 0, 262)
+
+
 TOP_CASES = [top_workload, top_qpsk_level, top_8psk_4sps, top_32apsk_3sps, top_skew1000, top_skew_write,
              top_stream, top_limits, top_reset_core, top_reset_rx, top_reset_cfg, top_reset_min, top_error_stream,
-             top_error_resets, top_zero_idle, top_zero_offered, top_zero_waiting, top_zero_taken]
+             top_error_resets, top_zero_idle, top_zero_offered, top_zero_waiting, top_zero_taken,
+             top_apsk16_fade, top_apsk16_weak, top_apsk32_fade, top_slip_skew1000, top_slip_skew0]
 
 
 # ============================================================================

@@ -58,12 +58,14 @@ def quantize(x):
 
 def make_samples(count, sps, modulation, seed, level, snr_db=30.0, ppm=0.0,
                  carrier=0.0, phase=0.0, timing=0.0, eps=0.1 + 0.05j, skew=0,
-                 period=None, symbols_period=None, diff_snr_db=None):
+                 period=None, symbols_period=None, diff_snr_db=None, envelope=None):
     """Returns a list of (sum_i, sum_q, diff_i, diff_q) for count samples.
 
     level is the outer-ring amplitude at the ADC in LSB. The difference
     channel is eps times the sum channel SKEW samples ahead, with its own
     noise. With period and symbols_period the stream repeats exactly.
+    envelope, a function of the sample index, scales the signal before the
+    skew, so a fade reaches the difference channel SKEW samples early.
     """
     rng = random.Random(seed)
     points = constellation(modulation)
@@ -106,8 +108,13 @@ def make_samples(count, sps, modulation, seed, level, snr_db=30.0, ppm=0.0,
     noise_rng = random.Random(seed + 7919)
     base = []
     for n in range(length):
-        s = clean_cached(n) + complex(noise_rng.gauss(0, sigma), noise_rng.gauss(0, sigma))
-        d = eps * clean_cached(n + skew) + complex(noise_rng.gauss(0, diff_sigma), noise_rng.gauss(0, diff_sigma))
+        s = clean_cached(n)
+        d = clean_cached(n + skew)
+        if envelope:
+            s *= envelope(n)
+            d *= envelope(n + skew)
+        s += complex(noise_rng.gauss(0, sigma), noise_rng.gauss(0, sigma))
+        d = eps * d + complex(noise_rng.gauss(0, diff_sigma), noise_rng.gauss(0, diff_sigma))
         base.append((quantize(s.real), quantize(s.imag), quantize(d.real), quantize(d.imag)))
     if period:
         return [base[n % period] for n in range(count)]

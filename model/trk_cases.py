@@ -22,6 +22,7 @@ GRADES = {
 
 # Record types
 PARAM, RXSEG, RESET, TREADY, WRITE, READ, BEAT, PAIR, HOLD = 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09
+POINT = 0x0A
 CFG_OP, COEF_OP, RESTART_OP, IDLE_OP, SAMPLES_OP, TREADY_OP, RESET_OP = 0x10, 0x11, 0x12, 0x13, 0x14, 0x15, 0x16
 CHECK_OP, HASH_OP, MARK_OP, RATE_OP, RESTART_HASH_OP = 0x17, 0x18, 0x19, 0x1A, 0x1B
 END = 0xFF
@@ -339,6 +340,7 @@ class TopCase:
         self.tready = [(0, 1)]
         self.holds = []
         self.pairs = []
+        self.pointing = []
         self.flags = 0
         self.error_events = 0
         self.end_cycle = None
@@ -656,6 +658,9 @@ class TopCase:
             lines.append(record(BEAT, 0, acc, beat >> 32, beat & 0xFFFFFFFF, earliest, latest))
         for a, b, tolerance in self.pairs:
             lines.append(record(PAIR, 0, a, b, tolerance))
+        for first, last, error in self.pointing:
+            scaled = error * (1 << 19)
+            lines.append(record(POINT, 0, first, last, int(round(scaled.real)), int(round(scaled.imag))))
         lines.append(record(END))
         options = "" if self.grade == SPEC_GRADE else " --grade %s" % self.grade
         write_hex(os.path.join(folder, "top_%s.ctl.hex" % self.name), lines, options)

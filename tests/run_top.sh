@@ -23,7 +23,8 @@ cells="-v $pdk/sky130_fd_sc_hd/verilog/primitives.v -v $pdk/sky130_fd_sc_hd/veri
 export TMPDIR=/tmp
 
 all_runs="workload qpsk_level,zero_idle 8psk_4sps,zero_offered 32apsk_3sps,zero_waiting skew1000,idle_both
-skew_write,zero_taken stream,error_stream limits,idle_cfg reset_core reset_rx reset_cfg reset_min,error_resets"
+skew_write,zero_taken stream,error_stream limits,idle_cfg reset_core reset_rx reset_cfg reset_min,error_resets
+apsk16_fade,apsk16_weak apsk32_fade slip_skew1000,slip_skew0"
 runs=${*:-$all_runs}
 
 # Build

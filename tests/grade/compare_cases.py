@@ -30,6 +30,7 @@ RECORDS = {
                     "latest cycle"]),
     0x08: ("PAIR", ["", "first result", "second result", "tolerance"]),
     0x09: ("HOLD", ["", "beat", "offset", "value"]),
+    0x0A: ("POINT", ["", "first result", "last result", "pointing error I", "pointing error Q"]),
     0xFF: ("END", []),
 }
 PARAMETERS = {0: "magic", 1: "clk_core period", 2: "clk_core offset", 3: "end cycle", 4: "lane count", 5: "taps",
