@@ -239,7 +239,13 @@ Offset   Name                  Access  Revision  Reset                 Fields
   ``ZERO_POWER`` is the flag of the newest result. ``OFFERED`` equals
   ``err_tvalid`` and ``WAITING`` shows a result in the waiting slot.
 - A counter is cleared only by the reset named in the map, so a reset of
-  another domain leaves it as it is.
+  another domain leaves it as it is. A read of ``FRAMING_ERRORS`` or
+  ``OVERFLOWS`` in the first cycle after ``rst_cfg_n`` returns the count.
+- Around an rx reset, ``FRAMING_ERRORS`` and ``OVERFLOWS`` read either the
+  count before the reset or 0. They read 0 from the assertion of the
+  synchronised rx reset until the fourth ``rx_fclk`` rising edge after its
+  release, seen through two ``clk_cfg`` registers
+  (Carnlough-TRK specification, section 3.4).
 - ``ERROR_I`` and ``ERROR_Q`` are two's complement, in the scale of the error
   stream (section 2.3).
 
@@ -402,18 +408,25 @@ Reset             In test mode
                   the second ``scan_clk`` rising edge after the port rises.
 ``rst_rx_n``      Clears the capture stage, ``FRAMING_ERRORS`` and
                   ``OVERFLOWS`` at once, with no clock edge. Words already in
-                  the FIFO stay there.
+                  the FIFO stay there. The first cycle captured after the
+                  port rises is the one whose rising edge is the first
+                  ``scan_clk`` rising edge after the rise, so both halves of
+                  its word are sampled after the release, and no framing
+                  error is counted at the release.
 ================  =========================================================
 
-A domain leaves reset when its port rises, with no synchroniser delay. The
-FIFO pointers are cleared only while both ``rst_rx_n`` and ``rst_core_n`` are
-low, in every mode. A reset port held at 1 leaves its domain as it is, so
-entering and leaving test mode with the clocks stopped changes no register.
+A domain leaves reset when its port rises, with no synchroniser delay. In
+test mode the FIFO pointers are cleared while both ``rst_rx_n`` and
+``rst_core_n`` are low, at once. In operation they are cleared by a handshake
+between the two domains (Carnlough-TRK specification, section 3.3). A reset
+port held at 1 leaves its domain as it is, so entering and leaving test mode
+with the clocks stopped changes no register.
 
 When test mode is left, each domain takes its reset from its synchroniser
 again, whose registers hold whatever the scan test left in them. Before
 operation, each reset port must therefore be held low for its minimum length
-with its clock running (Carnlough-TRK specification, section 5). Every
+with its clock running, and ``rst_rx_n`` and ``rst_core_n`` must overlap as
+after power-up (Carnlough-TRK specification, section 5). Every
 register holds an undefined value after a scan shift until the reset of its
 domain. ``ERROR_I`` is defined again after ``rst_core_n`` and ``ERROR_Q``
 after ``rst_cfg_n``, so both resets are needed before the pair can be read.

@@ -210,7 +210,10 @@ Capture at rising edge E0 and falling edge E0.5, assembly at rising edge E1 and
 FIFO write at rising edge E2. At E2 a valid word is written if the FIFO is not
 full and the write pointer advances. A valid word that finds the FIFO full is
 dropped, counted as an overflow, and the next word written carries the gap
-flag. The gap flag is also set on the first word written after an rx reset.
+flag. A valid word that arrives while writes are stopped for a pointer clear
+(section 3.3) is dropped without being counted, and the next word written
+carries the gap flag as well. The gap flag is also set on the first word
+written after an rx reset.
 
 3.3 Asynchronous FIFO
 ---------------------
@@ -227,14 +230,100 @@ clk_core rising edge after E2 (K1), by the second at K2, and is loaded into the
 registered read output at K3. The cycle that starts at K3 is its cycle 0. The
 read output has a valid bit, which is 0 in every cycle without a word.
 
+In operation the pointers and their synchronisers have no reset. They are
+cleared by a handshake that the read side starts when it sees both domains
+in reset at once, and a reset of one domain alone moves no pointer. Because
+the read side decides, an overlap of the two resets that only one side could
+see is acted on by both sides or by neither. The registers of the handshake
+are listed below. Only ``blocked`` and ``clear_ack`` have a reset.
+
+==================  ========  ====================================================
+Register            Clock     Function
+==================  ========  ====================================================
+``rx_running``      clk_core  synchronised rx reset, two registers
+``clear_request``   clk_core  request for a clear
+``ack_synced``      clk_core  ``clear_ack``, two registers
+``request_synced``  rx_fclk   ``clear_request``, two registers
+``blocked``         rx_fclk   writes stopped, cleared by the rx reset
+``clear_ack``       rx_fclk   ``blocked`` one edge later, cleared by the rx reset
+==================  ========  ====================================================
+
+The read side sees an overlap in a cycle in which its synchronised core reset
+and ``rx_running`` both show reset. ``clear_request`` rises after a cycle
+with an overlap and ``ack_synced`` at 0, and stays at 1 until a cycle in which
+``ack_synced`` is 1 and no overlap is seen, so a new request waits until the
+acknowledge of the previous one has gone. In every cycle in which
+``clear_request`` and ``ack_synced`` are both 1, the read pointer is set to
+0 and no word is passed to the read output.
+
+In every cycle in which ``request_synced`` is 1, the write side sets its
+pointer to 0 and writes no word. Once the flag F of section 3.4 has fallen
+after the rx reset, ``request_synced`` also sets ``blocked``, which stays at
+1 until the synchronised read pointer is 0, and no word is written while it
+is 1. ``clear_ack`` follows ``blocked`` one edge later. The read pointer reaches
+0 through the clear and then stays there while no word is written, so the
+write side resumes on a settled pointer.
+
+While ``clear_request`` is 1 and ``ack_synced`` is 0, the core data path and
+the FIFO read output are held in reset as by ``rst_core_n``, so a core whose
+own reset has ended waits for the clear. The read side still discards words
+then, as during a core reset. The wait is held in the second register of the
+core's reset synchroniser, which stays in reset at an edge after which
+``clear_request`` is 1 while ``ack_synced`` was 0 before it, so that this one
+register drives the resets of the core and the read output in operation. The
+core leaves the wait at the edge that clears the read pointer. The read
+side's overlap takes this register as the core's reset. A request ignores
+the overlap until ``ack_synced`` is 1, and an rx reset seen in that cycle
+keeps the request, so that a new clear follows. In test mode the core
+follows ``rst_core_n`` at once.
+
+The write pointer is cleared at least one rx_fclk period before
+``clear_ack`` rises. The crossing constraints bound each path from rx_fclk to
+clk_core to the clk_core period, which is shorter than the rx_fclk period, so
+every cleared bit of the write pointer reaches the read side's synchroniser
+before the acknowledge can.
+
+In test mode the handshake is idle, and the pointers and both pointer
+synchronisers are cleared asynchronously while both ``rst_rx_n`` and
+``rst_core_n`` are low. Every domain then runs on ``scan_clk``, so the release
+is timed like any port.
+
 3.4 Event counters
 ------------------
 
 Framing errors and overflows are counted in the rx_fclk domain by 16-bit
-saturating counters held in Gray code and read through two-register
-synchronisers in clk_cfg. Samples that reach the core (32 bits, saturating)
-and stream overruns (16 bits, saturating) are counted in clk_core and read
+saturating counters held in Gray code, one bit per event, and read through
+two-register synchronisers in clk_cfg. These synchronisers have no reset and
+follow the counts in every clk_cfg cycle, so a read after ``rst_cfg_n`` alone
+returns the count. Samples that reach the core (32 bits, saturating) and
+stream overruns (16 bits, saturating) are counted in clk_core and read
 directly.
+
+An rx reset clears the two counts without a read of a mixture of old and
+cleared bits. A flag F of the rx domain is 1 after every rx_fclk rising edge
+that samples the synchronised rx reset asserted, and falls at the fourth
+rising edge after the synchronised reset is released. It is read through its
+own two-register synchroniser without reset, and a read of
+``FRAMING_ERRORS`` or ``OVERFLOWS`` returns 0 while the synchronised flag is
+1, and otherwise the synchronised count. In operation F and the counts are
+plain rx_fclk registers, and the counts are cleared at the third rising edge
+after F rises, which is the fourth edge that samples the reset. A reset of
+the minimum length of section 5 gives four such edges, and the first event
+after the release is counted at the second edge after it, so the clear never
+meets a count. In test mode the reset port sets F and clears the counts at
+once.
+
+The crossing constraints bound each path into clk_cfg to D, one rx_fclk
+period T at the grade's highest rate (16.667 ns, or 15.625 ns in the 80 MHz
+grade). F and the counts reach clk_cfg through synchronisers of equal depth,
+so a read shows a mixture only if a clk_cfg edge samples changing count bits
+while it samples F as 0. F rises one edge after the reset asserts and settles
+at its synchroniser D later, while the cleared bits leave their registers 3 T
+after F, so 3 T - D, at least 2 T (33.3 ns, or 31.25 ns), is to spare. The
+cleared bits have settled D after the clear, and F falls 4 T or more after
+it, so at least 3 T (50 ns, or 46.9 ns) is to spare. A read therefore
+returns the count before the clear or 0, and a slower rx_fclk only adds
+margin.
 
 4. Core data path
 =================
@@ -631,13 +720,14 @@ Each domain has an active-low reset port. Its reset synchroniser samples the
 port with two registers of that domain, so both assertion and release are
 synchronous to the domain's clock and a reset never corrupts logic that it does
 not clear. In ``scan_mode`` the synchronisers are bypassed. The FIFO pointers
-and their synchronisers are cleared only while both ``rst_rx_n`` and
-``rst_core_n`` are low, asynchronously.
+are cleared by the handshake of section 3.3 when the core sees both domains in
+reset.
 
-After power-up ``rst_rx_n`` and ``rst_core_n`` must be low together at least
-once, with both clocks running for the minimum lengths below, because only that
-overlap clears the FIFO pointers. A domain's reset needs its own clock: with
-the clock stopped, only the joint pointer clear acts.
+After power-up, and after a scan test, ``rst_rx_n`` and ``rst_core_n`` must be
+low together at least once for at least 4 rx_fclk cycles and 4 clk_core
+cycles, with both clocks running and each reset held for its minimum length
+below, because only that overlap clears the FIFO pointers. A domain's reset
+needs its own clock, and the pointer clear needs both.
 
 The table gives what a reset of each domain alone does and its minimum length.
 
@@ -649,7 +739,10 @@ Reset             Effect alone                                           Minimum
                   the read pointer moves in Gray steps to the write
                   pointer. ``err_tvalid`` is 0. The newest result is
                   cleared, so ``ERROR_I`` reads 0 until a result
-                  completes after the reset.
+                  completes after the reset. Where the reset overlaps
+                  an rx reset, the core can stay in reset after the
+                  release until the pointer clear is acknowledged
+                  (section 3.3).
 ``rst_cfg_n``     Registers return to their reset values, which          4 clk_cfg cycles
                   disable the receiver. AXI ready outputs are 0.
                   The Q stored by the last ``ERROR_I`` read is
@@ -658,7 +751,16 @@ Reset             Effect alone                                           Minimum
                   newest result.
 ``rst_rx_n``      Capture, assembly and rx counters cleared, no words    4 rx_fclk cycles
                   written. The first word afterwards has the gap flag.
+                  ``FRAMING_ERRORS`` and ``OVERFLOWS`` read 0 from
+                  the reset until four edges after the release
+                  (section 3.4).
 ================  =====================================================  ====================
+
+After ``rst_rx_n`` rises, the first rx_fclk cycle captured is, in operation,
+the cycle whose rising edge is the second rising edge after the rise, because
+of the reset synchroniser. In test mode it is the cycle whose rising edge is
+the first rising edge after the rise, so that both halves of the first word
+are sampled after the release. No framing error is counted at the release.
 
 A core reset alone leaves the stored Q as it is, so ``ERROR_Q`` still
 returns the Q of the last ``ERROR_I`` read before the reset until the next

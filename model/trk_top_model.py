@@ -192,16 +192,25 @@ class TopModel:
         self.write_pointer = 0
         self.read_sync = [0, 0]
         self.memory = [0] * 8
+        self.request_sync = [0, 0]
+        self.blocked = 0
+        self.clear_ack = 0
         self.framing = 0
         self.overflows = 0
+        self.reset_delay = [0, 0, 0]
+        self.release_edges = 0
+        self.counts_cleared = 1
         self.framing_changes = []
         self.overflow_changes = []
 
-        # FIFO read side
+        # FIFO read side and pointer clear handshake
         self.read_pointer = 0
         self.write_sync = [0, 0]
         self.out_valid = 0
         self.out_word = 0
+        self.rx_running_sync = [0, 0]
+        self.ack_sync = [0, 0]
+        self.request = 0
 
         # Register file and AXI
         self.bvalid = 0
@@ -211,6 +220,7 @@ class TopModel:
         self.restart_cycles = set()
         self.framing_sync = [0, 0]
         self.overflow_sync = [0, 0]
+        self.cleared_sync = [1, 1]
         self.error_q_read = 0
 
         self.tready = 0
@@ -256,48 +266,72 @@ class TopModel:
         self.sync2[RX] = self.sync1[RX]
         self.sync1[RX] = port[RX]
         in_reset = before == 0 or self.sync2[RX] == 0
-        both = (before == 0 or self.sync2[RX] == 0) and self.sync2[CORE] == 0
+
+        # Pointer clear handshake, register values before this edge
+        write_clear = self.request_sync[1]
+        blocked = self.blocked
+        refuse = write_clear or blocked
+        read_synced = self.read_sync[1]
 
         valid, framing_error, word = self.assembly
         gap = self.gap
+        overflow = False
         if valid:
-            full = ((self.write_pointer - self.read_sync[1]) & 15) == 8
-            if not full:
+            full = ((self.write_pointer - read_synced) & 15) == 8
+            if refuse:
+                gap = 1
+            elif not full:
                 self.memory[self.write_pointer & 7] = word | (gap << 40)
                 self.write_pointer = (self.write_pointer + 1) & 15
                 gap = 0
             else:
-                self.overflows = min(self.overflows + 1, 0xFFFF)
-                self.overflow_changes.append(time)
+                overflow = True
                 gap = 1
         if framing_error:
             gap = 1
+        if write_clear:
+            self.write_pointer = 0
 
+        settled = not self.counts_cleared
+        self.blocked = 0 if in_reset else int((write_clear or (blocked and read_synced != 0)) and settled)
+        self.clear_ack = 0 if in_reset else blocked
+        self.request_sync = [self.request, self.request_sync[0]]
+
+        # Capture and assembly
         v_rise, sum_i, diff_i = self.capture_rise
         v_fall, sum_q, diff_q = self.capture_fall
         assembled = ((diff_q & 0x3FF) << 30) | ((diff_i & 0x3FF) << 20) | ((sum_q & 0x3FF) << 10) | (sum_i & 0x3FF)
         self.assembly = (v_rise & v_fall, v_rise ^ v_fall, assembled)
-        if v_rise ^ v_fall:
-            self.framing = min(self.framing + 1, 0xFFFF)
-            self.framing_changes.append(time)
         lane = self.lane(j)
         self.capture_rise = (lane[0], lane[2], lane[4])
         self.read_sync = [self.read_pointer, self.read_sync[0]]
         self.gap = gap
-
         if in_reset:
-            self.capture_rise = (0, 0, 0)
             self.assembly = (0, 0, 0)
             self.gap = 1
-            if self.framing:
-                self.framing_changes.append(time)
-            if self.overflows:
-                self.overflow_changes.append(time)
+
+        # Event counts, read as 0 from the first edge that samples the rx
+        # reset until four edges after its release, and cleared three edges
+        # after that flag rises
+        delayed_before = self.reset_delay[2]
+        self.reset_delay = [before, self.reset_delay[0], self.reset_delay[1]]
+        count_reset = before == 0 and delayed_before == 0
+        shown = (0, 0) if self.counts_cleared else (self.framing, self.overflows)
+        if count_reset:
             self.framing = 0
             self.overflows = 0
-        if both:
-            self.write_pointer = 0
-            self.read_sync = [0, 0]
+        else:
+            if v_rise ^ v_fall and not in_reset:
+                self.framing = min(self.framing + 1, 0xFFFF)
+            if overflow:
+                self.overflows = min(self.overflows + 1, 0xFFFF)
+        self.release_edges = 0 if before == 0 else min(self.release_edges + 1, 4)
+        self.counts_cleared = int(self.release_edges < 4)
+        now = (0, 0) if self.counts_cleared else (self.framing, self.overflows)
+        if now[0] != shown[0]:
+            self.framing_changes.append(time)
+        if now[1] != shown[1]:
+            self.overflow_changes.append(time)
 
     def rx_fall(self, j, time):
         if self.sync2[RX] == 0:
@@ -332,6 +366,19 @@ class TopModel:
         before_core = self.sync2[CORE]
         self.sync2[CORE] = self.sync1[CORE]
         self.sync1[CORE] = port[CORE]
+
+        # Pointer clear handshake. The core reset synchroniser's second stage
+        # stays in reset while a requested clear is not acknowledged, and
+        # holds the core data path and the FIFO read output with it.
+        request = self.request
+        acknowledged = self.ack_sync[1]
+        overlap = before_core == 0 and self.rx_running_sync[1] == 0
+        self.request = int((overlap and not acknowledged) or (request and (overlap or not acknowledged)))
+        read_clear = request and acknowledged
+        if self.request and not acknowledged:
+            self.sync2[CORE] = 0
+        self.ack_sync = [self.clear_ack, self.ack_sync[0]]
+        self.rx_running_sync = [self.sync2[RX], self.rx_running_sync[0]]
         core_reset = before_core == 0 or self.sync2[CORE] == 0
 
         # err_tready during cycle k-1
@@ -371,14 +418,12 @@ class TopModel:
             self.out_valid = 1
         else:
             self.out_valid = 0
+        if read_clear:
+            self.read_pointer = 0
+            self.out_valid = 0
         self.write_sync = [self.write_pointer, self.write_sync[0]]
         if core_reset:
             self.out_valid = 0
-        if (before_core == 0 or self.sync2[CORE] == 0) and self.sync2[RX] == 0:
-            self.read_pointer = 0
-            self.write_sync = [0, 0]
-            self.write_pointer = 0
-            self.read_sync = [0, 0]
 
     def register_value(self, address, status):
         address &= 0xFC
@@ -390,9 +435,9 @@ class TopModel:
         if address == STATUS:
             return status
         if address == FRAMING_ERRORS:
-            return self.framing_sync[1]
+            return 0 if self.cleared_sync[1] else self.framing_sync[1]
         if address == OVERFLOWS:
-            return self.overflow_sync[1]
+            return 0 if self.cleared_sync[1] else self.overflow_sync[1]
         if address == OVERRUNS:
             return core.overruns
         if address == SAMPLES:
@@ -441,6 +486,7 @@ class TopModel:
 
         self.framing_sync = [self.framing, self.framing_sync[0]]
         self.overflow_sync = [self.overflows, self.overflow_sync[0]]
+        self.cleared_sync = [self.counts_cleared, self.cleared_sync[0]]
 
         if cfg_reset:
             if write_handshake or read_handshake:

@@ -46,12 +46,14 @@ module carnlough_trk (
   logic core_rst_n;
   logic cfg_rst_n;
   logic rx_rst_n;
+  logic core_hold;
 
   logic        capture_valid;
   logic [39:0] capture_word;
   logic        capture_framing_error;
   logic [15:0] framing_errors_gray;
   logic [15:0] overflows_gray;
+  logic        counts_cleared;
   logic        fifo_valid;
   logic [40:0] fifo_word;
 
@@ -111,6 +113,7 @@ module carnlough_trk (
     .clk        (core_clk),
     .rst_port_n (rst_core_n),
     .scan_mode  (scan_mode),
+    .hold       (core_hold),
     .rst_n      (core_rst_n)
   );
 
@@ -118,6 +121,7 @@ module carnlough_trk (
     .clk        (cfg_clk),
     .rst_port_n (rst_cfg_n),
     .scan_mode  (scan_mode),
+    .hold       (1'b0),
     .rst_n      (cfg_rst_n)
   );
 
@@ -125,6 +129,7 @@ module carnlough_trk (
     .clk        (rx_clk),
     .rst_port_n (rst_rx_n),
     .scan_mode  (scan_mode),
+    .hold       (1'b0),
     .rst_n      (rx_rst_n)
   );
 
@@ -135,6 +140,7 @@ module carnlough_trk (
   rx_capture u_capture (
     .clk           (rx_clk),
     .rst_n         (rx_rst_n),
+    .scan_mode     (scan_mode),
     .rx_d          (rx_d),
     .rx_v          (rx_v),
     .word_valid    (capture_valid),
@@ -150,12 +156,15 @@ module carnlough_trk (
     .in_framing_error    (capture_framing_error),
     .framing_errors_gray (framing_errors_gray),
     .overflows_gray      (overflows_gray),
+    .counts_cleared      (counts_cleared),
     .read_clk            (core_clk),
     .read_rst_n          (core_rst_n),
+    .read_hold           (core_hold),
     .out_valid           (fifo_valid),
     .out_word            (fifo_word),
     .rst_rx_port_n       (rst_rx_n),
-    .rst_core_port_n     (rst_core_n)
+    .rst_core_port_n     (rst_core_n),
+    .scan_mode           (scan_mode)
   );
 
   // ==========================================================================
@@ -260,7 +269,8 @@ module carnlough_trk (
     .result_i            (result_i),
     .result_q            (result_q),
     .framing_errors_gray (framing_errors_gray),
-    .overflows_gray      (overflows_gray)
+    .overflows_gray      (overflows_gray),
+    .counts_cleared      (counts_cleared)
   );
 
   // ==========================================================================

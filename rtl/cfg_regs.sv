@@ -56,9 +56,10 @@ module cfg_regs (
   input  logic [19:0] result_i,
   input  logic [19:0] result_q,
 
-  // Event counts in Gray code, rx_fclk
+  // Event counts in Gray code and their cleared flag, rx_fclk
   input  logic [15:0] framing_errors_gray,
-  input  logic [15:0] overflows_gray
+  input  logic [15:0] overflows_gray,
+  input  logic        counts_cleared
 );
 
   localparam int TAPS = trk_pkg::MF_TAPS;
@@ -129,6 +130,8 @@ module cfg_regs (
   logic [11:0] coef [TAPS];
   logic [15:0] framing_errors;
   logic [15:0] overflows;
+  logic        cleared_meta;
+  logic        cleared_synced;
   logic [31:0] read_value;
   logic [7:0]  revision;
   logic [19:0] newest_i;
@@ -322,19 +325,25 @@ module cfg_regs (
   // Register reads
   // ==========================================================================
 
+  // rx counts, read as 0 while the rx domain flags them cleared
+  // None of these registers has a reset, so a configuration reset alone
+  // leaves the counts readable from its first cycle.
   gray_sync #(.WIDTH(16)) u_framing_sync (
     .clk     (clk),
-    .rst_n   (rst_n),
     .gray_in (framing_errors_gray),
     .binary  (framing_errors)
   );
 
   gray_sync #(.WIDTH(16)) u_overflow_sync (
     .clk     (clk),
-    .rst_n   (rst_n),
     .gray_in (overflows_gray),
     .binary  (overflows)
   );
+
+  always_ff @(posedge clk) begin
+    cleared_meta   <= counts_cleared;
+    cleared_synced <= cleared_meta;
+  end
 
   assign read_index = s_axil_araddr[7:2];
 
@@ -380,8 +389,8 @@ module cfg_regs (
       INDEX_TIMING_GAIN:    read_value = {19'd0, cfg_timing_ki, 3'd0, cfg_timing_kp};
       INDEX_CARRIER_GAIN:   read_value = {19'd0, cfg_carrier_ki, 3'd0, cfg_carrier_kp};
       INDEX_AMP_CTRL:       read_value = {12'd0, cfg_amp_shift, cfg_amp_init};
-      INDEX_FRAMING_ERRORS: read_value = {16'd0, framing_errors};
-      INDEX_OVERFLOWS:      read_value = {16'd0, overflows};
+      INDEX_FRAMING_ERRORS: read_value = {16'd0, cleared_synced ? 16'd0 : framing_errors};
+      INDEX_OVERFLOWS:      read_value = {16'd0, cleared_synced ? 16'd0 : overflows};
       INDEX_OVERRUNS:       read_value = {16'd0, overruns};
       INDEX_SAMPLES:        read_value = samples;
       INDEX_ALIGN_DROPS:    read_value = {16'd0, align_drops};

@@ -8,6 +8,7 @@
 module event_counter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear,
   input  logic        event_pulse,
   output logic [15:0] count_gray
 );
@@ -20,6 +21,9 @@ module event_counter (
   // Count and saturate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count      <= 16'h0000;
+      count_gray <= 16'h0000;
+    end else if (clear) begin
       count      <= 16'h0000;
       count_gray <= 16'h0000;
     end else if (event_pulse && count != 16'hFFFF) begin

@@ -2,25 +2,23 @@
 // gray_sync.sv : Gray-coded count synchroniser with binary output
 // ============================================================================
 
+// The two registers have no reset. They follow the count in every cycle, so
+// a reset of the reading domain alone leaves the value read intact.
 module gray_sync #(
   parameter int WIDTH = 16
 ) (
   input  logic             clk,
-  input  logic             rst_n,
   input  logic [WIDTH-1:0] gray_in,
   output logic [WIDTH-1:0] binary
 );
 
+  logic [WIDTH-1:0] gray_meta;
   logic [WIDTH-1:0] gray_synced;
 
-  // One synchroniser per bit
-  for (genvar i = 0; i < WIDTH; i++) begin : g_bit
-    sync_bit u_sync (
-      .clk   (clk),
-      .rst_n (rst_n),
-      .d     (gray_in[i]),
-      .q     (gray_synced[i])
-    );
+  // Two registers per bit
+  always_ff @(posedge clk) begin
+    gray_meta   <= gray_in;
+    gray_synced <= gray_meta;
   end
 
   // Gray to binary

@@ -5,6 +5,7 @@
 module rx_capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic [19:0] rx_d,
   input  logic        rx_v,
   output logic        word_valid,
@@ -31,14 +32,31 @@ module rx_capture (
     word <= {capture_fall[19:10], capture_rise[19:10], capture_fall[9:0], capture_rise[9:0]};
   end
 
+  // First whole cycle after the reset
+  // In test mode the reset port releases the domain between any two edges,
+  // so a word is taken only once both of its halves were sampled after the
+  // release. In operation the reset synchroniser already ensures this.
+  logic armed;
+  logic usable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign usable = armed | ~scan_mode;
+
   // Valid and framing check
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_valid    <= 1'b0;
       framing_error <= 1'b0;
     end else begin
-      word_valid    <= capture_rise[20] & capture_fall[20];
-      framing_error <= capture_rise[20] ^ capture_fall[20];
+      word_valid    <= capture_rise[20] & capture_fall[20] & usable;
+      framing_error <= (capture_rise[20] ^ capture_fall[20]) & usable;
     end
   end
 

@@ -29,3 +29,7 @@ lint_off -rule UNUSEDSIGNAL -file "*/carnlough_trk.sv" -match "*'s_axil_awprot'*
 lint_off -rule UNUSEDSIGNAL -file "*/carnlough_trk.sv" -match "*'s_axil_arprot'*"
 lint_off -rule UNUSEDSIGNAL -file "*/carnlough_trk.sv" -match "*'scan_in'*"
 lint_off -rule PINCONNECTEMPTY -file "*/carnlough_trk.sv" -match "*'probe_*"
+
+// The FIFO also samples the synchronised rx reset as data, for the count
+// clear and its flag and into clk_core for the pointer clear handshake
+lint_off -rule SYNCASYNCNET -file "*/rx_fifo.sv" -match "*'write_rst_n'*"
