@@ -105,15 +105,27 @@ built     = "build/views/handoff/pin_order.rst"
 # Crossings
 # ============================================================================
 
-# The FIFO pointers and their synchronisers clear asynchronously while both
-# rst_rx_n and rst_core_n are low. Neither side moves a pointer until its own
-# synchronised reset is released.
+# In test mode the FIFO pointers and their synchronisers clear while both
+# rst_rx_n and rst_core_n are low, with every domain on scan_clk. In operation
+# a handshake clears them (the synchroniser entries below).
 [[crossing]]
 scheme = "other"
 from   = ["rst_rx_n", "rst_core_n"]
 to     = ["u_fifo.write_*", "u_fifo.read_*",
           "u_fifo.g_write_sync*", "u_fifo.g_read_sync*"]
-reason = "joint pointer clear of the FIFO, asserted only while both reset ports are low (specification, section 5)"
+modes  = ["shift"]
+reason = "test-mode pointer clear while both reset ports are low; every domain is on scan_clk and the ports are bounded to one period; scan_mode holds the clear off in operation (specification, section 3.3)"
+
+# In test mode the rx reset port also reaches, through the bypassed
+# synchroniser, the registers that sample it as data
+[[crossing]]
+scheme = "other"
+from   = ["rst_rx_n"]
+to     = ["u_fifo.reset_delay*", "u_fifo.counts_cleared",
+          "u_fifo.u_framing_counter.*", "u_fifo.u_overflow_counter.*",
+          "u_fifo.rx_running_meta"]
+modes  = ["shift"]
+reason = "test mode: rst_rx_n clears the count clear delay, the cleared flag and the counts at once, and is sampled on scan_clk by their clear logic and by the handshake's synchroniser, whose output scan_mode gates off; every domain is on scan_clk and the port is bounded to one period"
 
 [[crossing]]
 scheme = "other"
@@ -128,20 +140,33 @@ to     = ["u_cfg.*"]
 reason = "the AXI ready and valid outputs follow the rst_cfg_n port level so that no transfer is accepted in reset; the registers it reaches are cleared by the synchronised reset before and after it changes"
 
 [[crossing]]
-scheme = "reset"
-from   = ["rst_core_n", "rst_cfg_n", "rst_rx_n"]
-modes  = ["func"]
-reason = "each reset port is sampled by a two-register synchroniser of its own domain"
+scheme   = "reset"
+from     = ["rst_core_n", "rst_cfg_n", "rst_rx_n"]
+modes    = ["func"]
+gated_by = ["u_fifo.clear_request", "u_fifo.ack_synced", "u_core_reset_sync.stage2"]
+reason   = "each reset port is sampled by a two-register synchroniser of its own domain; the core's second stage also holds the core in reset while a FIFO pointer clear is pending, a hold term of clk_core registers (specification, section 3.3)"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo.write_gray", "u_fifo.read_gray"]
-reason = "FIFO Gray pointers, each through two registers of the reading clock"
+reason = "FIFO Gray pointers, each through two registers of the reading clock, one bit per step; the handshake's clear changes several bits at once only while the other side ignores them: writes stop before the acknowledge, the read pointer is cleared only after it, and writes resume only once the read pointer is seen at 0 (specification, section 3.3)"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo.u_framing_counter.count_gray", "u_fifo.u_overflow_counter.count_gray"]
-reason = "Gray-coded rx_fclk event counts, read through two registers of clk_cfg"
+from   = ["u_fifo.clear_request", "u_fifo.clear_ack"]
+reason = "FIFO pointer clear handshake, request and acknowledge each through two registers of the other clock; four-phase, each level held until the other side has answered; the write pointer is cleared one rx_fclk period before the acknowledge rises and the rx_fclk to clk_core bound is one clk_core period, so its cleared bits reach their synchroniser first (specification, section 3.3)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_reset_sync.stage2"]
+to     = ["u_fifo.rx_running_meta"]
+reason = "synchronised rx reset seen by the FIFO read side through two registers of clk_core; the read side alone decides whether both domains were in reset, and the handshake makes both sides act on that decision, so a near overlap is cleared by both sides or by neither"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo.u_framing_counter.count_gray", "u_fifo.u_overflow_counter.count_gray",
+          "u_fifo.counts_cleared"]
+reason = "Gray-coded rx_fclk event counts, one bit per event, and their cleared flag F, each through two registers of clk_cfg without reset, and a read returns 0 while F is seen; F and the counts are plain rx_fclk registers, F rises at the first edge that samples the synchronised rx reset and falls four edges after the release, and the counts clear synchronously three edges after F rises, inside the minimum reset; with D at most one rx_fclk period T, F settles at its synchroniser at least 2 T before a cleared bit leaves its register and falls at least 3 T after every cleared bit has settled, so a clk_cfg edge never takes changing count bits together with F at 0 and a read returns the count before the clear or 0 (specification, section 3.4)"
 
 [[crossing]]
 scheme = "qualified"

@@ -197,9 +197,10 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[*]}]
 # ============================================================================
 
 # The reset ports are asynchronous. Each is bounded to one period of its own
-# domain on every path: its synchroniser's first stages, the FIFO pointer
-# clear that rst_core_n and rst_rx_n drive together, and the handshake
-# outputs that follow the port level. Hold is not checked on them.
+# domain on every path: its synchroniser's first stages, the handshake
+# outputs that follow the port level, and the FIFO pointer clear that
+# rst_core_n and rst_rx_n drive together in test mode only. Hold is not
+# checked on them.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay $cfg_period  -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_max_delay $rx_period   -ignore_clock_latency -from [get_ports rst_rx_n]
@@ -210,10 +211,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n rst_rx_n}]
 # ============================================================================
 
 # rx_fclk is asynchronous to clk_core and clk_cfg. It is crossed by the FIFO's
-# Gray pointers and its words, which the synchronised pointer qualifies, and
-# by the Gray-coded event counts. Each direction is bounded to the shorter
-# period of its two clocks, so the bits of a Gray value arrive within one
-# cycle of each other. Hold is not checked across them.
+# Gray pointers and its words, which the synchronised pointer qualifies, by
+# the pointer clear handshake and the synchronised rx reset, and by the
+# Gray-coded event counts with their cleared flag. Each direction is bounded
+# to the shorter period of its two clocks, so the bits of a Gray value arrive
+# within one cycle of each other and the handshake and cleared-flag margins
+# of the specification hold. Hold is not checked across them.
 set_max_delay $bound_rx_core -ignore_clock_latency -from [get_clocks rx_fclk]  -to [get_clocks clk_core]
 set_max_delay $bound_rx_core -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx_fclk]
 set_max_delay $bound_rx_cfg  -ignore_clock_latency -from [get_clocks rx_fclk]  -to [get_clocks clk_cfg]
