@@ -234,6 +234,8 @@ Offset   Name                  Access  Revision  Reset                 Fields
 
 - ``SKEW``: a written value above 1000 is stored as 1000.
 - ``INT_LEN``: a written value below 10 is stored as 10, above 20 as 20.
+  The clamp applies to the whole written word after byte strobes, so 0x400
+  is stored as 1000 and 0x20 as 20.
 - ``TIMING_STEP``: the step is clamped in operation to 0.5 .. 2.5 samples.
 - ``STATUS.FILLED`` is 1 while fired decisions are marked for accumulation.
   ``ZERO_POWER`` is the flag of the newest result. ``OFFERED`` equals
@@ -241,6 +243,10 @@ Offset   Name                  Access  Revision  Reset                 Fields
 - A counter is cleared only by the reset named in the map, so a reset of
   another domain leaves it as it is. A read of ``FRAMING_ERRORS`` or
   ``OVERFLOWS`` in the first cycle after ``rst_cfg_n`` returns the count.
+- ``SAMPLES`` counts a sample at the end of its cycle 0 (Carnlough-TRK
+  specification, section 3.3), ``OVERRUNS`` counts at the clk_core edge at
+  which a newer result replaces the waiting one, and ``ALIGN_DROPS`` at the
+  edge at which the queue drops or discards the decision.
 - Around an rx reset, ``FRAMING_ERRORS`` and ``OVERFLOWS`` read either the
   count before the reset or 0. They read 0 from the assertion of the
   synchronised rx reset until the fourth ``rx_fclk`` rising edge after its
@@ -301,7 +307,11 @@ Case                                               Outcome
 Write and read of one register at the same edge    the read returns the value before the write
 Write to ``CTRL``, ``SKEW``, ``INT_LEN`` or a      the new value acts from the second clk_core cycle;
 coefficient while the receiver runs                the fill counter and the correlator clear, and the
-                                                   next result uses only the new setting
+                                                   next result uses only the new setting. Every
+                                                   accepted write to these registers restarts,
+                                                   whatever its strobes and value. A write to an
+                                                   absent coefficient is ignored and restarts
+                                                   nothing
 Write to a gain, ``TIMING_STEP`` or ``AMP_CTRL``   acts from the second clk_core cycle, no clear
 while the receiver runs
 Counter read while it counts                       the value at the edge of the read handshake; an
@@ -399,8 +409,9 @@ Reset             In test mode
 ``rst_core_n``    Clears the core at once, with no clock edge: ``SAMPLES``,
                   ``OVERRUNS``, ``ALIGN_DROPS`` and ``ERROR_I`` read 0 and
                   the FIFO read side holds no word. Words already in the
-                  FIFO stay there. ``err_tvalid`` is 0 while the port is
-                  low.
+                  FIFO stay there while ``scan_clk`` is stopped. While it
+                  runs, the read side discards one word per cycle, as in
+                  operation. ``err_tvalid`` is 0 while the port is low.
 ``rst_cfg_n``     Returns every register to its reset value at once, with no
                   clock edge, and ``ERROR_Q`` reads 0 until the next
                   ``ERROR_I`` read. The AXI ready and valid outputs are 0

@@ -84,8 +84,13 @@ rising edge coincides with a clk_core rising edge, so paths between them are
 ordinary synchronous paths. The core registers every setting once in
 clk_core before use, so a register written at clk_cfg edge E acts from the
 second core cycle after E, and the restart pulse of section 4.8 reaches the
-core in the second and third core cycles after E. ``rx_fclk`` is asynchronous to both and is crossed only by the
-FIFO (section 3.3) and the event counters (section 3.4).
+core in the second and third core cycles after E. ``rx_fclk`` is asynchronous
+to both and is crossed only by the FIFO (section 3.3) and the event counters
+(section 3.4).
+
+``clk_core`` and ``clk_cfg`` may stop together in operation. Words that then
+find the FIFO full are dropped and counted in ``OVERFLOWS``, and the next word
+carries the gap flag.
 
 In ``func`` mode ``scan_mode`` and ``scan_en`` are 0 and the three functional
 clocks run. In ``shift`` mode both are 1 and ``scan_clk`` clocks every
@@ -519,11 +524,13 @@ advances in every cycle. At the end of a cycle in which the counter is 15,
 for the next round. ``amp`` in a cycle is therefore the root of ``S`` as it
 was 17 to 32 cycles before.
 
-A clear in cycle x, and the first cycle after a core reset, load ``amp`` with
-``AMP_CTRL.INIT``, ``S`` and the latched value with ``INIT^2`` and the round
-counter with 0. The round that ends in cycle x + 16 gives ``amp = INIT`` again,
-and the round that ends in cycle x + 32 gives the root of ``S`` of cycle
-x + 16.
+A cycle x in which the core's copy of ``CTRL.ENABLE`` is 0, and the first
+cycle after a core reset, load ``amp`` with ``AMP_CTRL.INIT``, ``S`` and the
+latched value with ``INIT^2`` and the round counter with 0. The round that
+ends in cycle x + 16 gives ``amp = INIT`` again, and the round that ends in
+cycle x + 32 gives the root of ``S`` of cycle x + 16. A clear of the fill
+counter alone (a gap word or a restart, section 4.8) leaves the tracker
+running.
 
 The ring thresholds are recomputed every cycle:
 
@@ -739,9 +746,11 @@ Reset             Effect alone                                           Minimum
                   the read pointer moves in Gray steps to the write
                   pointer. ``err_tvalid`` is 0. The newest result is
                   cleared, so ``ERROR_I`` reads 0 until a result
-                  completes after the reset. Where the reset overlaps
-                  an rx reset, the core can stay in reset after the
-                  release until the pointer clear is acknowledged
+                  completes after the reset. The first word delivered
+                  after the rise is loaded into the read output at the
+                  third clk_core rising edge after it. Where the reset
+                  overlaps an rx reset, the core can stay in reset after
+                  the release until the pointer clear is acknowledged
                   (section 3.3).
 ``rst_cfg_n``     Registers return to their reset values, which          4 clk_cfg cycles
                   disable the receiver. AXI ready outputs are 0.
