@@ -55,18 +55,15 @@
       "+test=workload",
       "+test=32apsk_3sps +then=zero_waiting",
       "+test=8psk_4sps +then=zero_offered",
-      "+test=apsk16_fade +then=apsk16_weak",
-      "+test=apsk32_fade",
+      "+test=apsk16_fade +then=apsk16_weak:apsk32_fade",
       "+test=limits +then=idle_cfg",
       "+test=qpsk_level +then=zero_idle",
-      "+test=reset_cfg",
+      "+test=reset_cfg +then=reset_rx",
       "+test=reset_core +scan_clock",
       "+test=reset_min +then=error_resets",
-      "+test=reset_rx",
       "+test=skew1000 +then=idle_both",
-      "+test=skew_write +then=zero_taken",
-      "+test=slip_skew1000 +then=slip_skew0",
-      "+test=stream +then=error_stream"
+      "+test=skew_write +then=zero_taken:stream:error_stream",
+      "+test=slip_skew1000 +then=slip_skew0"
     ]
   },
   "spec": "doc/specification.rst",

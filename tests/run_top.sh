@@ -23,8 +23,8 @@ cells="-v $pdk/sky130_fd_sc_hd/verilog/primitives.v -v $pdk/sky130_fd_sc_hd/veri
 export TMPDIR=/tmp
 
 all_runs="workload qpsk_level,zero_idle 8psk_4sps,zero_offered 32apsk_3sps,zero_waiting skew1000,idle_both
-skew_write,zero_taken stream,error_stream limits,idle_cfg reset_core reset_rx reset_cfg reset_min,error_resets
-apsk16_fade,apsk16_weak apsk32_fade slip_skew1000,slip_skew0"
+skew_write,zero_taken,stream,error_stream limits,idle_cfg reset_core reset_cfg,reset_rx reset_min,error_resets
+apsk16_fade,apsk16_weak,apsk32_fade slip_skew1000,slip_skew0"
 runs=${*:-$all_runs}
 
 # Build
@@ -43,7 +43,7 @@ run_one() {
   local name=$1 seed=$2 log="$build/logs/$1.seed$2.log" extra="" start end status
   # the core reset run also streams samples on scan_clk, as in the design's run list
   [ "$name" = reset_core ] && extra=+scan_clock
-  [[ $name == *,* ]] && extra="+then=${name#*,}"
+  [[ $name == *,* ]] && extra="+then=$(echo "${name#*,}" | tr , :)"
   start=$(date +%s.%N)
   # the SRAM model reports every access; keep those lines out of the log
   timeout 600 "$build/obj/carnlough_trk_tb" +test="${name%%,*}" $extra +verilator+rand+reset+2 +verilator+seed+"$seed" \
