@@ -267,9 +267,10 @@ def top_skew1000():
     case = top_case("skew1000", 11111)
     coef, level = settings(2)
     standard_start(case, 2, 2, coef, skew=1000)
-    samples = signal(2, 2, 8200, 51, level, skew=1000, snr_db=32, carrier=1e-5, timing=0.2, phase=1.1)
+    samples = signal(2, 2, 39200, 51, level, skew=1000, snr_db=32, carrier=1e-5, timing=0.2, phase=1.1)
     case.samples(samples[:4200])
     case.half_framed(1)
+    # the first result after the gap waits for the settle count
     case.samples(samples[4200:])
     final_reads(case)
     return case.run()
@@ -333,7 +334,7 @@ def top_limits():
     case = top_case("limits", 2468)
     coef, level = settings(2)
     standard_start(case, 0, 2, coef, skew=10)
-    data = signal(2, 0, 5600, 81, level, skew=10, snr_db=32, timing=0.7, phase=0.5)
+    data = signal(2, 0, 36800, 81, level, skew=10, snr_db=32, timing=0.7, phase=0.5)
     case.samples(data[:600])
     # 341 framing errors first, whose Gray code has bits 0 to 8 set, then
     # 659 more for a count of 1000, which has bit 9 set
@@ -356,6 +357,8 @@ def top_limits():
     case.rx_segments.append((fast_start, start_ps, fast_period_x10, case.ps(5000)))
     case.rx_segments.append((fast_start + 300, start_ps + 300 * fast_period_x10 // 10 + case.ps(7777),
                              case.rx_period_x10, case.rx_high_ps))
+
+    # one result from the words delivered after the overflows, once the settle count is reached
     case.samples(data[1800:])
     case.idle(40)
     case.read_at(case.now, OVERFLOWS)
@@ -453,7 +456,7 @@ def top_reset_rx():
     case = top_case("reset_rx", 1357)
     coef, level = settings(2)
     standard_start(case, 1, 2, coef, skew=30)
-    data = signal(2, 1, 12000, 101, level, skew=30, snr_db=32, timing=0.45, phase=-0.3)
+    data = signal(2, 1, 39700, 101, level, skew=30, snr_db=32, timing=0.45, phase=-0.3)
     position = 0
     case.samples(data[position:position + 400])
     position += 400
@@ -476,7 +479,9 @@ def top_reset_rx():
         first = case.cfg_edge_after(case.rx_time(release_edge))
         case.read(first - 1, SAMPLES, exact=True)
         case.read(first + 8, FRAMING_ERRORS)
-    case.samples(data[position:position + 5000])
+
+    # two results after the last rx reset, the first once the settle count is reached
+    case.samples(data[position:position + 37200])
     final_reads(case)
     return case.run()
 
