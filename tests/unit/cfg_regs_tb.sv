@@ -61,6 +61,7 @@ module cfg_regs_tb;
   logic [15:0] align_drops  = 16'hABCD;
   logic [15:0] framing_gray = '0;
   logic [15:0] overflow_gray = '0;
+  logic        counts_cleared = 1'b0;
 
   // Newest result of the normalizer, clk_core
   logic        result_held = 1'b0;
@@ -71,6 +72,7 @@ module cfg_regs_tb;
     .clk        (clk),
     .rst_port_n (rst_cfg_n),
     .scan_mode  (1'b0),
+    .hold       (1'b0),
     .rst_n      (rst_n)
   );
 
@@ -120,7 +122,8 @@ module cfg_regs_tb;
     .result_i            (result_i),
     .result_q            (result_q),
     .framing_errors_gray (framing_gray),
-    .overflows_gray      (overflow_gray)
+    .overflows_gray      (overflow_gray),
+    .counts_cleared      (counts_cleared)
   );
 
   // ==========================================================================
@@ -207,8 +210,8 @@ module cfg_regs_tb;
   function automatic logic [31:0] model_read(int index);
     case (index)
       1:             return {28'd0, status};
-      8:             return {16'd0, framing_value};
-      9:             return {16'd0, overflow_value};
+      8:             return counts_cleared ? 32'd0 : {16'd0, framing_value};
+      9:             return counts_cleared ? 32'd0 : {16'd0, overflow_value};
       10:            return {16'd0, overruns};
       11:            return samples;
       12:            return {16'd0, align_drops};
@@ -648,7 +651,8 @@ module cfg_regs_tb;
       fail("held read returned the wrong value");
     end
 
-    // Counters: direct from the core, Gray-coded from the rx domain
+    // Counters: direct from the core, Gray-coded from the rx domain, and the
+    // rx counts read as 0 while their cleared flag is seen
     $display("phase: counters");
     for (int n = 0; n < 50; n++) begin
       @(posedge clk);
@@ -657,6 +661,7 @@ module cfg_regs_tb;
       overflow_value = 16'($urandom);
       framing_gray   = framing_value ^ (framing_value >> 1);
       overflow_gray  = overflow_value ^ (overflow_value >> 1);
+      counts_cleared = ($urandom_range(3) == 0);
       samples        = $urandom;
       overruns       = 16'($urandom);
       align_drops    = 16'($urandom);
@@ -667,6 +672,36 @@ module cfg_regs_tb;
         check_read(i);
       end
     end
+    counts_cleared = 1'b0;
+
+    // The rx count synchronisers have no reset, so a read held from before
+    // a configuration reset and taken in the first cycle after it returns
+    // the count
+    $display("phase: rx counts across a configuration reset");
+    for (int n = 0; n < 8; n++) begin
+      framing_value  = 16'($urandom_range(1, 65535));
+      overflow_value = 16'($urandom_range(1, 65535));
+      framing_gray   = framing_value ^ (framing_value >> 1);
+      overflow_gray  = overflow_value ^ (overflow_value >> 1);
+      repeat (3) @(posedge clk);
+      #2;
+      rst_cfg_n = 1'b0;
+      fork
+        axi_read(n[0] ? 8'h24 : 8'h20, data);
+        begin
+          repeat (4 + n % 3) @(posedge clk);
+          #2;
+          rst_cfg_n = 1'b1;
+        end
+      join
+      model_reset();
+      checks++;
+      if (data != {16'd0, n[0] ? overflow_value : framing_value}) begin
+        fail($sformatf("read 0x%02h first after a configuration reset gave %h, expected %h", n[0] ? 8'h24 : 8'h20,
+                       data, n[0] ? overflow_value : framing_value));
+      end
+    end
+    check_all();
 
     // Error read-back
     $display("phase: error registers");

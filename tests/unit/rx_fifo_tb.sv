@@ -56,6 +56,8 @@ module rx_fifo_tb;
   logic        capture_framing_error;
   logic [15:0] framing_errors_gray;
   logic [15:0] overflows_gray;
+  logic        counts_cleared;
+  logic        read_hold;
   logic        out_valid;
   logic [40:0] out_word;
   logic [15:0] framing_errors;
@@ -65,6 +67,7 @@ module rx_fifo_tb;
     .clk        (rx_fclk),
     .rst_port_n (rst_rx_n),
     .scan_mode  (1'b0),
+    .hold       (1'b0),
     .rst_n      (rx_rst_n)
   );
 
@@ -72,12 +75,14 @@ module rx_fifo_tb;
     .clk        (clk_core),
     .rst_port_n (rst_core_n),
     .scan_mode  (1'b0),
+    .hold       (read_hold),
     .rst_n      (core_rst_n)
   );
 
   rx_capture u_capture (
     .clk           (rx_fclk),
     .rst_n         (rx_rst_n),
+    .scan_mode     (1'b0),
     .rx_d          (rx_d),
     .rx_v          (rx_v),
     .word_valid    (capture_valid),
@@ -93,25 +98,26 @@ module rx_fifo_tb;
     .in_framing_error    (capture_framing_error),
     .framing_errors_gray (framing_errors_gray),
     .overflows_gray      (overflows_gray),
+    .counts_cleared      (counts_cleared),
     .read_clk            (clk_core),
     .read_rst_n          (core_rst_n),
+    .read_hold           (read_hold),
     .out_valid           (out_valid),
     .out_word            (out_word),
     .rst_rx_port_n       (rst_rx_n),
-    .rst_core_port_n     (rst_core_n)
+    .rst_core_port_n     (rst_core_n),
+    .scan_mode           (1'b0)
   );
 
   // Counters seen from the core clock
   gray_sync u_framing_sync (
     .clk     (clk_core),
-    .rst_n   (1'b1),
     .gray_in (framing_errors_gray),
     .binary  (framing_errors)
   );
 
   gray_sync u_overflow_sync (
     .clk     (clk_core),
-    .rst_n   (1'b1),
     .gray_in (overflows_gray),
     .binary  (overflows)
   );
@@ -220,8 +226,6 @@ module rx_fifo_tb;
 
   logic [15:0] framing_gray_last  = '0;
   logic [15:0] overflow_gray_last = '0;
-  logic [3:0]  write_gray_last    = '0;
-  logic [3:0]  read_gray_last     = '0;
 
   // Write edge (E2) of every sample, counted in core edges
   always @(posedge rx_fclk) begin
@@ -237,19 +241,94 @@ module rx_fifo_tb;
       end
     end
 
-    // Gray codes step one bit at a time
-    if ($countones(framing_errors_gray ^ framing_gray_last) > 1 && rx_rst_n && monitor_on) begin
-      fail("framing counter changed more than one bit");
+  end
+
+  // Write side edge by edge: the cleared flag F, the count clear and the
+  // write pointer clear, each against the values before the edge
+  int reset_edges   = 0;
+  int release_edges = 4;
+  int write_clears  = 0;
+  int read_clears   = 0;
+  int words_blocked = 0;
+  bit gap_owed      = 1'b0;
+  int refused_seq   = 0;
+
+  always @(posedge rx_fclk) begin
+    bit          reset_sampled;
+    bit          request_before;
+    bit          refused_before;
+    int          refused_word;
+    bit          writing;
+    logic [2:0]  write_index;
+    logic [3:0]  write_before;
+    logic [15:0] framing_before;
+    logic [15:0] overflow_before;
+    reset_sampled   = !rx_rst_n;
+    request_before  = u_fifo.request_synced;
+    refused_before  = u_fifo.in_valid && (u_fifo.request_synced || u_fifo.blocked);
+    refused_word    = int'(u_fifo.in_word[9:0]) | (int'(u_fifo.in_word[19:10]) << 10);
+    writing         = u_fifo.write_enable;
+    write_index     = u_fifo.write_binary[2:0];
+    write_before    = u_fifo.write_gray;
+    framing_before  = framing_errors_gray;
+    overflow_before = overflows_gray;
+    reset_edges     = reset_sampled ? reset_edges + 1 : 0;
+    release_edges   = reset_sampled ? 0 : release_edges + 1;
+    #0.1;
+    if (monitor_on) begin
+      // F is 1 from the first edge that samples the reset to the fourth
+      // edge after the release
+      if (counts_cleared != (reset_edges > 0 || release_edges < 4)) begin
+        fail($sformatf("cleared flag %0b, %0d edges in reset, %0d after the release", counts_cleared,
+                       reset_edges, release_edges));
+      end
+
+      // The counts clear at the third edge after F rises, and hold before it
+      if (reset_edges >= 4) begin
+        if (framing_errors_gray != 0 || overflows_gray != 0) begin
+          fail($sformatf("counts %h and %h not cleared at reset edge %0d", framing_errors_gray, overflows_gray,
+                         reset_edges));
+        end
+      end else if (reset_edges > 0) begin
+        if (framing_errors_gray != framing_gray_last || overflows_gray != overflow_gray_last) begin
+          fail($sformatf("counts changed from %h and %h to %h and %h at reset edge %0d, before the clear",
+                         framing_gray_last, overflow_gray_last, framing_errors_gray, overflows_gray, reset_edges));
+        end
+      end else begin
+        if ($countones(framing_errors_gray ^ framing_before) > 1) begin
+          fail("framing counter changed more than one bit");
+        end
+        if ($countones(overflows_gray ^ overflow_before) > 1) begin
+          fail("overflow counter changed more than one bit");
+        end
+        framing_gray_last  = framing_errors_gray;
+        overflow_gray_last = overflows_gray;
+      end
+
+      // The write pointer steps in Gray code, and is set to 0 with no word
+      // written only while the clear request is seen
+      if (request_before) begin
+        write_clears++;
+        if (u_fifo.write_gray != 0) begin
+          fail($sformatf("write pointer %h after an edge with the clear request", u_fifo.write_gray));
+        end
+      end else if ($countones(u_fifo.write_gray ^ write_before) > 1) begin
+        fail($sformatf("write pointer changed from %h to %h without a clear request", write_before,
+                       u_fifo.write_gray));
+      end
+      // The next word written after a refused one carries the gap flag
+      if (writing && gap_owed) begin
+        if (!u_fifo.memory[write_index][40]) begin
+          fail($sformatf("word written after refused word %0d without the gap flag", refused_seq));
+        end
+        gap_owed = 1'b0;
+      end
+      if (refused_before) begin
+        words_blocked++;
+        gap_owed    = 1'b1;
+        refused_seq = refused_word;
+      end
     end
-    if ($countones(overflows_gray ^ overflow_gray_last) > 1 && rx_rst_n && monitor_on) begin
-      fail("overflow counter changed more than one bit");
-    end
-    if ($countones(u_fifo.write_gray ^ write_gray_last) > 1 && (rst_rx_n || rst_core_n) && monitor_on) begin
-      fail("write pointer changed more than one bit");
-    end
-    framing_gray_last  = framing_errors_gray;
-    overflow_gray_last = overflows_gray;
-    write_gray_last    = u_fifo.write_gray;
   end
 
   // Read side
@@ -262,11 +341,6 @@ module rx_fifo_tb;
     if (last_write_time == $realtime) begin
       write_seen[last_write_seq] = 1'b0;
     end
-
-    if ($countones(u_fifo.read_gray ^ read_gray_last) > 1 && (rst_rx_n || rst_core_n) && monitor_on) begin
-      fail("read pointer changed more than one bit");
-    end
-    read_gray_last = u_fifo.read_gray;
 
     if (!core_rst_n && out_valid) begin
       fail("read output valid during core reset");
@@ -292,6 +366,7 @@ module rx_fifo_tb;
             fail($sformatf("word %0d gap flag %0b, expected %0b", seq, out_word[40], sent_gap[seq]));
           end
         end
+
 
         if (sent_gap[seq] && !out_word[40]) begin
           fail($sformatf("word %0d after a framing error without the gap flag", seq));
@@ -325,6 +400,48 @@ module rx_fifo_tb;
     end
   end
 
+  // Read side edge by edge: the read pointer clear and the core's wait for it
+  bit expect_clear = 1'b0;
+
+  always @(posedge clk_core) begin
+    bit         clear_before;
+    bit         ack_before;
+    bit         core_reset_before;
+    logic [3:0] read_before;
+    clear_before      = u_fifo.clear_request && u_fifo.ack_synced;
+    ack_before        = u_fifo.ack_synced;
+    core_reset_before = !core_rst_n;
+    read_before       = u_fifo.read_gray;
+    #0.1;
+    if (monitor_on) begin
+      if (clear_before) begin
+        read_clears++;
+        if (u_fifo.read_gray != 0 || out_valid) begin
+          fail($sformatf("read pointer %h, output valid %0b after an edge that clears the pointer",
+                         u_fifo.read_gray, out_valid));
+        end
+      end else if ($countones(u_fifo.read_gray ^ read_before) > 1) begin
+        fail($sformatf("read pointer changed from %h to %h without a clear", read_before, u_fifo.read_gray));
+      end
+
+      // The core stays in reset while a clear is pending
+      if (u_fifo.clear_request && !ack_before && core_rst_n) begin
+        fail("core out of reset while a pointer clear is pending");
+      end
+
+      // A core that waited for a clear leaves reset with both pointers at 0
+      if (core_reset_before && core_rst_n && (expect_clear || clear_before)) begin
+        if (u_fifo.read_gray != 0 || u_fifo.write_gray != 0 || u_fifo.write_gray_synced != 0) begin
+          fail($sformatf("core left reset with pointers %h, %h and %h", u_fifo.read_gray, u_fifo.write_gray,
+                         u_fifo.write_gray_synced));
+        end
+      end
+      if (clear_before) begin
+        expect_clear = 1'b0;
+      end
+    end
+  end
+
   // ==========================================================================
   // Scenario tasks
   // ==========================================================================
@@ -345,6 +462,20 @@ module rx_fifo_tb;
       stable = (u_fifo.empty && !u_capture.word_valid) ? stable + 1 : 0;
     end
     core_cycles(4);
+  endtask
+
+  // The core leaves reset once the pointer clear is done
+  task automatic wait_for_clear();
+    int cycles;
+    cycles = 0;
+    while (expect_clear && cycles < 200) begin
+      core_cycles(1);
+      cycles++;
+    end
+    if (expect_clear) begin
+      fail("no pointer clear after both resets");
+      expect_clear = 1'b0;
+    end
   endtask
 
   task automatic random_delay(real max_ns);
@@ -379,6 +510,8 @@ module rx_fifo_tb;
   int read_start;
   int dropped;
   int words_before;
+  int clears_before;
+  int blocked_before;
 
   initial begin
     int seed;
@@ -394,9 +527,11 @@ module rx_fifo_tb;
     rx_cycles(2);
     core_cycles(16);
     rx_cycles(4);
-    monitor_on = 1'b1;
-    rst_rx_n   = 1'b1;
-    rst_core_n = 1'b1;
+    monitor_on   = 1'b1;
+    expect_clear = 1'b1;
+    rst_rx_n     = 1'b1;
+    rst_core_n   = 1'b1;
+    wait_for_clear();
     core_cycles(8);
     if (u_fifo.write_binary != 0 || u_fifo.read_binary != 0) begin
       fail("pointers not cleared by both resets");
@@ -487,6 +622,7 @@ module rx_fifo_tb;
     // rx reset alone in mid-traffic, at random phases
     // --------------------------------------------------------------------
     $display("phase: rx resets");
+    clears_before   = write_clears + read_clears;
     strict          = 1'b0;
     valid_percent   = 80;
     framing_percent = 5;
@@ -558,10 +694,16 @@ module rx_fifo_tb;
       end
     end
 
+    // A reset of one domain alone moves no pointer
+    if (write_clears + read_clears != clears_before) begin
+      fail($sformatf("%0d pointer clears with one domain in reset", write_clears + read_clears - clears_before));
+    end
+
     // --------------------------------------------------------------------
     // Both resets together, released in either order
     // --------------------------------------------------------------------
     $display("phase: both resets");
+    blocked_before = words_blocked;
     for (int i = 0; i < 30; i++) begin
       rx_cycles(int'($urandom_range(4, 20)));
       random_delay(2.0 * rx_half);
@@ -570,10 +712,14 @@ module rx_fifo_tb;
       rst_core_n = 1'b0;
       core_cycles(16);
       #1;
-      if (u_fifo.write_binary != 0 || u_fifo.read_binary != 0 || u_fifo.write_gray_synced != 0 ||
-          u_fifo.read_gray_synced != 0) begin
-        fail("pointers not cleared while both resets are low");
+
+      // The write side has seen the request while both are low, and the
+      // read pointer waits for the acknowledge after the rx release
+      if (u_fifo.write_binary != 0 || u_fifo.write_gray_synced != 0 || !u_fifo.clear_request || core_rst_n) begin
+        fail($sformatf("write pointer %h, synchronised %h, request %0b, core reset %0b while both resets are low",
+                       u_fifo.write_gray, u_fifo.write_gray_synced, u_fifo.clear_request, !core_rst_n));
       end
+      expect_clear = 1'b1;
       if (i[0]) begin
         rst_rx_n     = 1'b1;
         gap_expected = 1'b1;
@@ -591,6 +737,7 @@ module rx_fifo_tb;
       rx_reset_seen     = !i[0];
       core_release_time = $realtime;
       core_reset_seen   = 1'b1;
+      wait_for_clear();
       rx_cycles(20);
       if (rx_reset_seen || core_reset_seen) begin
         fail("no word after both resets");
@@ -600,6 +747,62 @@ module rx_fifo_tb;
     valid_percent   = 0;
     framing_percent = 0;
     drain();
+
+    // Words refused during the clears are dropped without an overflow count
+    if (words_blocked == blocked_before || overflows != 0) begin
+      fail($sformatf("%0d words refused during the clears, overflow count %0d", words_blocked - blocked_before,
+                     overflows));
+    end
+
+    // --------------------------------------------------------------------
+    // Short overlaps: one reset falls less than two edges before the other
+    // rises, so only one side may see both in reset
+    // --------------------------------------------------------------------
+    $display("phase: short overlaps");
+    clears_before   = read_clears;
+    valid_percent   = 80;
+    framing_percent = 5;
+    for (int i = 0; i < 80; i++) begin
+      rx_cycles(int'($urandom_range(6, 30)));
+      random_delay(2.0 * rx_half);
+      if (i[0]) begin
+        rst_core_n = 1'b0;
+        core_cycles(16);
+        random_delay(2.0 * core_half);
+        rst_rx_n = 1'b0;
+        random_delay(4.0 * rx_half);
+        rst_core_n        = 1'b1;
+        core_release_time = $realtime;
+        core_reset_seen   = 1'b1;
+        rx_cycles(int'($urandom_range(4, 6)));
+        random_delay(2.0 * rx_half);
+        rst_rx_n     = 1'b1;
+        gap_expected = 1'b1;
+      end else begin
+        rst_rx_n = 1'b0;
+        rx_cycles(int'($urandom_range(4, 6)));
+        random_delay(2.0 * rx_half);
+        rst_core_n = 1'b0;
+        random_delay(4.0 * rx_half);
+        rst_rx_n     = 1'b1;
+        gap_expected = 1'b1;
+        core_cycles(16);
+        random_delay(2.0 * core_half);
+        rst_core_n        = 1'b1;
+        core_release_time = $realtime;
+        core_reset_seen   = 1'b1;
+      end
+      // With rx released first, the flagged word can fall in the core reset
+      rx_release_time = $realtime;
+      rx_reset_seen   = i[0];
+      rx_cycles(60);
+      if (core_reset_seen) begin
+        fail("no word after a short overlap");
+      end
+    end
+    if (read_clears == clears_before) begin
+      fail("no pointer clear after any short overlap");
+    end
 
     $display("rx_fifo_tb: %0d words checked, %0d errors", checks, errors);
     if (errors != 0 || checks < 10000) begin
