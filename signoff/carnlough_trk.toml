@@ -122,10 +122,9 @@ reason = "test-mode pointer clear while both reset ports are low; every domain i
 scheme = "other"
 from   = ["rst_rx_n"]
 to     = ["u_fifo.reset_delay*", "u_fifo.counts_cleared",
-          "u_fifo.u_framing_counter.*", "u_fifo.u_overflow_counter.*",
-          "u_fifo.rx_running_meta"]
+          "u_fifo.u_framing_counter.*", "u_fifo.u_overflow_counter.*"]
 modes  = ["shift"]
-reason = "test mode: rst_rx_n clears the count clear delay, the cleared flag and the counts at once, and is sampled on scan_clk by their clear logic and by the handshake's synchroniser, whose output scan_mode gates off; every domain is on scan_clk and the port is bounded to one period"
+reason = "test mode: rst_rx_n clears the count clear delay, the cleared flag and the counts at once, and is sampled on scan_clk by their clear logic; every domain is on scan_clk and the port is bounded to one period"
 
 [[crossing]]
 scheme = "other"
