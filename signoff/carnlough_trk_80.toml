@@ -379,10 +379,10 @@ release = true
 # Faults of the grade
 # ============================================================================
 
-# Two cells of the matched-filter product path from core_coef[49] to
-# u_sum_q.products[4][19] swapped in the routed DEF for slower cells of the
+# Two cells of the matched-filter product path from core_coef[36] to
+# u_sum_i.products[3][19] swapped in the routed DEF for slower cells of the
 # same footprint and pins. The path then meets the specification's grade
-# (+0.424 ns at ss) and misses this one (-0.392 ns).
+# (+0.482 ns at ss) and misses this one (-0.335 ns).
 [[fault]]
 name    = "slow_product"
 build   = "tests/faults/plant.sh slow_product"

@@ -205,17 +205,17 @@ case $fault in
     replace "$work/trk_core.sv" rtl/trk_core.sv
     ;;
   slow_product)
-    # Two cells of the path from core_coef[49] to u_sum_q.products[4][19] of
+    # Two cells of the path from core_coef[36] to u_sum_i.products[3][19] of
     # the matched filter take slow cells of their footprint and pins, in the
-    # DEF that sign-off times: a delay buffer for rebuffer1463 and the weakest
-    # inverter for rebuffer12635. At sign-off the path keeps 0.424 ns of
-    # setup slack at ss at grade 75 and misses by 0.392 ns at grade 80.
+    # DEF that sign-off times: a delay buffer for rebuffer17032 and the weakest
+    # inverter for _17157_. At sign-off the path keeps 0.482 ns of setup
+    # slack at ss at grade 75 and misses by 0.335 ns at grade 80.
     swap_cells $results/6_final.def "$work/swapped.def" \
-      "rebuffer1463 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkdlybuf4s50_2
-       rebuffer12635 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_1"
+      "rebuffer17032 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkdlybuf4s50_2
+       u_core.u_matched_filter._17157_ sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__clkinv_1"
     # The router reached the buffer's A pin 0.2 um from the delay buffer's,
     # which the extraction would leave open, so a li1 stub joins the two.
-    add_wire "$work/swapped.def" "$work/slow_product.def" net15117 "li1 ( 699430 825690 ) ( 699720 * )"
+    add_wire "$work/swapped.def" "$work/slow_product.def" net20511 "li1 ( 881700 871590 ) ( 882050 * )"
     rm "$work/swapped.def"
     replace "$work/slow_product.def" $results/6_final.def
     ;;
