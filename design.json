@@ -58,7 +58,7 @@
       "+test=apsk16_fade +then=apsk16_weak:apsk32_fade",
       "+test=limits +then=idle_cfg",
       "+test=qpsk_level +then=zero_idle",
-      "+test=reset_cfg +then=reset_rx",
+      "+test=reset_cfg +then=reset_rx:reset_counts:overlap",
       "+test=reset_core +scan_clock",
       "+test=reset_min +then=error_resets",
       "+test=skew1000 +then=idle_both",

@@ -29,6 +29,9 @@ EPS = 0.1 + 0.05j
 # Constant sum and difference samples of the limits case
 DC_SAMPLE = (284, 284, -210, 509)
 
+# Words sent at 100 MHz in the counter reset case, for 75 overflows
+FAST_WORDS = 316
+
 
 def design_taps():
     """MF_TAPS from the design's size package, else the specification's 9."""
@@ -570,6 +573,41 @@ def top_reset_min():
     return case.run()
 
 
+def top_reset_counts():
+    """FRAMING_ERRORS and OVERFLOWS read across a cfg reset alone."""
+    case = top_case("reset_counts", 4321)
+    power_up(case)
+    case.idle(90)
+    case.half_framed(75)
+    case.idle(40)
+
+    # rx_fclk faster than clk_core, so the FIFO overflows
+    fast_start = case.now + 20
+    case.idle(20)
+    start_ps = case.rx_time(fast_start)
+    fast_period_x10 = 10 * case.ps(10000)
+    case.rx_segments.append((fast_start, start_ps, fast_period_x10, case.ps(5000)))
+    case.zeros(FAST_WORDS)
+    case.rx_segments.append((case.now, start_ps + (case.now - fast_start) * fast_period_x10 // 10 + case.ps(7777),
+                             case.rx_period_x10, case.rx_high_ps))
+    case.idle(60)
+
+    # a read presented before the port falls is taken at the fourth clk_cfg
+    # edge after the port rises, and one more two cycles later
+    for address in (FRAMING_ERRORS, OVERFLOWS):
+        edge = case.cfg_edge_after(case.rx_time(case.now))
+        case.read(edge, address)
+        case.pulse_cfg_reset(edge, 4)
+        case.read(edge + 8, address)
+        case.idle(60)
+    case.run()
+    for transfer in case.reads:
+        if transfer["value"] != 75:
+            raise ValueError("reset_counts: read of 0x%02x at cfg edge %d gives %d, not 75"
+                             % (transfer["address"], transfer["edge"], transfer["value"]))
+    return case
+
+
 # ----------------------------------------------------------------------------
 # Error registers
 # ----------------------------------------------------------------------------
@@ -1081,8 +1119,8 @@ def top_slip_skew0():
 
 
 TOP_CASES = [top_workload, top_qpsk_level, top_8psk_4sps, top_32apsk_3sps, top_skew1000, top_skew_write,
-             top_stream, top_limits, top_reset_core, top_reset_rx, top_reset_cfg, top_reset_min, top_error_stream,
-             top_error_resets, top_zero_idle, top_zero_offered, top_zero_waiting, top_zero_taken,
+             top_stream, top_limits, top_reset_core, top_reset_rx, top_reset_cfg, top_reset_min, top_reset_counts,
+             top_error_stream, top_error_resets, top_zero_idle, top_zero_offered, top_zero_waiting, top_zero_taken,
              top_apsk16_fade, top_apsk16_weak, top_apsk32_fade, top_slip_skew1000, top_slip_skew0]
 
 

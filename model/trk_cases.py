@@ -540,9 +540,6 @@ class TopCase:
                 changes = model.framing_changes if address == 0x20 else model.overflow_changes
                 if any(0 <= time - changed < self.ps(160000) for changed in changes):
                     raise ValueError("%s: rx counter read at cycle %d too soon after a change" % (self.name, cycle))
-                for when, port, level in self.resets:
-                    if port == CFG and level == 1 and 0 <= time - when < self.ps(8 * 26667):
-                        raise ValueError("%s: rx counter read at cycle %d just after a cfg reset" % (self.name, cycle))
 
         self.check_error_reads(in_window)
 

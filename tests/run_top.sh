@@ -23,15 +23,15 @@ cells="-v $pdk/sky130_fd_sc_hd/verilog/primitives.v -v $pdk/sky130_fd_sc_hd/veri
 export TMPDIR=/tmp
 
 all_runs="workload qpsk_level,zero_idle 8psk_4sps,zero_offered 32apsk_3sps,zero_waiting skew1000,idle_both
-skew_write,zero_taken,stream,error_stream limits,idle_cfg reset_core reset_cfg,reset_rx reset_min,error_resets
-apsk16_fade,apsk16_weak,apsk32_fade slip_skew1000,slip_skew0"
+skew_write,zero_taken,stream,error_stream limits,idle_cfg reset_core reset_cfg,reset_rx,reset_counts,overlap
+reset_min,error_resets apsk16_fade,apsk16_weak,apsk32_fade slip_skew1000,slip_skew0"
 runs=${*:-$all_runs}
 
 # Build
 mkdir -p "$build/logs"
 cd "$root"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-       -j 4 -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module carnlough_trk_tb -Mdir "$build/obj" -o carnlough_trk_tb \
+       -j "$jobs" -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module carnlough_trk_tb -Mdir "$build/obj" -o carnlough_trk_tb \
        tb/carnlough_trk_tb.sv rtl/*.sv "$sram_model" $cells > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
   echo "build failed"
