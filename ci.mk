@@ -7,7 +7,7 @@ CI_DEF := $(CI_DIR)/$(DESIGN)_placed.def
 comma  := ,
 
 # Steps, in the order in which they run
-CI_STEPS := tables unit-loops unit-datapath unit-periphery core \
+CI_STEPS := tables unit-loops unit-datapath unit-periphery resets core \
             signoff-function grade-cases grade-compare grade-compare-bad signoff-function-80 \
             flow flow-checks flow-checks-bad flow-checks-revision-bad equivalence \
             signoff-early signoff-early-80 floorplan floorplan-bad revision revision-bad
@@ -69,6 +69,12 @@ ci-unit-datapath:
 ci-unit-periphery:
 	@$(call ci_require,verilator)
 	BUILD_DIR=$(abspath $(CI_DIR))/unit/periphery tests/unit/run_periphery.sh
+
+# The reset tree check runs on the design and on release 3.0, which must
+# fail it, and the count crossing proof on the mended and two faulty forms
+ci-resets:
+	@$(call ci_require,yosys sby python3 timeout)
+	tests/resets/run.sh $(abspath $(CI_DIR))/resets
 
 ci-core:
 	@$(call ci_require,verilator timeout bc xargs)

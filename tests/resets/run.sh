@@ -4,19 +4,16 @@
 # ============================================================================
 #
 # Usage: tests/resets/run.sh [WORK_DIR]
-#   BAD_COMMIT  a commit whose FIFO pointers clear from the reset ports, so
-#               that its reset tree must fail the check (default 2cb146e)
 
 set -uo pipefail
 
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -m "${1:-build/resets}")
-bad_commit=${BAD_COMMIT:-2cb146e}
 rm -rf "$work"
-mkdir -p "$work/src" "$work/bad_commit"
+mkdir -p "$work/src" "$work/bad_rtl"
 export TMPDIR=/tmp
 
-for tool in yosys sby python3 git; do
+for tool in yosys sby python3; do
   command -v $tool > /dev/null || { echo "reset checks: FAIL, $tool is missing"; exit 1; }
 done
 
@@ -61,10 +58,14 @@ SCRIPT
 
 tree design "$repo/rtl" PASS
 
-if git -C "$repo" archive "$bad_commit" rtl | tar -x -C "$work/bad_commit"; then
-  tree bad_commit "$work/bad_commit/rtl" FAIL
+# Bad input: the pointers cleared from the reset ports in every mode, as in
+# release 3.0
+cp "$repo"/rtl/*.sv "$work/bad_rtl/"
+sed -i 's/^  assign pointer_rst_n = .*;$/  assign pointer_rst_n = rst_rx_port_n | rst_core_port_n;/' "$work/bad_rtl/rx_fifo.sv"
+if [ "$(diff "$repo/rtl/rx_fifo.sv" "$work/bad_rtl/rx_fifo.sv" | grep -c '^>')" = 1 ]; then
+  tree port_clear "$work/bad_rtl" FAIL
 else
-  echo "reset checks: FAIL, commit $bad_commit is not in this clone"
+  echo "reset checks: FAIL, the port clear could not be planted in rx_fifo.sv"
   failures=$((failures + 1))
 fi
 
