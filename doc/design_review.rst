@@ -116,7 +116,7 @@ outcome in this design are listed below.
      - A framing error drops a sample without a gap flag, so at skew 1,000 half an integration is correlated half a symbol early.
      - high
      - The gap flag is set on the first word written after any dropped sample, framing errors included. After a gap word no decision is marked until ``SETTLE_DECISIONS`` decisions have left the slicer, by which time the loops have settled.
-     - top bench ``test=skew1000``
+     - top bench ``test=skew1000``, ``test=slip_skew1000,then=slip_skew0``
    * - R2
      - A skew write in traffic skips the window base that the head waits for; the queue stays out of step until a reset.
      - high
@@ -125,7 +125,7 @@ outcome in this design are listed below.
    * - R3
      - An asynchronous reset assertion lands inside the setup window of registers that it does not clear, e.g. the FIFO write pointer.
      - high
-     - Each domain's reset is asserted and released through its two-register synchroniser; only the joint pointer clear stays asynchronous.
+     - Each domain's reset is asserted and released through its two-register synchroniser. The FIFO pointers clear by a handshake between the two domains in operation, and asynchronously from the joint reset ports only in test mode.
      - top bench ``test=reset_core``, ``test=reset_rx``, resets at each phase
    * - R4
      - Scan capture cycles (scan_mode 1, scan_en 0) have hold paths between trees that neither sign-off mode times.
