@@ -7,7 +7,7 @@ CI_DEF := $(CI_DIR)/$(DESIGN)_placed.def
 comma  := ,
 
 # Steps, in the order in which they run
-CI_STEPS := tables unit-loops unit-datapath unit-periphery resets core \
+CI_STEPS := tables unit-loops unit-datapath unit-periphery resets core top-signal \
             signoff-function grade-cases grade-compare grade-compare-bad signoff-function-80 \
             flow flow-checks flow-checks-bad flow-checks-revision-bad equivalence \
             signoff-early signoff-early-80 floorplan floorplan-bad revision revision-bad
@@ -79,6 +79,14 @@ ci-resets:
 ci-core:
 	@$(call ci_require,verilator timeout bc xargs)
 	BUILD_DIR=$(abspath $(CI_DIR))/core tests/core/run.sh
+
+# The runs that hold results to the signal's pointing error through fades,
+# weak starts and dropped samples take most of a minute in RTL, so they stay
+# out of the sign-off bench, which repeats every run on two netlists from
+# four starts; this step runs them at grade 75
+ci-top-signal:
+	@$(call ci_require,verilator bc xargs timeout)
+	BUILD_DIR=$(abspath $(CI_DIR))/top_signal JOBS=2 tests/run_top.sh apsk16_fade,apsk16_weak,apsk32_fade slip_skew1000,slip_skew0
 
 # The sign-off command passes a run whose every failure stands in its pending
 # list, and gives its verdict on the last line.

@@ -55,15 +55,13 @@
       "+test=workload",
       "+test=32apsk_3sps +then=zero_waiting",
       "+test=8psk_4sps +then=zero_offered",
-      "+test=apsk16_fade +then=apsk16_weak:apsk32_fade",
       "+test=limits +then=idle_cfg",
       "+test=qpsk_level +then=zero_idle",
       "+test=reset_cfg +then=reset_rx:reset_counts:overlap",
       "+test=reset_core +scan_clock",
       "+test=reset_min +then=error_resets",
       "+test=skew1000 +then=idle_both",
-      "+test=skew_write +then=zero_taken:stream:error_stream",
-      "+test=slip_skew1000 +then=slip_skew0"
+      "+test=skew_write +then=zero_taken:stream:error_stream"
     ]
   },
   "spec": "doc/specification.rst",
