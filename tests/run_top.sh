@@ -32,7 +32,7 @@ mkdir -p "$build/logs"
 cd "$root"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
        -j "$jobs" -DFUNCTIONAL -DUNIT_DELAY= -Irtl --top-module carnlough_trk_tb -Mdir "$build/obj" -o carnlough_trk_tb \
-       tb/carnlough_trk_tb.sv rtl/*.sv "$sram_model" $cells > "$build/logs/build.log" 2>&1; then
+       tb/carnlough_trk_tb.sv tests/resets/overlap_probe.sv rtl/*.sv "$sram_model" $cells > "$build/logs/build.log" 2>&1; then
   tail -30 "$build/logs/build.log"
   echo "build failed"
   exit 1
