@@ -658,7 +658,7 @@ if {$grid_failures == 0} {
 proc kind_of {master_name} {
   switch -regexp -- $master_name {
     {__(buf|clkbuf|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} { return buffer }
-    {__(inv|clkinv|clkinvlp)_[0-9]+$} { return inverter }
+    {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} { return inverter }
     {__dlx(tn|tp)_[0-9]+$} { return latch }
   }
   return other
