@@ -29,7 +29,8 @@ module cfg_int_len_check (
   input  logic [19:0] result_i,
   input  logic [19:0] result_q,
   input  logic [15:0] framing_errors_gray,
-  input  logic [15:0] overflows_gray
+  input  logic [15:0] overflows_gray,
+  input  logic        counts_cleared
 );
   logic [4:0] cfg_int_len;
 

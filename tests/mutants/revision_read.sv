@@ -30,7 +30,8 @@ module revision_read (
   input  logic [19:0] result_i,
   input  logic [19:0] result_q,
   input  logic [15:0] framing_errors_gray,
-  input  logic [15:0] overflows_gray
+  input  logic [15:0] overflows_gray,
+  input  logic        counts_cleared
 );
   logic [31:0] s_axil_rdata;
 
