@@ -43,8 +43,11 @@ signoff: gds def
 	$(MAKE) --no-print-directory signoff-summary || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS passes options to the command, such as --release
+SIGNOFF_ARGS ?=
+
 signoff-command:
-	signoff run signoff/$(signoff_config).toml --out $(SIGNOFF_OUT)
+	signoff run signoff/$(signoff_config).toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # ----------------------------------------------------------------------------
 # The project's own scripts
