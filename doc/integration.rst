@@ -11,7 +11,7 @@ Carnlough-TRK is one flat hard block of sky130hd with six SRAM macros inside.
 It has two modes, func (operation) and shift (scan shift), and one layout
 that is signed off in two speed grades, each at ss (100 C, 1.60 V) for setup
 and at ss and ff (-40 C, 1.95 V) for hold. The figures in these notes come
-from run 11, the sign-off of release 3.0 in both grades on its one layout,
+from run 12, the sign-off of release 3.1 in both grades on its one layout,
 unless another run is named.
 
 1. Speed grades and views
@@ -66,7 +66,7 @@ A chip loads the constraints and timing models of the grade at which it
 runs the block, and the shared views with either. Both grades carry
 register map revision 2 (``INFO[23:16]`` reads 2, and a result without sum
 power is not offered on the stream; Carnlough-TRK interface, sections 2.3
-and 3.1). Release 3.0 is a new layout, so a chip that takes it needs every
+and 3.1). Release 3.1 is a new layout, so a chip that takes it needs every
 mask. Releases 1.1 and 2.2 were changes of an earlier layout (ECO 1 on
 release 1.0.1, ECO 2 in metal alone on release 2.1), and their views are
 built from their own commits, release 2.2's from a0d3849.
@@ -146,7 +146,7 @@ fill on met1 to met4 on the kit's fill layers. It has no fill on met5.
 The kit's density rules pass on the filled block. They take each layer with
 its fill over the whole die and require at least 40% of it to be clear,
 that is at most 60% metal. The table gives the density that the rules
-measured on the layout of release 3.0, which both grades share. The decap
+measured on the layout of release 3.1, which both grades share. The decap
 cells in the rows (Carnlough-TRK specification, section 7.7) raise li1 to
 about half of its area.
 
@@ -155,9 +155,9 @@ Layer  Metal density   Clear area
 =====  ==============  ===========
 li1    52.1%           47.9%
 met1   23.0%           77.0%
-met2   17.5%           82.5%
+met2   17.4%           82.6%
 met3   15.3%           84.7%
-met4   21.9%           78.1%
+met4   21.7%           78.3%
 met5   11.5%           88.5%
 =====  ==============  ===========
 
@@ -172,8 +172,8 @@ alone, fed at its met5 pins.
 =======  ==========  ==========  ===========  =================
 Grade    Workload    Power (mW)  SRAMs (mW)   IR drop, VDD
 =======  ==========  ==========  ===========  =================
-75 MHz   60 MSps     108.9       41.0         0.034% (0.61 mV)
-80 MHz   64 MSps     116.2       43.7         0.036% (0.65 mV)
+75 MHz   60 MSps     108.5       41.0         0.034% (0.61 mV)
+80 MHz   64 MSps     115.8       43.7         0.036% (0.65 mV)
 =======  ==========  ==========  ===========  =================
 
 Both grades meet their power goals (Carnlough-TRK specification, section
@@ -202,23 +202,27 @@ and the figures below are taken at the register clock pins behind the
 gates.
 
 The insertion delays from each clock pin to the block's registers, without
-derates, are given below for the chip's clock balancing (``make insertion``
-on the routed layout and parasitics of run 11). The trees do not depend on
-the period, so the figures hold for both grades.
+derates, are given below for the chip's clock balancing, from the clock
+reports of run 12 (``make insertion``) on its routed layout and parasitics.
+The trees do not depend on the period, so the figures hold for both grades.
 
 ==========  ===========================  ===========================  ===========================
 Clock       ss 100 C 1.60 V (ns)         tt 25 C 1.80 V (ns)          ff -40 C 1.95 V (ns)
 ==========  ===========================  ===========================  ===========================
-clk_core    2.841 to 3.249               1.567 to 1.799               1.048 to 1.202
-clk_cfg     2.967 to 3.072               1.619 to 1.676               1.066 to 1.105
-rx_fclk     1.561 to 1.753               0.852 to 0.954               0.564 to 0.638
-scan_clk    2.973 to 3.981               1.647 to 2.213               1.095 to 1.479
+clk_core    3.012 to 3.480               1.693 to 1.910               1.126 to 1.272
+clk_cfg     3.203 to 3.305               1.739 to 1.795               1.147 to 1.187
+rx_fclk     1.569 to 1.806               0.856 to 0.991               0.566 to 0.665
+scan_clk    3.009 to 4.217               1.666 to 2.324               1.106 to 1.549
 ==========  ===========================  ===========================  ===========================
 
 After power-up ``rst_rx_n`` and ``rst_core_n`` must be low together at least
 once, with the clocks running for the minimum lengths of the specification
-(Carnlough-TRK specification, section 5). A reset of one domain alone may be
-applied at any time.
+(Carnlough-TRK specification, section 5). After a scan test both must be low
+together once more, with both clocks running (Carnlough-TRK specification,
+section 5). A reset of one domain alone may be applied at any time. When
+``rst_rx_n`` and ``rst_core_n`` overlap, the core can stay in reset after
+``rst_core_n`` rises, until the clear of the FIFO pointers is acknowledged
+(Carnlough-TRK specification, section 3.3).
 
 5. Timing at the ports
 ======================
@@ -232,13 +236,13 @@ and is the same in ns in both grades.
 
 The lane window is defined at the block's pins, and the block meets it
 with slack of its own. The table gives the worst of the 42 lane edges at
-each corner, from the lane capture reports of each grade in run 11.
+each corner, from the lane capture reports of each grade in run 12.
 
 =======  ============  ===========  ============  ===========
 Grade    Setup, ss     Hold, ss     Setup, ff     Hold, ff
 =======  ============  ===========  ============  ===========
-75 MHz   +0.628 ns     +0.983 ns    +0.881 ns     +1.141 ns
-80 MHz   +0.649 ns     +0.983 ns    +0.902 ns     +1.141 ns
+75 MHz   +0.634 ns     +0.986 ns    +0.886 ns     +1.141 ns
+80 MHz   +0.655 ns     +0.986 ns    +0.907 ns     +1.141 ns
 =======  ============  ===========  ============  ===========
 
 Lane setup gains 0.021 ns in the 80 MHz grade from the smaller uncertainty
@@ -252,57 +256,58 @@ clock's route must come out of a wider window at the pads.
 5.1 Worst paths of each grade
 -----------------------------
 
-The table gives the worst paths of the two sign-off runs of release 3.0
-(run 11), which time the one layout at the clocks and port budgets of each
+The table gives the worst paths of the two sign-off runs of release 3.1
+(run 12), which time the one layout at the clocks and port budgets of each
 grade.
 
-=====================================  =====  ======  ====================================================  =============  =============
-Kind                                   Mode   Corner  Path                                                  Grade 75 (ns)  Grade 80 (ns)
-=====================================  =====  ======  ====================================================  =============  =============
-Setup, lane input                      func   ss      ``rx_d[9]`` to ``u_capture.capture_rise[9]``          +0.628         +0.649
-Setup, clk_core register to register   func   ss      ``u_core.u_timing_recovery.u_symbol_i.y[0]`` to       +1.765         +0.948
-                                                      ``u_core.u_timing_recovery.u_detector.diff_i[15]``
-Hold, clk_cfg input to register        func   ss      ``s_axil_wdata[12]`` to ``u_cfg.cfg_carrier_ki[4]``   +0.587         +0.587
-Hold, clk_core register to register    func   ff      ``u_core.u_delay_line.window_2[17]`` to               +0.134         +0.134
-                                                      ``u_core.u_diff_align.u_interp_i.base_1[17]``
-Setup, reset recovery                  shift  ss      ``rst_core_n`` to                                     +5.384         +4.551
-                                                      ``u_core.u_carrier_recovery.theta[12]``
-Setup, reset recovery                  shift  ff      ``rst_core_n`` to                                     +10.503        +9.669
-                                                      ``u_core.u_carrier_recovery.theta[6]``
-Hold, scan input to register           shift  ss      ``scan_in[2]`` to                                     +0.445         +0.445
-                                                      ``u_core.u_carrier_recovery.u_slicer.m2[25]``
-Hold, scan register to register        shift  ff      ``u_core.u_correlator.m2_sum[8]`` to                  +0.115         +0.115
-                                                      ``u_core.u_correlator.m2_sum[13]``
-Setup, clk_cfg port to port            func   ss      ``s_axil_awvalid`` to ``s_axil_awready``              +0.867         +0.733
-Setup, clk_cfg port to port            func   ss      ``s_axil_awvalid`` to ``s_axil_wready``               +0.917         +0.783
-Setup, clk_core input to register      func   ss      ``err_tready`` to                                     +1.817         +1.345
+=====================================  =====  ======  ======================================================  =============  =============
+Kind                                   Mode   Corner  Path                                                    Grade 75 (ns)  Grade 80 (ns)
+=====================================  =====  ======  ======================================================  =============  =============
+Setup, lane input                      func   ss      ``rx_d[4]`` to ``u_capture.capture_rise[4]``            +0.634         +0.655
+Setup, clk_core register to register   func   ss      ``u_core.u_matched_filter.u_sum_i.y[21]`` to            +1.425         +0.608
+                                                      ``u_core.u_timing_recovery.u_mid_i.v2[17]``
+Hold, clk_cfg input to register        func   ss      ``s_axil_wdata[17]`` to ``u_cfg.cfg_amp_shift[1]``      +0.549         +0.549
+Hold, rx_fclk register to register     func   ff      ``u_capture.capture_rise[4]`` to                        +0.112         +0.112
+                                                      ``u_capture.word[4]``
+Setup, reset recovery                  shift  ss      ``rst_core_n`` to                                       +5.652         +4.819
+                                                      ``u_core.u_timing_recovery.u_detector.integrator[4]``
+Setup, reset recovery                  shift  ff      ``rst_core_n`` to                                       +10.601        +9.767
+                                                      ``u_core.u_timing_recovery.u_detector.integrator[1]``
+Hold, scan register to register        shift  ss      ``u_core.u_diff_align.fields_1[15]`` to                 +0.495         +0.495
+                                                      ``u_core.u_diff_align.fields_1[16]``
+Hold, scan register to register        shift  ff      ``u_core.u_diff_align.fields_1[15]`` to                 +0.093         +0.093
+                                                      ``u_core.u_diff_align.fields_1[16]``
+Setup, clk_cfg port to port            func   ss      ``s_axil_wvalid`` to ``s_axil_awready``                 +0.897         +0.764
+Setup, clk_cfg port to port            func   ss      ``s_axil_wvalid`` to ``s_axil_wready``                  +0.910         +0.776
+Setup, clk_core input to register      func   ss      ``err_tready`` to                                       +1.637         +1.164
                                                       ``u_core.u_err_stream.overruns[15]``
-=====================================  =====  ======  ====================================================  =============  =============
+=====================================  =====  ======  ======================================================  =============  =============
 
-The worst setup path of both grades is a lane, whose window is fixed in ns.
-The clk_core register path loses 0.817 ns in the 80 MHz grade, the shorter
-period less the smaller uncertainty. Shift setup is worst on the recovery
-of ``rst_core_n``, which the constraints bound to one clk_core period, so
-it also follows the grade. Hold does not depend on the period, and the
-reset removal checks, left out of the table, are worst at +0.570 ns at ss
-and +0.185 ns at ff in both grades. ``s_axil_awready`` and
-``s_axil_wready`` rise in the same cycle as ``s_axil_awvalid`` and
-``s_axil_wvalid`` (Carnlough-TRK interface, section 2.4), so those two
-paths run from port to port through logic alone, between the AXI4-Lite
-input and output budgets of the grade.
+The worst setup path of the specification's grade is a lane, whose window
+is fixed in ns. The clk_core register path loses 0.817 ns in the 80 MHz
+grade, the shorter period less the smaller uncertainty, while the lane gains
+0.021 ns, so the register path is the worst setup path of that grade. Shift
+setup is worst on the recovery of ``rst_core_n``, which the constraints
+bound to one clk_core period, so it also follows the grade. Hold does not
+depend on the period, and the reset removal checks, left out of the table,
+are worst at +0.621 ns at ss and +0.172 ns at ff in both grades.
+``s_axil_awready`` and ``s_axil_wready`` rise in the same cycle as
+``s_axil_awvalid`` and ``s_axil_wvalid`` (Carnlough-TRK interface, section
+2.4), so those two paths run from port to port through logic alone, between
+the AXI4-Lite input and output budgets of the grade.
 
 The sign-off path reports list the five worst paths of each path group, and
 the ``err_tready`` path is not among them at ss. Its figures are the slack
 at ``u_core.u_err_stream.overruns[15]`` in the same runs' table of the
 slack at every endpoint. The run 11 record (section 6) gives +1.343 ns for
-it at grade 80 with the flow's own extraction.
+it at grade 80 with the flow's own extraction, on the layout of release 3.0.
 
 6. Test
 =======
 
 The block has eight scan chains of muxed-D registers, each running from
 ``scan_in[i]`` to ``scan_out[i]`` on the south edge and shifted on
-``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. They hold 9,217
+``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. They hold 9,253
 registers. ``scan_en`` opens every clock gate, so shift reaches every
 register behind a gate. Chains 0 to 6 stay on the clk_core tree. Chain 7
 passes from clk_core to rx_fclk and then to clk_cfg, each time through a
@@ -315,10 +320,10 @@ register.
 =========  ============  ==========================================  ===============
 Chain      Length        Clock trees (registers)                     Lock-up latches
 =========  ============  ==========================================  ===============
-0          1,153         clk_core                                    0
-1 to 6     1,152 each    clk_core                                    0
-7          1,152         clk_core (412), rx_fclk (449), clk_cfg      2 (at positions
-                         (291)                                       412 and 862)
+0 to 4     1,157 each    clk_core                                    0
+5 and 6    1,156 each    clk_core                                    0
+7          1,156         clk_core (405), rx_fclk (458), clk_cfg      2 (at positions
+                         (293)                                       405 and 864)
 =========  ============  ==========================================  ===============
 
 The 42 capture registers of the lanes are off the chains, so their stuck-at
@@ -338,7 +343,7 @@ its own (Carnlough-TRK specification, sections 7.5 and 7.6).
 The spare groups stand on a grid of at most 150 um over the standard-cell
 area, 100 in the west area and 33 above the SRAM block, and six small groups
 in the middle SRAM channel, one beside the read registers of each SRAM. Every
-placed logic cell outside the SRAM block lies within 139.4 um of a group by
+placed logic cell outside the SRAM block lies within 140.1 um of a group by
 Manhattan distance, and every SRAM read register within 101.2 um of a
 group. The names are listed below.
 
