@@ -78,7 +78,10 @@ Q on the falling edge, ``rx_d[19:10]`` difference I and Q in the same way. A
 sample is valid when ``rx_v`` is 1 in both halves of one rx_fclk cycle (rising
 edge, then falling edge). A cycle whose halves differ is a framing error: the
 sample is dropped, ``FRAMING_ERRORS`` counts it, and the next sample delivered
-to the core carries the gap flag. The ADC sends at most one sample per rx_fclk
+to the core carries the gap flag. After a gap flag no decision is correlated
+until 16,384 decisions have been made, while the loops recover from the
+slip, so the result after a dropped sample comes that much later
+(Carnlough-TRK specification, section 4.8). The ADC sends at most one sample per rx_fclk
 cycle, at most 60 MSps in the specification's speed grade and 64 MSps in the
 80 MHz grade (section 2.5).
 

@@ -599,8 +599,9 @@ A dropped sample moves the sum channel by one sample against the loops, half
 a symbol at 2 samples per symbol, which is the null of the Gardner detector.
 With the reset loop gains the loops decide every symbol correctly again within
 2,000 symbols of the gap word, and bring the timing error back within 0.1
-sample within 4,600. ``SETTLE_DECISIONS`` is the next power of two above twice
-that, so no result takes a decision made while the loops recover.
+sample within 4,600, in the reference model (run 12 record, section 3).
+``SETTLE_DECISIONS`` is the next power of two above twice that, so no result
+takes a decision made while the loops recover.
 
 4.9 Alignment of the difference channel
 ---------------------------------------

@@ -45,6 +45,11 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 11     sign-off, grade 80          +0.649    0       +0.115             0      76,906      804,114 um2, 49.37%
 11     release 75, SIGNOFF PASS    +0.628    0       +0.115             0      76,906      804,114 um2, 49.37%
 11     release 80, SIGNOFF PASS    +0.649    0       +0.115             0      76,906      804,114 um2, 49.37%
+12     synthesis at 12.5 ns        -1.60                                     59,478      1,802,971 um2
+12     global route, grade 80      +0.409            +0.150  28 edges
+12     GDS, repair stage, 80       +0.379    0       +0.074  0          0                  49.27%
+12     record run, grade 75        +0.634    0       +0.093             0      77,273      799,760 um2, 49.27%
+12     record run, grade 80        +0.608    0       +0.093             0      77,273      799,760 um2, 49.27%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as
@@ -71,7 +76,9 @@ routed again, no cell added, removed, moved or resized) and Run 11
 speed grade, the placed trial, the closure by class against release 2.2's
 layout, and the sign-off of both grades on one layout; its global-route
 row counts the gcell edges left one or two tracks over, which detailed
-routing cleared). The run 09
+routing cleared) and Run 12 (release 3.1: six RTL faults mended, with their
+tests, the layout from synthesis and the sign-off of both grades; its
+record rows come from the runs that wrote ``signoff.csv``). The run 09
 tree-stage row is
 the kept trial, with clusters over 1.2 times their size split. The run 08
 trial row is the tree stage's own

@@ -9,19 +9,24 @@ error, normalized by the sum power, on a 40-bit valid/ready stream. It is one
 flat block in sky130hd with six 1024x8 SRAMs and an AXI4-Lite register
 file.
 
-Release 3.0 is the block laid out again from synthesis so that one layout
-is signed off in two speed grades: the specification's, with clk_core at
-75 MHz and the ADC at up to 60 MSps, and an 80 MHz grade (clk_cfg 40 MHz,
-the ADC at up to 64 MSps) for a faster product. The function is that of
-release 2.2, register map revision 2 (a result without sum power is not
-offered on the error stream, and `INFO.REVISION` reads 2), now in the
-sources: every register holds the same value in every cycle in both
-grades. The outline, pins, SRAM placement, power grid, clock trees, spare
-cells and revision tie cells are those of release 2.1. The speed grades are
-defined in the Carnlough-TRK specification, section 2.1, and their port
-timing in the Carnlough-TRK interface, section 2.5.
+Release 3.1 mends six faults of release 3.0 in the RTL and lays the block
+out again from synthesis, signed off as before in the specification's speed
+grade (clk_core 75 MHz, the ADC at up to 60 MSps) and in an 80 MHz grade
+(clk_cfg 40 MHz, the ADC at up to 64 MSps) on one layout. The amplitude
+tracker now takes the outer ring's square from the symbol energy, so that
+16APSK and 32APSK no longer lock with the outer ring sliced inward after a
+fade or a weak start; no decision is correlated until 16,384 decisions after
+a dropped sample, so that no result takes the loops' recovery from the
+slip; in test mode the first captured word after rst_rx_n has both halves
+sampled after the release; the rx counts read correctly across a
+configuration reset and across their own clear; and the FIFO pointers clear
+by a handshake between the two domains in operation. Register map revision
+2, the outline, pins, SRAM placement, power grid and clock tree scripts are
+those of release 3.0. The speed grades are defined in the Carnlough-TRK
+specification, section 2.1, and their port timing in the Carnlough-TRK
+interface, section 2.5.
 
-![Routed layout of release 3.0](runs/r11_layout.png)
+![Routed layout of release 3.1](runs/r12_layout.png)
 
 The picture shows the routed block (2,928 x 1,464 um): the SRAM block in
 the south-east, the clock lines of clk_core rising from the south pins
@@ -29,9 +34,10 @@ along the west side of the SRAM block, and the lanes at the north centre.
 
 ## Targets and results
 
-The figures come from run 11, the sign-off of release 3.0 (commit
-fde8e78, whose clean clone's runs gave the same figures; see Release
-below), on one layout: the specification's configuration
+The figures come from run 12, the sign-off of release 3.1's layout in the
+working copy (final DEF MD5 0100ed0e..., built from the sources of commit
+a42e9ed, which later commits change only in tests, documents and
+configurations), on one layout: the specification's configuration
 `signoff/carnlough_trk.toml` (75 MHz) and the 80 MHz grade's
 `signoff/carnlough_trk_80.toml`. Slacks are the sign-off figures of each
 mode and corner, which include the recovery and removal checks of the
@@ -41,87 +47,86 @@ gives it.
 
 | Target (customer's requirements) | 75 MHz grade | 80 MHz grade | Source |
 |---|---|---|---|
-| clk_core 75 MHz (80 MHz), clk_cfg half, rx_fclk 60 MHz (64 MHz), setup at ss with 2% uncertainty and 5% OCV | +0.628 ns worst setup slack (a lane), +1.765 ns worst clk_core register path (func, ss) | +0.649 ns (a lane), +0.948 ns worst clk_core register path (func, ss) | sign-off, run 11 |
-| scan_clk 25 MHz, shift mode | +5.384 ns setup at ss (reset recovery), +0.115 ns hold at ff | +4.551 ns setup at ss, +0.115 ns hold at ff | sign-off, run 11 |
-| Hold at ss and ff, 50 ps uncertainty | +0.134 ns (func, ff), +0.115 ns (shift, ff) | the same | sign-off, run 11 |
-| Lane window 1.3 ns around each edge, both corners | setup +0.628 to +0.939 ns, hold +0.983 to +1.188 ns over 42 lane edges | setup +0.649 to +0.960 ns, hold +0.983 to +1.188 ns | lane capture report, run 11 |
-| Per-lane data-to-clock skew within 0.4 ns | -0.205 to -0.017 ns at ss, -0.092 to -0.007 ns at ff | the same | lane capture report, run 11 |
-| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.192 ns, 1.753 ns at ss | the same | clock report, run 11 |
-| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.408 ns, 3.249 ns at ss (release 2.2: 0.375 ns, 3.345 ns) | the same | clock report, run 11 |
-| Clock gating setup and hold at every gate, both modes, ss and ff | met | met | sign-off, run 11 |
-| AXI4-Lite budgets 12 ns (11.25 ns), stream 5.5 ns (5.156 ns) | met; `s_axil_awvalid` to `s_axil_awready` +0.867 ns, to `s_axil_wready` +0.917 ns | met; +0.733 ns, +0.783 ns | sign-off, run 11 |
-| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | the same layout | sign-off goal, run 11 |
-| Utilization 46% | 45.80% at the floorplan with the spare cells, 49.37% on the routed layout (logic, spare cells, taps and SRAMs; at most 50%) | the same layout | floorplan and utilization check, run 11 |
-| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | the same layout | sign-off routing check, run 11 |
-| Static IR drop within 3% per rail, 4 mW (4.27 mW) per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | 0.036% | sign-off, run 11 |
-| Power at the workload at most 119.48 mW at 60 MSps (127.45 mW at 64 MSps) | 108.94 mW | 116.22 mW | sign-off goal, run 11 |
-| About 40,000 cells | 59,661 after synthesis (sign-off count) at MF_TAPS 7, the lowest accepted, without the 2,043 spare cells; 59,080 logic cells placed | the same netlist | synthesis and sign-off, run 11 |
-| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | 64.0 MSps | bench run workload, run 11 |
+| clk_core 75 MHz (80 MHz), clk_cfg half, rx_fclk 60 MHz (64 MHz), setup at ss with 2% uncertainty and 5% OCV | +0.634 ns worst setup slack (a lane) | +0.608 ns, a clk_core register path of the timing recovery (func, ss) | sign-off, run 12 |
+| scan_clk 25 MHz, shift mode | +5.652 ns setup at ss (reset recovery), +0.093 ns hold at ff | +4.819 ns setup at ss, +0.093 ns hold at ff | sign-off, run 12 |
+| Hold at ss and ff, 50 ps uncertainty | +0.112 ns (func, ff), +0.093 ns (shift, ff) | the same | sign-off, run 12 |
+| Lane window 1.3 ns around each edge, both corners | setup +0.634 ns and hold +0.986 ns worst of 42 lane edges at ss; +0.886 and +1.141 ns at ff | the lanes time against the grade's rx_fclk at the same layout | lane capture report, run 12 |
+| Per-lane data-to-clock skew within 0.4 ns | -0.204 to -0.024 ns at ss, -0.092 to -0.012 ns at ff | the same | lane capture report, run 12 |
+| rx_fclk skew at most 0.5 ns, insertion at most 3 ns | 0.237 ns, 1.806 ns at ss | the same | clock report, run 12 |
+| clk_core with clk_cfg skew at most 0.7 ns, insertion at most 3.5 ns | 0.468 ns, 3.480 ns at ss (release 3.0: 0.408 ns, 3.249 ns) | the same | clock report, run 12 |
+| Clock gating setup and hold at every gate, both modes, ss and ff | met | met | sign-off, run 12 |
+| AXI4-Lite budgets 12 ns (11.25 ns), stream 5.5 ns (5.156 ns) | met; `s_axil_wvalid` to `s_axil_awready` +0.897 ns | met; +0.764 ns | sign-off, run 12 |
+| Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | the same layout | sign-off goal, run 12 |
+| Utilization 46% | 45.6% at the floorplan, 49.27% on the routed layout (logic, spare cells, taps and SRAMs; at most 50%) | the same layout | floorplan and utilization check, run 12 |
+| Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | the same layout | sign-off routing check, run 12 |
+| Static IR drop within 3% per rail, 4 mW (4.27 mW) per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | 0.036% | sign-off, run 12 |
+| Power at the workload at most 119.48 mW at 60 MSps (127.45 mW at 64 MSps) | 108.51 mW | 115.75 mW | sign-off goal, run 12 |
+| About 40,000 cells | 59,472 after synthesis (sign-off count) at MF_TAPS 7, the lowest accepted, without the 2,043 spare cells; 58,991 logic cells placed | the same netlist | synthesis and sign-off, run 12 |
+| Sustained input, no sample lost | 60.0 MSps (bench figure input_msps) | 64.0 MSps | bench run workload, run 12 |
 | Decision latency at most 12 core cycles | 10 | 10 | core bench FIGURE decision_latency, CI |
 | Carrier loop at most 9 core cycles | 8 | 8 | core bench FIGURE carrier_loop_latency, CI |
 
 Beyond the targets, sign-off found 0 DRC markers, a clean LVS with the
-decap cells, 0 router and antenna violations, and coverage of 99.35% of
-lines and 95.86% of branches, in both configurations. The power figures
+decap cells, 0 router and antenna violations, and coverage of 98.42% of
+lines and 93.96% of branches, in both configurations. The power figures
 rest on the SRAMs' typical view and are estimates. The per-lane capture
-report is in [runs/capture_report.rst](runs/capture_report.rst) (release
-2.1's layout). The closure at 80 MHz, with the placed trial and the paths
-of release 2.2's layout against this one, is in the
-[run 11 record](runs/r11_release_3_0.rst).
+report of the specification's grade is in
+[runs/capture_report.rst](runs/capture_report.rst) (run 12, release 3.1's
+layout). The six faults, their tests and the layout are in the
+[run 12 record](runs/r12_release_3_1.rst).
 
 ## Status
 
-Closed: release 3.0 is signed off in both grades. A clean clone of commit
-fde8e78, built into an empty folder, gave with `make signoff` SIGNOFF PASS
-for the specification's configuration and for the 80 MHz configuration on
-the same layout, with the project's eight scripts passed for each grade;
-`signoff run --release` passed on both configurations with every
-registered fault caught, `make views` built and checked both grades' view
-sets, and CI passed on a clean clone in 14.4 minutes (Release, below). The
-pending list holds no item. Release 2.2 (ECO 2 on release 2.1) is built
-from its own commit, a0d3849, and release 2.1 from 76e1747.
+Release 3.1's layout passed every sign-off check of both configurations in
+the working copy, in runs that each left out at most the checks named in
+the run 12 record (section 7), and the project's eight scripts passed at
+each grade. Its release runs on clean clones of the release commit are
+recorded in the commit after it (Release, below). Release 3.0 is built from
+its own commit, fde8e78, release 2.2 from a0d3849 and release 2.1 from
+76e1747; the scripts and patches of ECO 1 and ECO 2 are kept in `eco/`,
+outside the build, with the commits at which they run.
 
 Open points, written down but not blocking sign-off:
 
-- Four of the 18 cases of the 80 MHz grade differ from their locked cases
-  beyond the time fields (`make grade-compare` accepts them by a list that
-  pins both files): the specification's periods are written to 0.1 ps, so
-  its rx_fclk edges drift against clk_core and one edge crosses a clk_core
-  edge in each of these cases (run 11 record, section 3). CI runs coverage
-  and mutants at the specification's grade only; the full sign-off run of
-  the 80 MHz configuration runs both.
-- The locked bench drives the test-mode part of its reset runs with an
-  rx_fclk of 16.6666 ns in both grades.
-- The grade's fault `slow_product` names two cells of this layout; a new
-  layout needs the cells chosen again, and the fault's plant fails until
-  then. A crossing bound written as a literal 13.3333 ns is caught by the
+- The runs that hold results to the signal's pointing error (fades, weak
+  starts, dropped samples) run in CI at the specification's grade only
+  (`make ci-top-signal`), not in the sign-off bench, which repeats every
+  run at gate level from four starts, where one of them had no verdict
+  after 20 minutes. Their 80 MHz cases are generated and compared but not
+  run.
+- At 40% of full scale the timing loop takes up to five integrations to
+  settle from a start near mid-symbol with the reset gains (QPSK as well as
+  16APSK); the bench leaves these results out of the signal check, and the
+  specification sets no acquisition time.
+- After a dropped sample no result comes for 16,384 decisions (0.55 ms at
+  60 MSps and 2 samples per symbol).
+- The count crossing proof is complete (PDR) on a 4-bit copy of the
+  counter with the design's clear and flag logic; the 16-bit proof had no
+  verdict after 30 minutes. The pointer clear handshake has a structural
+  check, unit and stress benches, but no formal model of its crossing.
+- If an rx reset is seen in the very cycle in which the pointer clear's
+  acknowledge arrives, the core leaves reset for a few cycles without a
+  word and is then held again for a second clear; no test aims at it. A
+  word passed at the edge that clears the read pointer is caught by no
+  bench (the core reset still holds the read output then in every run).
+- The clk_core insertion delay at ss is 3.480 ns against 3.5 ns, 20 ps of
+  margin (release 3.0: 3.249 ns).
+- Eight of the 24 cases of the 80 MHz grade differ from the specification's
+  cases beyond the time fields (`make grade-compare` accepts them by a list
+  that pins both files): the specification's periods are written to 0.1
+  ps, so its rx_fclk edges drift against clk_core and one edge crosses a
+  clk_core edge in each of these cases (run 11 record, section 3).
+- A crossing bound written as a literal 13.3333 ns is caught by the
   hand-off SDC check (`make views-bad`) and by the sign-off record, but by
   no check that sign-off can take as a fault.
 - The trial report's AXI4-Lite port-to-port figures read about 0.3 ns below
   the sign-off's on the same layout; its register figures agree (run 11
   record, section 8).
-- The cell count is 59,661 against the planned 40,000, with MF_TAPS at
+- The cell count is 59,472 against the planned 40,000, with MF_TAPS at
   the lowest accepted value; run 01 gives the count per unit and the cause.
 - Power, IR drop and paths through the SRAMs rest on their typical-only
   view and are estimates. The IR drop is the block's own, from its met5
   pins; the chip's drop to those pins adds to it.
-- The sign-off mutants check leaves survivors 7, 93, 96, 106 and 111 of
-  its draw, which `make mutant-proofs` proves to change no output, by
-  chains of unbounded proofs and one k-induction over flag models of the
-  units between the changed bank and the outputs. The flag models' lists
-  of which bank reads which are taken from the RTL by hand, and were not
-  extended to the zero-power term of revision 2 (run 09 record, section 4).
-- The sign-off comparison of the final netlist with the RTL passes with the
-  note that 2,063 of its 28,048 compare points rest on 64 random runs of
-  20,000 cycles, not on a proof: register next states of the register
-  file's read data and of arithmetic registers. The project's equivalence
-  run (`make equivalence`, in CI) proves the placed netlist equal to the
-  RTL at its 82 outputs and 204 SRAM inputs, with registers not paired,
-  which covers what these points do at the outputs, on a netlist that
-  precedes the clock tree and repair (run 09 record, section 6).
-- Buffers and diodes that repair puts in the SRAM channels lie outside the
-  spare grid's reach; a metal-only change there must use the nearest group
-  over a longer wire.
 - Crosstalk and electromigration were not checked (Carnlough-TRK
   integration notes, section 8). Metal density is checked over the whole
   die only.
@@ -141,22 +146,29 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the unit, core-level and top-level benches, the sign-off command's
-function checks of the specification's configuration (the top-level bench,
-coverage and the mutants) and the bench of the 80 MHz configuration, the
-generation of the grade's cases and their comparison with the locked cases
-with a bad input, the flow to placement at the 80 MHz grade with its
-constraint checks, the equivalence check, the early sign-off run of both
-configurations, the floorplan check with the spare grid and the revision
-check, and a bad input for each of these layout checks, which must fail:
-21 steps, in about 15 minutes.
+It runs the unit and core-level benches, the reset checks (the reset tree
+of the elaborated design and the count crossing proofs, each with a bad
+input), the top-level runs that hold results to the signal's pointing
+error, the sign-off command's function checks of the specification's
+configuration (the top-level bench, coverage and the mutants) and the bench
+of the 80 MHz configuration, the generation of the grade's cases and their
+comparison with the specification's cases with a bad input, the flow to
+placement at the 80 MHz grade with its constraint checks, the equivalence
+check, the early sign-off run of both configurations, the floorplan check
+with the spare grid and the revision check, and a bad input for each of
+these layout checks, which must fail: 23 steps, in about 20
+minutes. `tests/run_top.sh` runs every top-level run, with a probe bound
+into the design that checks the order of the words reaching the core in
+the overlap run.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, including
 the repair stage on the routed layout, at the 80 MHz grade, then runs the
 sign-off command of the specification's configuration and the project's
 own scripts at grade 75, then the 80 MHz configuration and the scripts
 whose figures depend on the period at grade 80, one sign-off run at a
-time. `make -j4 views` then writes and checks the hand-off views: one set
+time. `make signoff SIGNOFF_GRADES=80` runs one configuration with all
+eight scripts at that grade, and `SIGNOFF_ARGS=--release` gives the
+command its release bars. `make -j4 views` then writes and checks the hand-off views: one set
 of constraints and timing models for each grade, beside the shared
 layout, abstract, netlists and parasitics. The stages are also targets:
 `make synth floorplan global_place place cts global_route eco route gds def
@@ -166,6 +178,14 @@ make file fixes. `build/` may be a link to a cache folder; it is not part
 of the repository.
 
 ## Release
+
+### Release 3.1
+
+Release 3.1 is release 3.0 with the six RTL mends of run 12, laid out
+again from synthesis with the flow of release 3.0 and signed off in both
+grades on one layout. Its release runs on clean clones of the release
+commit, each into an empty build folder, are recorded in the commit after
+it.
 
 ### Release 3.0
 
