@@ -44,7 +44,7 @@ proc kind_of {master} {
   if {[regexp {__(buf|clkbuf|bufbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$} $name]} {
     return buffer
   }
-  if {[regexp {__(inv|clkinv|clkinvlp)_[0-9]+$} $name]} {
+  if {[regexp {__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$} $name]} {
     return inverter
   }
   if {[regexp {__s?dlclkp_[0-9]+$} $name]} {
