@@ -50,6 +50,8 @@ Run    Stage reached               WNS       TNS     Hold    Overflow   DRC    C
 12     GDS, repair stage, 80       +0.379    0       +0.074  0          0                  49.27%
 12     record run, grade 75        +0.634    0       +0.093             0      77,273      799,760 um2, 49.27%
 12     record run, grade 80        +0.608    0       +0.093             0      77,273      799,760 um2, 49.27%
+12     release 75, SIGNOFF PASS    +0.634    0       +0.093             0      77,273      799,760 um2, 49.27%
+12     release 80, SIGNOFF PASS    +0.608    0       +0.093             0      77,273      799,760 um2, 49.27%
 =====  ==========================  ========  ======  ======  =========  =====  ==========  ===================
 
 Synthesis slack is by ideal clocks and fan-out wires before any repair, as

@@ -197,3 +197,40 @@ The worst clk_core register path at 80 MHz is the timing recovery's
 mid-point interpolation from the matched filter's output (+0.608 ns). The
 clk_core insertion rose to 3.480 ns at ss, 20 ps under its limit, with the
 tree builder's own choice of buffers for the new netlist.
+
+8. Release runs
+===============
+
+Clean clones of the release commit 396d1ff, each into an empty build
+folder, side by side:
+
+==========================================  =========================================================  ========
+Run                                         Result                                                     Time
+==========================================  =========================================================  ========
+``make signoff`` at grade 75 with the       ``SIGNOFF PASS carnlough_trk: 31 passed; not               74 min
+release bars (clone a)                      applicable: lock, frozen, levels``, faults 16 of 16;
+                                            project scripts 8 of 8
+``make signoff`` at grade 80 with the       ``SIGNOFF PASS carnlough_trk_80: 31 passed; not            91 min
+release bars (clone b)                      applicable: lock, frozen, levels``, faults 17 of 17;
+                                            project scripts 8 of 8
+``make views-75``, ``views-80``,            both view sets checked, every planted fault caught         11 min
+``views-bad``
+CI (``.ci/run``, empty HOME)                23 passed, 0 failed                                        20.6 min
+==========================================  =========================================================  ========
+
+Both sign-off clones built the working copy's final DEF (MD5 0100ed0e...).
+The record check passed (17 of 17) against the rows that the record runs
+wrote. The sign-off mutants check of these runs caught 27 of 30 and 17 of
+20, leaving survivors 0, 7, 25, 95, 98 and 107; the comparison of the final
+netlist with the RTL rests 2,081 of its 28,156 points on random cycles.
+
+The views failed first at the release commit, because the chain table's
+trace stopped at the ``bufinv_8`` on scan chain 3 as the floorplan check's
+had; commit 4be29ae mends the trace, and the views ran with it. The 80 MHz
+clone took the specification's sign-off layout and parasitics, which the
+shared views read, from the other clone.
+
+What was not run or stays open is listed in the README's open points: the
+signal runs at grade 80, a 16-bit crossing proof, a formal model of the
+pointer handshake, tests for the six mutant survivors, and the race of an
+rx reset seen in the acknowledge's cycle.

@@ -34,10 +34,9 @@ along the west side of the SRAM block, and the lanes at the north centre.
 
 ## Targets and results
 
-The figures come from run 12, the sign-off of release 3.1's layout in the
-working copy (final DEF MD5 0100ed0e..., built from the sources of commit
-a42e9ed, which later commits change only in tests, documents and
-configurations), on one layout: the specification's configuration
+The figures come from run 12, the sign-off of release 3.1 (commit 396d1ff,
+whose clean clones gave the same figures and the same final DEF, MD5
+0100ed0e...; see Release below), on one layout: the specification's configuration
 `signoff/carnlough_trk.toml` (75 MHz) and the 80 MHz grade's
 `signoff/carnlough_trk_80.toml`. Slacks are the sign-off figures of each
 mode and corner, which include the recovery and removal checks of the
@@ -77,14 +76,17 @@ layout). The six faults, their tests and the layout are in the
 
 ## Status
 
-Release 3.1's layout passed every sign-off check of both configurations in
-the working copy, in runs that each left out at most the checks named in
-the run 12 record (section 7), and the project's eight scripts passed at
-each grade. Its release runs on clean clones of the release commit are
-recorded in the commit after it (Release, below). Release 3.0 is built from
-its own commit, fde8e78, release 2.2 from a0d3849 and release 2.1 from
-76e1747; the scripts and patches of ECO 1 and ECO 2 are kept in `eco/`,
-outside the build, with the commits at which they run.
+Closed: release 3.1 is signed off in both grades. Clean clones of commit
+396d1ff, built into empty build folders, gave with `make signoff` and the
+release bars SIGNOFF PASS for the specification's configuration and for
+the 80 MHz configuration on the same layout, every registered fault caught
+and the project's eight scripts passed at each grade; both grades' view
+sets were built and checked, every planted fault of `make views-bad` was
+caught, and CI passed on a clean clone in 20.6 minutes (Release, below).
+The pending list holds no item. Release 3.0 is built from its own commit,
+fde8e78, release 2.2 from a0d3849 and release 2.1 from 76e1747; the
+scripts and patches of ECO 1 and ECO 2 are kept in `eco/`, outside the
+build, with the commits at which they run.
 
 Open points, written down but not blocking sign-off:
 
@@ -124,6 +126,19 @@ Open points, written down but not blocking sign-off:
   record, section 8).
 - The cell count is 59,472 against the planned 40,000, with MF_TAPS at
   the lowest accepted value; run 01 gives the count per unit and the cause.
+- The sign-off mutants check catches 27 of 30 and 17 of 20 of its draw,
+  above its bars, and leaves survivors 0, 7, 25, 95, 98 and 107 (among
+  them a pointer synchroniser that has no reset in operation and the
+  matched filter's output index that no reset clears). The project's
+  mutant proofs (`make mutant-proofs`) were written for release 3.0's
+  survivors; they still hold on the new RTL, but were not matched against
+  this draw, and none of the six has a test of its own.
+- The sign-off comparison of the final netlist with the RTL passes with the
+  note that 2,081 of its 28,156 compare points rest on random cycles, not
+  on a proof (register next states of the register file's read data and of
+  arithmetic registers). The project's equivalence run (`make
+  equivalence`, in CI) proves the placed netlist equal to the RTL at its
+  outputs and SRAM inputs, with registers not paired.
 - Power, IR drop and paths through the SRAMs rest on their typical-only
   view and are estimates. The IR drop is the block's own, from its met5
   pins; the chip's drop to those pins adds to it.
@@ -183,9 +198,28 @@ of the repository.
 
 Release 3.1 is release 3.0 with the six RTL mends of run 12, laid out
 again from synthesis with the flow of release 3.0 and signed off in both
-grades on one layout. Its release runs on clean clones of the release
-commit, each into an empty build folder, are recorded in the commit after
-it.
+grades on one layout. Release 3.1 is commit 396d1ff. Clean clones of it
+were built into empty build folders (run 12, 2026-12-27), side by side,
+one clone for each row below; the records are in the commits after it.
+Both sign-off clones built the same final DEF as the working copy (MD5
+0100ed0e...).
+
+| Step | Result | Time |
+|---|---|---|
+| `make signoff SIGNOFF_GRADES=75 SIGNOFF_ARGS="--release -j 7"` (clone a) | synthesis to GDS at the 80 MHz grade with the repair stage; `SIGNOFF PASS carnlough_trk: 31 passed; not applicable: lock, frozen, levels`, faults 16 of 16 caught; project scripts at grade 75 `8 passed, 0 failed` | 74 min |
+| `make signoff SIGNOFF_GRADES=80 SIGNOFF_ARGS="--release -j 7"` (clone b) | the same layout; `SIGNOFF PASS carnlough_trk_80: 31 passed; not applicable: lock, frozen, levels`, faults 17 of 17 caught (`slow_product` among them); project scripts at grade 80 `8 passed, 0 failed` | 91 min |
+| `make -j4 views-75` (clone a), `make -j4 views-80` and `make views-bad` (clone b) | both grades' view sets built and checked: twelve SDC checks passed, the physical netlist holds all 304,712 placed instances, the pin table equal to the specification's; every planted fault of `views-bad` caught, the crossing bound of 13.3333 ns at grade 80 among them | 1 min, 2.6 min, 7.1 min |
+| `.ci/run` (`make ci`), separate clean clone, empty HOME, beside the two sign-off runs | 23 passed, 0 failed | 20.6 min |
+
+Together the two sign-off clones are `make signoff` with the release bars,
+one configuration in each, side by side. The views failed first at the
+release commit: the chain table's trace stopped at a `bufinv_8` that
+timing repair had put on scan chain 3. Commit 4be29ae lets the trace pass
+through it, and the view rows above ran with that script; clone b took
+the specification's sign-off layout and parasitics, which the shared views
+read, from clone a, whose layout is the same. Lock is not applicable in a
+clone that has no locked limits beside it; `signoff lock` in the working
+copy gives `LOCK PASS`.
 
 ### Release 3.0
 
