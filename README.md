@@ -56,7 +56,7 @@ gives it.
 | Clock gating setup and hold at every gate, both modes, ss and ff | met | met | sign-off, run 12 |
 | AXI4-Lite budgets 12 ns (11.25 ns), stream 5.5 ns (5.156 ns) | met; `s_axil_wvalid` to `s_axil_awready` +0.897 ns | met; +0.764 ns | sign-off, run 12 |
 | Outline 2:1, interface edge on a long side | 2,927.90 x 1,463.95 um (4.2863 mm2), north edge, the outline of release 1.0.1 | the same layout | sign-off goal, run 12 |
-| Utilization 46% | 45.6% at the floorplan, 49.27% on the routed layout (logic, spare cells, taps and SRAMs; at most 50%) | the same layout | floorplan and utilization check, run 12 |
+| Utilization 46% | 45.84% at the floorplan with the spare cells, 49.27% on the routed layout (logic, spare cells, taps and SRAMs; at most 50%) | the same layout | floorplan and utilization check, run 12 |
 | Signals met1 to met4, grid met4 and met5 | no signal wire above met4 | the same layout | sign-off routing check, run 12 |
 | Static IR drop within 3% per rail, 4 mW (4.27 mW) per SRAM | 0.034% (0.61 mV), fed at the met5 pins (estimate) | 0.036% | sign-off, run 12 |
 | Power at the workload at most 119.48 mW at 60 MSps (127.45 mW at 64 MSps) | 108.51 mW | 115.75 mW | sign-off goal, run 12 |
